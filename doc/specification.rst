@@ -1,0 +1,924 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    PVCE design specification
+.. ----------------------------------------------------------------------------
+
+==================
+PVCE specification
+==================
+
+1. Design
+=========
+
+PVCE is the program-and-verify ECC convergence engine of a storage-class memory
+controller. The controller has two media channels and instantiates one engine
+for each. The engine takes 512-bit write lines from the fabric, encodes each
+with a BCH code, holds the codeword in a line buffer and programs it into one
+600-cell media row through the PHY. It then reads the row back, substitutes
+spare cells, compares the row with the codeword and pulses again only the
+cells that still differ. A line ends when its residual count is within the
+budget. A line that reaches the pulse limit has its failing bits remapped to
+free spare cells and is verified once more, or it is reported failed with its
+eight odd syndromes.
+
+The level, top module and sign-off name is ``pvce``. It is built flat in
+sky130hd as one level of about 36,000 cells and six SRAM macros, with a
+12.0 ns (83.3 MHz) core clock. A flat run to GDS takes two to three hours on
+eight threads, so a partition would add abstracts, latency matching and a
+split of the IR-drop limit without saving a run.
+
+The parameter ``LINES`` is the number of lines interleaved in the loop. It is
+planned at 2 and accepted from 1 to 3. The loop slot is the unit that
+``LINES`` replicates.
+
+Data flows from west to east. Host beats enter on the west edge, intake
+encodes and buffers them, the loop sits at the inside corner of the L-shaped
+outline, and the PHY sits in the southeast notch. The ports, protocols and
+registers are given in the PVCE interface and register map.
+
+2. Code and row format
+======================
+
+2.1 BCH code
+------------
+
+Each line is protected by a binary BCH code with t = 8 over GF(2^10). The
+field is built on the primitive polynomial p(x) = x^10 + x^3 + 1 with
+alpha = x (0x002). Field elements are written in the polynomial basis, with
+bit 0 the coefficient of alpha^0. The generator g(x) is the least common
+multiple of the minimal polynomials of alpha^1, alpha^3 to alpha^15 and has
+degree 80. In the value below, bit i is the coefficient of x^i::
+
+    g = 0x1_F0F2_2579_AB84_0012_8CE5
+
+The code is systematic and shortened to 592 bits. Code bits are numbered from
+the highest degree, so code bit i (0 to 591) is the coefficient of x^(591-i).
+Line bit k, which is bit k mod 64 of host beat k/64, is code bit k. With d(x)
+the data polynomial placed at degrees 591 down to 80, the parity is
+r(x) = d(x) x^80 mod g(x), and parity bit m (m = 0 to 79) is code bit 512 + m,
+the coefficient of x^(79-m) of r(x).
+
+2.2 Row layout
+--------------
+
+A media row holds 600 cells in ten 64-bit beats, and cell c is bit c mod 64 of
+beat c/64. Cells 0 to 7 are the spare cells, and cell 8 + i holds code bit i.
+The beats therefore carry the following.
+
+==========  ============================================================
+Row beat    Bits
+==========  ============================================================
+0           bits 63:8 code bits 55 to 0, bits 7:0 spare cells 7 to 0
+b = 1 to 8  bits 63:0 code bits 64b + 55 down to 64b - 8
+9           bits 23:0 code bits 591 to 568, bits 63:24 unused
+==========  ============================================================
+
+Cells 600 to 639 (bits 63:24 of beat 9) are unused. They are sent as 0 with
+mask 0 and ignored on readback. Because the codeword is stored highest degree
+first, the syndrome Horner step runs in the order in which the beats arrive.
+
+2.3 Spare pointers and substitution
+-----------------------------------
+
+Each row has a 96-bit pointer row in the pointer table. Pointer k (k = 0 to 7)
+occupies bits 11k+10 to 11k, with bit 10 the valid bit and bits 9:0 a code bit
+index. Bits 95:88 are written 0 and ignored. A pointer is in one of the states
+below.
+
+=======  =============  ====================================================
+Valid    Index          Meaning
+=======  =============  ====================================================
+0        any            free, available to a remap
+1        0 to 591       spare cell k replaces code bit index
+1        592 to 1023    retired, replaces nothing and is never reused
+=======  =============  ====================================================
+
+The engine writes 1023 when it retires a pointer. The substituted value of
+code bit i is spare cell k when k is the lowest-numbered valid pointer whose
+index is i, and cell 8 + i otherwise. The engine never creates two valid
+pointers with one index, but firmware can, and the lowest-numbered pointer
+then wins.
+
+2.4 Syndromes
+-------------
+
+The syndromes are taken from the row as the engine sees it after
+substitution. With r_i the substituted value of code bit i,
+S_j = sum over i of r_i alpha^(j(591-i)), for j = 1, 3, 5 to 15. Spare cells
+and unused cells contribute nothing directly. Each S_j is 10 bits, and the
+eight values are packed into 80 bits with S_(2n+1) in bits 10n+9 to 10n
+(n = 0 to 7). A codeword gives zero, and a single error at code bit 591
+(degree 0) gives S_j = 1 for every j.
+
+The syndrome unit steps 64 cells per beat over all ten beats. That weights
+code bit i with alpha^(j(631-i)), because the 40 unused cells sit at the
+low-degree end, and it would see the spare cells at degrees 632 to 639. The
+spare cells are therefore forced to 0 at the syndrome input, and each result
+is multiplied by alpha^(-40j). Stepping the last beat by 24 cells only gives
+the same result. The constants are listed below with the syndromes of a
+single error at code bit 0.
+
+===  ============  ===========  ===========================
+j    alpha^(-40j)  alpha^(40j)  S_j, single error at bit 0
+===  ============  ===========  ===========================
+1    0x278         0x025        0x0C6
+3    0x3C2         0x378        0x32E
+5    0x0D6         0x013        0x15C
+7    0x2F3         0x1A8        0x0A9
+9    0x34C         0x3ED        0x130
+11   0x1DB         0x1F0        0x357
+13   0x36F         0x0A4        0x290
+15   0x2A1         0x37B        0x076
+===  ============  ===========  ===========================
+
+Packed, a single error at code bit 0 gives 80'h1DA9_0D5D_302A_55CC_B8C6, and a
+single error at code bit 591 gives 80'h0040_1004_0100_4010_0401. Without the
+correction the error at code bit 591 would report S_j = alpha^(40j) (S1 =
+0x025).
+
+3. Loop
+=======
+
+3.1 Admission
+-------------
+
+Committed lines enter an arrival queue of line buffer slots, and the loop
+admits them from the head of that queue in arrival order into ``LINES`` loop
+slots. Admission needs a free loop slot, CTRL.ENABLE at 1, and a head line
+that passes two checks.
+
+* A head line whose row equals the row of a line in the loop waits, and the
+  queue waits behind it. Two writes to one row therefore complete in arrival
+  order, and the later data stays in the row.
+* The pointer table holds one bank. Row bits 8:0 index it and row bits 31:9
+  are the bank. A head line whose bank differs from BANK stops admission and
+  sets BANK_MISS. Admission resumes when BANK matches (PVCE interface and
+  register map, section 5.3).
+
+On admission the slot reads the row address (parity word 3 of its buffer
+slot) and the pointer row at row bits 8:0. The slot holds the pointer row,
+the row address, the pulse count, the residual count, a residual store of ten
+64-bit beats, the syndromes and the spare-cell targets. The target beats are
+read from the line buffer and parity store again for every compare and every
+PROGRAM, so the slot does not copy the codeword.
+
+3.2 Verify and decision
+-----------------------
+
+Every line starts with a verify READ. The PROGRAM beats of a spare cell need
+the target of the code bit that it replaces, and that bit can sit in any beat
+up to beat 9, while beat 0 leaves first. The first compare stream therefore
+captures the spare-cell targets and masks, and the first PROGRAM pulses only
+the cells that differ. A line that is already in its row costs one READ.
+
+Each verify compares the substituted row with the codeword. The residual
+count is the number of code bits (0 to 591) whose substituted value differs
+from the target. After each verify the slot takes the first decision in the
+table below whose condition holds. The pulse count is the number of PROGRAMs
+that a later completed verify has seen.
+
+=====================================  ========================================
+Condition                              Decision
+=====================================  ========================================
+count <= BUDGET                        retire DONE, or REMAPPED if this line
+                                       was remapped
+line already remapped                  retire FAILED
+pulse count < LIMIT                    PROGRAM the residual bits, then verify
+count <= free pointers                 remap, remap PROGRAM, final verify
+otherwise                              retire FAILED
+=====================================  ========================================
+
+A FAILED line pushes its row and the syndromes of the verify that decided it
+into the fail log. With LIMIT at 0 the first verify is the last one. Because a
+PROGRAM lost to a media reset has not been seen by a verify, it is not
+counted, and the replay sends it again (section 6.5).
+
+3.3 PROGRAM beats
+-----------------
+
+A PROGRAM is followed by ten write beats. The data of every beat is the target
+row: the codeword in the code cells, and in each spare cell the target of the
+code bit that it replaces (0 for a free or retired pointer). The mask selects
+the cells to pulse.
+
+* A residual code bit that no valid pointer replaces sets the mask bit of its
+  own cell.
+* A code bit replaced by a valid pointer k whose spare cell differs from the
+  target sets bit k of beat 0 instead. The code cell is left alone.
+* Unused cells and every other cell have mask 0.
+
+3.4 Remap
+---------
+
+A remap is taken after the verify at the pulse limit, with at most eight
+failing code bits. Each failing bit gets the lowest-numbered free pointer. A
+failing bit that is already replaced by pointer k has a failed spare cell, so
+pointer k is first retired (valid, index 1023) and the bit then takes a free
+pointer. Every failing bit therefore consumes one free pointer, and a remap
+needs a count no larger than the number of free pointers.
+
+The new pointer row is written to all three pointer table words and into the
+slot. The remap PROGRAM then pulses spare cells only. Its data is the target
+row, its mask has bit k of beat 0 set for every valid, unretired pointer k
+whose spare cell differs from the target of its code bit, and beats 1 to 9
+have mask 0. One final verify follows, and a count above BUDGET there retires
+the line FAILED with the syndromes of that verify.
+
+The failing positions are captured by a two-stage pipeline during the compare
+stream of every verify, so the remap pulse also meets the loop bound.
+
+3.5 Scheduling and READ credits
+-------------------------------
+
+With several slots the commands of one iteration go out as PROGRAM a,
+PROGRAM b, READ a, READ b. PROGRAMs take priority, lowest slot first, and a
+slot posts its verify READ only when no other active slot still has a PROGRAM
+to post, so the READs of an iteration leave as one batch.
+
+A READ is posted only when the readback FIFO has room for its ten beats and
+for the beats still owed to READs already posted. The loop keeps a credit of
+ten beats per posted READ and returns one per beat popped. The readback path
+therefore needs no back-pressure, and a stopped core clock with READs posted
+is safe. The media FIFO depths follow from this rule and from the loop bound.
+
+============  ==================  ==========================================
+FIFO          Depth               Reason
+============  ==================  ==========================================
+command       2 x LINES or more   one PROGRAM and one READ per slot in flight
+write beat    16 beats            ten beats of one PROGRAM, with room for the
+                                  start of the next
+readback      32 beats            10 x LINES beats at LINES = 3
+============  ==================  ==========================================
+
+Commands have a FIFO of their own, apart from the write beats. With
+``LINES`` = 3, a shared 16-entry FIFO would hold line c's command behind 17
+entries of a and b (two PROGRAMs of 11 entries each, less what has drained)
+and push it to cycle 8 to 12, beyond the bound.
+
+Two lines are planned because a READ and a PROGRAM each hold the PHY for ten
+media beats (200 ns). With one line, the PHY waits after every READ for the
+readback crossing (about 36 ns), the loop bound (72 ns) and the command
+crossing (about 60 ns), about 168 ns of a 568 ns iteration. With two lines the
+decision for a and its command land within about 168 ns of a's last beat,
+while READ b still returns for 200 ns.
+
+The testbench measures ``lines_per_iteration``, the number of READ commands
+divided by the number of maximal runs of consecutive READ commands, over the
+steady part of the sustained workload. The figure of the design is ``LINES``.
+At ``LINES`` = 2 it must be at least 1.9.
+
+3.6 Loop bound
+--------------
+
+At most six core cycles pass from the last readback beat leaving the inbound
+FIFO (cycle 0) to the next PROGRAM command entering the command FIFO
+(cycle 5 at the latest). The stages are given in section 3.7.
+
+No stage is deeper than about 8 ns at the slow corner, against 11.64 ns of
+register-to-register budget (section 8). A 64-bit popcount is about nine
+full-adder levels at 1.1 to 1.3 ns each at ss, that is 9.9 to 11.7 ns of logic
+and 12.1 to 13.5 ns with its register overhead, so it cannot share a stage with
+anything. It is split into four 16-bit popcounts and a sum in the next cycle.
+The compare moves into cycle 1 with the substitution, whose pointers are
+predecoded per beat before the row arrives.
+
+Syndromes finish after the decision, because only a failed line needs them.
+
+3.7 Pipeline detail
+-------------------
+
+The stages of the loop bound in the plan are listed below. Cycle 0 is the
+edge at which the last readback beat is popped.
+
+=====  ========================================================================
+Cycle  Step
+=====  ========================================================================
+0      last beat popped from the inbound FIFO into its register
+1      substitution (pointers predecoded per beat) and compare with the
+       prefetched target beat
+2      four 16-bit popcounts registered, residual beat stored, first stage of
+       the failing-position capture
+3      parts summed into the residual count, second stage of the capture
+4      decision (retire, PROGRAM, remap or fail)
+5      PROGRAM command written into the command FIFO
+=====  ========================================================================
+
+3.8 Retire
+----------
+
+A retiring slot pushes its row and status to the response FIFO, and the
+retire stalls while that FIFO is full. The slot is then freed, its line
+buffer slot returns to intake, and the matching counter (DONE, REMAPPED or
+FAILED) is incremented. A FAILED line also pushes the fail log, which never
+stalls the loop. Responses leave in retire order.
+
+4. Units
+========
+
+The units are listed below in data-flow order with their clocks and RTL
+modules. Each module is one file of the same name in ``rtl/``.
+
+=========================  ===========  ==================================  ====================
+Unit                       Clock        Function                            Modules
+=========================  ===========  ==================================  ====================
+host link                  host, core   valid/ready receive, two-line beat  pvce_host_link,
+                                        FIFO, whole-line commit, response   pvce_host_fifo
+                                        FIFO to the host
+intake                     core         64-bit parallel BCH encoder, slot   pvce_intake,
+                                        allocation, line buffer and parity  pvce_bch_encoder
+                                        writes, arrival queue
+loop controller            core         loop slots, schedule, same-row      pvce_loop,
+                                        hold, decisions, remap, replay      pvce_loop_slot,
+                                                                            pvce_remap,
+                                                                            pvce_loop_queue
+target and pointer fetch   core         line buffer and parity reads, row   pvce_fetch
+                                        alignment, pointer predecode
+CCS                        core         substitution, compare, popcount,    pvce_ccs,
+                                        residual store, failing-position    pvce_syndrome
+                                        capture, syndromes
+pulse builder              core         PROGRAM beats, spare-cell targets   pvce_pulse_builder
+                                        and masks
+media link                 core, media  command, write-beat and readback    pvce_media_link,
+                                        FIFOs, PHY sequencer, link          pvce_media_sequencer
+                                        bring-up
+registers                  APB, core    APB3 slave, handshake, register     pvce_regs,
+                                        file, fail log, pointer table port  pvce_apb_bridge,
+                                                                            pvce_regs_core,
+                                                                            pvce_fail_log,
+                                                                            pvce_ptr_port
+resets                     all          core reset release pipeline         pvce_core_reset
+=========================  ===========  ==================================  ====================
+
+The top module ``pvce`` instantiates the units, the six SRAM wrappers and the
+core reset logic. The following wrappers are the only way that the RTL
+reaches macros, clock gates and synchronizers.
+
+====================  ==========================================================
+Wrapper               Contents
+====================  ==========================================================
+pvce_sram_512x32      sky130_sram_2kbyte_1rw1r_32x512_8 with registered reads
+pvce_sram_256x32      sky130_sram_1kbyte_1rw1r_32x256_8 with registered reads
+pvce_clock_gate       sky130_fd_sc_hd__sdlclkp_4, test enable from scan_en
+pvce_sync             two-stage bit synchronizer with a reset value
+pvce_reset_sync       asynchronous assert, two-stage release, scan bypass
+pvce_async_fifo       Gray-pointer FIFO with its words behind clock gates
+====================  ==========================================================
+
+5. Memories
+===========
+
+5.1 Instances and port use
+--------------------------
+
+Every macro runs both ports on core_clk. lb0, lb1, ptr0, ptr1 and ptr2 are
+sky130_sram_2kbyte_1rw1r_32x512_8, and ps is sky130_sram_1kbyte_1rw1r_32x256_8.
+Port 0 reads and writes, and port 1 reads. The instances and their use are
+listed below.
+
+========  =================================  ==========================  ======================
+Instance  Contents                           Port 0                      Port 1
+========  =================================  ==========================  ======================
+lb0       line buffer, beat bits 31:0        intake writes               target reads
+lb1       line buffer, beat bits 63:32       intake writes               target reads
+ps        parity and row address             intake writes               parity and row reads
+ptr0      pointer rows, bits 31:0            remap writes, then APB      pointer fetch
+ptr1      pointer rows, bits 63:32           remap writes, then APB      pointer fetch
+ptr2      pointer rows, bits 95:64           remap writes, then APB      pointer fetch
+========  =================================  ==========================  ======================
+
+A read and a write of one address on the two ports in one cycle are never
+issued. The pointer port holds an APB write for one cycle when port 1 reads
+the same row, and a remap write delays an APB access by one cycle.
+
+5.2 Word maps
+-------------
+
+The line buffer holds 64 slots of eight beats. The address of a beat is
+slot x 8 + beat (slot 0 to 63, beat 0 to 7), and lb0 and lb1 hold its low and
+high halves. The parity store holds four words a slot at address slot x 4 + w,
+as listed below, where parity bit m is code bit 512 + m.
+
+====  ===========================
+w     Contents
+====  ===========================
+0     parity bits 31:0
+1     parity bits 63:32
+2     bits 15:0 parity bits 79:64
+3     row address
+====  ===========================
+
+The pointer table holds the 512 pointer rows of one bank at address row[8:0].
+
+5.3 Read timing
+---------------
+
+The macros have typical-corner Liberty views only and give read data about
+0.5 ns after the falling edge that follows the read edge. The wrapper
+registers the data at the macro edge with no logic in front of the register,
+and the logic uses it from the next rising edge on. A read issued with the
+enable high at edge E1 therefore has its data at the wrapper output from edge
+E2 on, held until the next read of that port. The budget of this path is in
+section 8.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The four clocks are asynchronous to each other. Their plan is given below.
+Setup uncertainty is 3% of the period and hold uncertainty is 50 ps.
+
+=========  =======  ================================  ====================  =========  ======
+Clock      Period   Source                            Registers (estimate)  Insertion  Skew
+=========  =======  ================================  ====================  =========  ======
+core_clk   12.0 ns  chip PLL, gated at the block      6,500 and 12 SRAM     3.5 ns     0.6 ns
+                    root by the power manager         clock pins
+host_clk   16.0 ns  fabric, gated likewise            1,300                 3.5 ns     0.6 ns
+media_clk  20.0 ns  forwarded by the PHY, stops       1,500                 3.0 ns     0.6 ns
+                    while the array is parked
+apb_clk    40.0 ns  register clock                    600                   3.5 ns     0.6 ns
+=========  =======  ================================  ====================  =========  ======
+
+The insertion and skew columns are caps. media_clk has the lower cap because
+its insertion is spent in the media interface budget (section 8).
+
+6.2 Modes
+---------
+
+There are two modes. In ``func`` every clock runs at its period and scan_en
+and scan_mode are 0. In ``shift`` all four clock ports carry the 25 MHz
+(40 ns) scan clock and scan_en and scan_mode are 1.
+
+6.3 Reset synchronizers
+-----------------------
+
+Each domain has one reset input, active low. Each reset asserts
+asynchronously and is released through a two-stage synchronizer in every
+domain that it reaches. In scan_mode the synchronizer is bypassed and the
+reset pin drives the tree. The table lists the synchronizers of each input.
+
+===========  ========================================================
+Reset        Synchronized into
+===========  ========================================================
+core_rst_n   core (release pipeline, section 6.4), host, media, APB
+host_rst_n   host
+media_rst_n  media, and the core half of the media link
+apb_rst_n    APB, and the core side of the APB handshake
+===========  ========================================================
+
+6.4 Core reset release pipeline
+-------------------------------
+
+The core reset tree spans both arms of the L. Its release is a pipeline: the
+synchronizer sits at the inside corner and feeds one release register per
+region. Each region register is cleared asynchronously by the synchronizer
+output and never by the pin, so the raw reset reaches only the synchronizer
+chain, as the sign-off crossing check requires. Assertion stays asynchronous
+through the synchronizer's own clear, every region leaves reset in the same
+cycle, and recovery is met at 12 ns without a longer clock tree. The regions
+are listed below.
+
+======  ==================================  ===================================
+Region  Place                               Logic
+======  ==================================  ===================================
+0       west arm, south                     host link core side, intake
+1       west arm, north                     registers, pointer port
+2       northeast arm                       media link core side
+3       inside corner                       loop, fetch, CCS, pulse builder
+======  ==================================  ===================================
+
+The scan_mode bypass mux sits after each region register, and the region
+registers are kept off the scan chains, so a shifted 0 never clears a region.
+A region leaves reset three core cycles after the pin rises (two synchronizer
+stages and the region register).
+
+6.5 Each reset alone
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset. The effect
+of each reset asserted alone is given below. State that must survive the reset
+of another domain (the committed line count, the link state seen by the loop)
+changes only in one-bit steps and is never loaded in the cycle in which that
+reset clears its source.
+
+**core_rst_n** clears the whole engine and the core halves of every link.
+Lines held in the engine are lost without a response. The effects outside the
+core domain are these.
+
+* Media. The core reset is synchronized into media_clk. The PHY sequencer
+  belongs to the media reset alone, so it keeps the PHY's burst framing. It
+  finishes a PROGRAM already accepted by the PHY with zero-mask beats and drops
+  by count the read beats still owed to posted READs. It clears the media
+  halves of the three media FIFOs synchronously and holds them clear until the
+  core reset has ended, its pointer synchronizers have flushed for three
+  media cycles and the PHY port is idle. link_up stays 0 meanwhile.
+* Host. host_req_ready is 0. The host FIFO pointers, which are in the core
+  reset domain, are cleared, and the beat count starts from zero after the
+  release. The rest of a line interrupted by the reset is dropped, because it
+  ends with host_req_last at a count other than 8.
+* APB. Accesses complete with PSLVERR while the core is in reset. After the
+  release the APB side completes one no-operation exchange with the core
+  before it takes the next access.
+
+**host_rst_n** drops the line being received. Every pointer and pointer
+synchronizer of the host FIFO, on both sides, belongs to the core reset
+domain, and the host reset only rewinds the host write position to the
+committed line count. Committed lines survive and are never overwritten.
+Pending responses are dropped by moving the response read pointer up to the
+synchronized write pointer, never by resetting it. The flush lasts until four
+host_clk cycles after the release, and a response that reaches the host side
+before it ends is dropped too.
+
+**media_rst_n** clears both halves of the three media FIFOs. Each half is
+asserted asynchronously and released in its own domain. link_up falls, and
+every active slot discards its step in flight. Its pulse count is set back to
+the PROGRAMs that a completed verify has seen, and it replays from a verify
+READ once link_up is 1 again. The replay READ decides again, so a lost pulse
+is sent again. A slot in a remap step sends its remap PROGRAM (the spare cells
+that differ) after the replay READ and then its final verify. The loop acts
+on the link state only through its synchronizer, and a decision made after
+the link went down is discarded by the replay. No accepted line is lost,
+duplicated or corrupted. The PHY must keep its port rule (PVCE interface and
+register map, section 4.3): while media_rst_n is asserted it abandons every
+accepted command and burst and returns no beat of a command accepted before
+the reset.
+
+**apb_rst_n** abandons the APB side and any access in flight. The request and
+acknowledge synchronizers reset to busy in both domains, so a stale
+acknowledge cannot complete a later access. After the release the APB side
+completes one no-operation exchange with the core, which absorbs any stale
+acknowledge, and accesses wait with apb_pready at 0 meanwhile. Configuration
+lives in the core domain and keeps its values.
+
+6.6 Minimum reset lengths
+-------------------------
+
+Each reset must stay asserted until every domain that it reaches has taken it
+through its synchronizer and finished the clears and handshakes that depend
+on it. Each chain counts one cycle for the phase of the assertion, the
+synchronizer stages and the flush or handshake steps, in the clock of each
+domain. The minimum is the longest chain rounded up to the next 100 ns. The
+chains are given below.
+
+===========  ==============================================================  ======  =======
+Reset        Longest chain                                                   Chain   Minimum
+===========  ==============================================================  ======  =======
+core_rst_n   APB side, 1 phase + 2 stages + 1 edge that ends the access and  316 ns  400 ns
+             drops the request (4 x 40 ns). Core side, 2 stages and the
+             acknowledge falling (3 x 12 ns). APB side, 1 phase + 2 stages
+             that see the acknowledge low (3 x 40 ns)
+host_rst_n   1 phase + 2 flush synchronizer stages + 1 edge that moves the   96 ns   100 ns
+             read pointer + 2 stages for a response pushed as the reset
+             fell (6 x 16 ns)
+media_rst_n  core side, 1 phase + 2 link_up stages + 6 cycles of the loop    108 ns  200 ns
+             pipeline, discarded by the replay (9 x 12 ns)
+apb_rst_n    APB side, 1 phase + 2 stages that load the reset values of the  120 ns  200 ns
+             acknowledge and interrupt synchronizers (3 x 40 ns)
+===========  ==============================================================  ======  =======
+
+The shorter chains of each reset run in parallel with the longest one. For
+core_rst_n the media chain is 1 phase, 1 edge that samples the link reset,
+1 edge that sets the hold and 1 edge that clears the FIFO halves
+(4 x 20 ns = 80 ns), and the host side drops host_req_ready at once. For
+media_rst_n the media side needs 1 phase and 2 stages (60 ns). For apb_rst_n a
+register command already issued in the core must answer while the core holds
+its acknowledge at busy. It answers within six core cycles, one of them for
+the phase (72 ns).
+
+The minimum lengths hold with core_clk, host_clk and apb_clk running. media_clk
+may be stopped during any reset. The media side clears asynchronously, and the
+synchronized core reset in the media domain stays asserted until two media_clk
+edges after the release, so the sequencer takes it when the clock restarts.
+
+6.7 Clock stops
+---------------
+
+A stopped clock needs no action. The other domains stall on full or empty
+FIFOs and resume, and traffic resumes within 16 cycles of the restarted
+domain. A stopped core clock with READs posted is safe, because the readback
+FIFO has room for every posted beat.
+
+7. Crossings
+============
+
+The crossings are listed below. Each is bounded by a set_max_delay with
+-ignore_clock_latency of 12.0 ns, one core period, and has a hold false path.
+The bound keeps the skew between the bits of a Gray pointer or a held word
+below the period of the fastest clock, so a sample never sees two steps of
+one pointer.
+
+=========================  ===================================================
+Crossing                   Scheme
+=========================  ===================================================
+host to core, line beats   asynchronous FIFO of two lines. The host side
+                           publishes a 2-bit Gray line count, whose upper bit
+                           is the wrap bit, one cycle after each line's last
+                           beat, and each side keeps its beat offset locally
+core to host, responses    asynchronous FIFO of 8 entries, Gray pointers
+core to media, commands    asynchronous FIFO (section 3.5)
+core to media, write       asynchronous FIFO of data and mask (section 3.5)
+beats
+media to core, readback    asynchronous FIFO under READ credits, no
+                           back-pressure (section 3.5)
+media to core, link state  two-stage synchronizer of the link-up bit
+APB to core and back       four-phase request and acknowledge with held data
+core to APB, interrupt     two-stage synchronizer of the interrupt level
+each reset input           reset synchronizer in each domain that it reaches
+=========================  ===================================================
+
+The host FIFO publishes lines, not beats, because a beat pointer published
+only at a last beat would move by 8 and change two Gray bits at once.
+
+8. Timing budgets
+=================
+
+The budgets are worked at the slow corner (ss, 1.60 V, 100 C) with 5%
+derates. Media ports are budgeted against media_clk at the pin, because the
+PHY is adjacent and forwards the clock. Host and APB ports are budgeted
+against the mean arrival of their clock at the port registers, because the
+fabric crosses the die.
+
+==========================  ==================================================
+Path                        Budget
+==========================  ==================================================
+media output                20.0 - 8.0 external - 0.6 uncertainty - 3.0
+                            insertion - 0.6 clock to Q - 1.0 buffer and wire
+                            = 6.8 ns of slack
+media input setup           20.0 - 8.0 = 12.0 ns plus the insertion of the
+                            capture clock
+media input hold            the minimum input delay is 0 at the pin, and the
+                            capture clock is late by its insertion, so each
+                            input needs that much delay
+host input and output       16.0 - 8.8 - 0.48 = 6.7 ns
+APB input and output        40.0 - 18.0 - 1.2 = 20.8 ns
+core register to register   12.0 - 0.36 = 11.64 ns before derates
+SRAM read to register       6.0 - 0.55 - 0.36 = 5.1 ns, for wire only
+==========================  ==================================================
+
+Every output comes straight from a register. Media outputs sit near the notch
+edges and host ports are registered next to the west edge.
+
+The media input hold repair is sized from the insertion, which is 1.2 to
+3.0 ns over the corners. The 67 media inputs (media_cmd_ready,
+media_wr_ready, media_rd_valid and media_rd_data) are budgeted at about
+300 delay cells. This repair and the 3.0 ns media_clk cap pull against each
+other, since a later clock needs more input delay.
+
+The SRAM read has half a cycle, 6.0 ns, from the falling edge to the wrapper
+register. The macro's 0.5 ns at typical is taken with a 10% derate for a
+typical-only view (0.55 ns), and the uncertainty is 0.36 ns. About 5.1 ns
+remain for wire, which is why the register sits at the macro edge with no
+logic in front of it. Every figure that rests on the typical-only SRAM views is
+an estimate.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The utilization is the area of standard cells, taps and macros over the area
+of the L-shaped core, and the target is 45%. The outline is derived from the
+estimates below.
+
+=============================================  ===========
+Item                                           Area
+=============================================  ===========
+standard cells after tree and repair           0.53 mm2
+taps                                           0.05 mm2
+5 x 2 kbyte macros (683.1 x 416.54 um each)    1.42 mm2
+1 x 1 kbyte macro (479.78 x 397.5 um)          0.19 mm2
+total                                          2.19 mm2
+=============================================  ===========
+
+The core therefore needs 2.19 / 0.45 = 4.87 mm2. The die is a 1.4:1
+rectangle of 2,850 x 2,036 um less a southeast notch of 998 x 814 um (35% of
+the width and 40% of the height), drawn as a rectilinear die and core with a
+10 um margin. The inside corner is at (1,852, 814). The core is
+2,830 x 2,016 um less the 998 x 814 um notch, that is 5.705 - 0.812 =
+4.89 mm2, so the estimated utilization is 44.8%. The outline is recomputed
+from the first synthesized area and fixed at RTL freeze.
+
+9.2 Macro placement
+-------------------
+
+In R0 the macros have port 0 data on the south face and port 0 control
+(addr0, csb0, web0, clk0) on the west face and the west end of the south
+face. Port 1 data and clk1 are on the north face, and addr1 and csb1 on the
+east face and the east ends of the north and south faces. The macros sit in
+two rows with the port that each side uses facing it. The first placement is
+given below (lower-left corner, um).
+
+=========  ============  ===========  ==============================================
+Macro      Place         Orientation  Faces
+=========  ============  ===========  ==============================================
+lb0        (100, 100)    R0           port 0 data south to the intake write stage,
+                                      port 1 data north to target fetch
+lb1        (863, 100)    R0           as lb0
+ps         (1100, 900)   R0           port 0 west and south toward intake, port 1
+                                      north and east toward the loop
+ptr0       (80, 1530)    MX           port 1 data south to pointer fetch, port 0
+                                      data north to the APB channel
+ptr1       (843, 1530)   MX           as ptr0
+ptr2       (1950, 1530)  MX           as ptr0
+=========  ============  ===========  ==============================================
+
+The channels between lb0 and lb1 and between ptr0 and ptr1 are 80 um
+(79.9 um with the macro width of 683.1 um). Each carries the control pins of
+two macros, addr0 on the west face of one and addr1 on the east face of the
+other, and the rows beside a macro are tapped. Soft blockages keep logic out of
+the channel mouths. Signals route on met1 to met4 only, so no signal crosses
+a macro.
+
+9.3 Logic regions and pins
+--------------------------
+
+The logic regions follow the data flow. The host link and intake lie along the
+west edge between the macro rows. The loop, CCS and pulse builder lie around
+the inside corner, and core logic in the northeast arm stays west of
+x = 2,300. Media logic lies along both notch edges near their inner ends. The
+APB logic lies in the north channel between ptr1 and ptr2.
+
+The pins are placed on the edges below.
+
+==============================================  =================================
+Pins                                            Edge
+==============================================  =================================
+host request and response                       west
+media command and read                          notch, east-facing edge
+media write                                     notch, south-facing edge
+APB, clocks, resets and scan                    north
+==============================================  =================================
+
+10. Clock, reset and power distribution
+=======================================
+
+10.1 Clock and reset trees
+--------------------------
+
+Clock and reset pins sit on the north edge above their logic. core_clk enters
+at x = 803 and runs a trunk down the ptr0 to ptr1 channel to a root near
+(800, 1,000) in the central band. media_clk enters at x = 1,880 and runs a
+1.2 mm trunk down to the inside corner, with a compact local tree along the
+notch edges. host_clk enters near the northwest corner and runs down the west
+channel, and apb_clk enters beside the APB logic.
+
+The core_clk pin sits at the head of the ptr0 to ptr1 channel because the
+longest route from there is about 3.0 mm (to the northeast arm), against
+about 3.6 mm from a pin above the inside corner. At 3.56 mm the route needs
+about 2.1 ns of trunk, and a gated leaf of 1.5 ns with the derate brings it
+to 3.8 ns, over the 3.5 ns cap. At 3.0 mm the trunk scales to about 1.8 ns,
+1.9 ns with the derate, which leaves about 1.6 ns for the leaf levels. That is
+not enough for a gated leaf with margin, so no clock gate sits on the
+farthest leaves. The media_clk cap of 3.0 ns also pays for its 1.2 mm trunk,
+so its local tree is kept compact next to the notch. The core reset tree
+follows the same trunk, with the release register of each region in that
+region (section 6.4).
+
+10.2 Power grid
+---------------
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
+Over the macros met5 runs across and is tied to the macros' met4 supply pins.
+The supply enters on the met5 strap ends at the block boundary, where the
+chip grid meets the block. The static drop must stay within 3% on each rail
+(VPWR and VGND) with 6 mW per SRAM, an estimate. In a hierarchy the drops of
+the levels add, so the 3% is shared between them. PVCE is one flat level and
+its own grid takes the whole limit at its boundary, and the controller grid
+that feeds the strap ends must fit its drop in the share that the controller
+keeps.
+
+11. Scan
+========
+
+There are eight chains, each within one clock domain, so no lockup latch is
+needed. Chains 0 to 4 are on core_clk, chain 5 on host_clk, chain 6 on
+media_clk and chain 7 on apb_clk (PVCE interface and register map,
+section 8). Chains are stitched by placement, and scan_out is tied to 0 in
+the RTL.
+
+scan_en drives the test enable of every clock gate, so every gated register
+shifts. scan_mode bypasses every reset synchronizer and, in the core, the
+release register of each region, so the reset pins drive the trees during
+shift. The region release registers are kept off the chains, and no chain ends
+on the first stage of a synchronizer.
+
+12. Size
+========
+
+The first estimate with ``LINES`` = 2 is given below. A loop slot is about
+3,000 cells.
+
+=========================================  ================
+Unit                                       Cells (estimate)
+=========================================  ================
+host link and responses                    4,500
+intake and queue                           4,000
+loop controller and 2 slots                7,000
+CCS                                        5,500
+fetch, pulse builder, remap capture        4,000
+media link                                 7,500
+registers and fail log                     3,000
+resets, clock gates                        500
+total                                      36,000
+=========================================  ================
+
+``LINES`` is set at the first synthesis to the value whose cell count comes
+nearest 36,000. From the estimate, ``LINES`` = 1 and 3 would give about 33,000
+and 39,000 cells. Every cell serves the function, and nothing is added or
+removed to reach the size. The first synthesized count is recorded here once
+it has been measured.
+
+=======  ==============================
+LINES    Cells (Yosys, first synthesis)
+=======  ==============================
+1        not yet synthesized
+2        not yet synthesized
+3        not yet synthesized
+=======  ==============================
+
+13. Verification
+================
+
+13.1 Reference model
+--------------------
+
+The Python reference model in ``model/`` computes the generator from the
+field, encodes lines, builds rows and pointer rows, substitutes, counts
+residuals, computes the syndromes directly and as the streamed hardware does,
+builds PROGRAM and remap beats, takes the decision of section 3.2 and runs
+lines against a PHY model with per-cell pulse thresholds and stuck cells. It
+also writes the test cases in ``tests/cases/``.
+
+13.2 Murphi models
+------------------
+
+The media link replay and the loop admission rules are model-checked in
+Murphi (rumur) before the loop and link RTL is written. ``make model`` runs
+them outside CI. Both are cut to the smallest size at which requests collide:
+two slots, three lines, and two beats per burst in place of ten. The models
+and their checks are listed below.
+
+===============  =========================================  ===================================
+Model            Scope                                      Invariants
+===============  =========================================  ===================================
+media_link       command, write-beat and readback FIFOs,    verify reads only its own burst,
+                 PHY, loop replay, media resets and a core  PROGRAM bursts framed, pulse count
+                 reset alone, pulse limit 1                 counts only applied pulses, remap
+                                                            verified after its remap pulse,
+                                                            each line in exactly one slot
+loop_pipeline    admission, same-row hold, bank rule,       one row never twice in the loop,
+                 command order, READ credits, retire        one row completes in arrival order,
+                 stall, per core cycle                      admission in arrival order, each
+                                                            line in exactly one slot, readback
+                                                            FIFO never overrun, credits match
+                                                            posted beats
+===============  =========================================  ===================================
+
+Both models also check for deadlock. They leave out the data values, the code
+and the residual count, so every decision is a free choice. Bursts are cut to
+two beats and the loop pipeline to two cycles. The other clocks are free
+interleavings rather than periods, and each reset is assumed longer than the
+synchronizers that it must pass (section 6.6). Each counterexample becomes a
+testbench run.
+
+13.3 Testbench runs
+-------------------
+
+The self-checking testbench in ``tb/`` is written from this specification and
+the interface document alone. Its PHY model holds each cell's pulse threshold
+and stuck cells. The runs are listed below with their results.
+
+=====  ============================================================  ========
+Run    Scenario                                                      Result
+=====  ============================================================  ========
+1      sustained workload, lines_per_iteration and power activity    not run
+2      random stops of each clock                                    not run
+3      media reset in every cycle of PROGRAM 8 and of the remap      not run
+       pulse
+4      core reset in every cycle of a PROGRAM burst, a READ return   not run
+       and a host line
+5      each reset alone and all together at minimum length, from a   not run
+       random start state, with an access in the first cycle after
+       each reset
+6      host reset with the host FIFO full and responses pending      not run
+7      APB reset with core_clk stopped mid-handshake                 not run
+8      host_clk and core_clk ratios swept                            not run
+9      remap and pointer loads into beats 0, 8 and 9                 not run
+10     failure, syndromes of errors at degree 0, 591 and between     not run
+11     same-row ordering and bank miss                               not run
+12     register map                                                  not run
+=====  ============================================================  ========
+
+13.4 Sign-off
+-------------
+
+The design is signed off with::
+
+    signoff run signoff/pvce.toml
+
+in the modes ``func`` and ``shift`` at the default corners. The project's own
+scripts cover the scan shift, the four-state reset simulation, the loop bound,
+the resume time, skew and insertion per domain, and the floorplan checks
+(utilization over the L, keep-outs, pin sides, macro orientation, chains and
+routing layers).
