@@ -11,9 +11,26 @@ LOG_DIR    = $(BUILD_DIR)/logs
 RUN_TIME   = /usr/bin/time -f "$@ %e s %M kB" -a -o $(BUILD_DIR)/run_times.txt
 OR_RUN     = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan early clean-flow
+.PHONY: all synth floorplan pdn place ci-flow check-floorplan early clean-flow FORCE
 
 all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its sources changes, not their dates.
+STAMPS = $(BUILD_DIR)/stamps
+
+SOURCES_views     = flow/macro_views.py flow/settings.mk
+SOURCES_synth     = flow/synth.tcl flow/abc.script flow/synth_report.py flow/settings.mk $(RTL_FILES)
+SOURCES_floorplan = flow/floorplan.tcl flow/scan_replace.tcl flow/common.tcl flow/settings.mk constraints/*.sdc constraints/*.tcl
+SOURCES_pdn       = flow/pdn.tcl
+SOURCES_gpl       = flow/global_place.tcl flow/scan_stitch.tcl
+SOURCES_place     = flow/place.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@python3 scripts/stamp.py $@ $(SOURCES_$*)
 
 # ------------------------------------------------------------------------------
 # Flow
@@ -21,30 +38,93 @@ all: place
 
 MACRO_VIEWS = $(foreach m,$(SRAM_MACROS),$(BUILD_DIR)/lib/$(m).lib $(BUILD_DIR)/lib/$(m).lef)
 
-$(MACRO_VIEWS) &: flow/macro_views.py
+$(MACRO_VIEWS) &: $(STAMPS)/views.sha
 	mkdir -p $(BUILD_DIR)/lib
 	python3 flow/macro_views.py --sram-dir $(SRAM_DIR) --out $(BUILD_DIR)/lib $(SRAM_MACROS)
 
-$(BUILD_DIR)/synth.v: flow/synth.tcl flow/abc.script flow/settings.mk $(RTL_FILES) $(MACRO_VIEWS)
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sha $(MACRO_VIEWS)
 	mkdir -p $(LOG_DIR)
 	$(RUN_TIME) $(YOSYS) -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/floorplan.odb: flow/floorplan.tcl flow/scan_replace.tcl flow/common.tcl $(BUILD_DIR)/synth.v $(FLOW_SDC)
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD_DIR)/synth.v
 	$(RUN_TIME) $(OR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/pdn.odb: flow/pdn.tcl $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.sha $(BUILD_DIR)/floorplan.odb
 	$(RUN_TIME) $(OR_RUN) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/global_place.odb: flow/global_place.tcl flow/scan_stitch.tcl $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/global_place.odb: $(STAMPS)/gpl.sha $(BUILD_DIR)/pdn.odb
 	$(RUN_TIME) $(OR_RUN) flow/global_place.tcl 2>&1 | tee $(LOG_DIR)/global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/place.odb: flow/place.tcl $(BUILD_DIR)/global_place.odb
+$(BUILD_DIR)/place.odb: $(STAMPS)/place.sha $(BUILD_DIR)/global_place.odb
 	$(RUN_TIME) $(OR_RUN) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn:       $(BUILD_DIR)/pdn.odb
 place:     $(BUILD_DIR)/place.odb
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing, finish and views
+# ------------------------------------------------------------------------------
+
+.PHONY: cts grt route finish gds views clock-report
+
+export HOLD_MARGIN_NS       ?= 0.12
+export ROUTE_SETUP_FLOOR_NS ?= -0.10
+export ROUTE_HOLD_FLOOR_NS  ?= -0.02
+ROUTE_THREADS              ?= 8
+
+SOURCES_cts    = flow/cts.tcl flow/figures.tcl
+SOURCES_grt    = flow/route.tcl flow/figures.tcl
+SOURCES_route  = flow/route.tcl
+SOURCES_finish = flow/finish.tcl
+SOURCES_gds    = flow/gds.py
+SOURCES_hand   = flow/views.tcl
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha $(BUILD_DIR)/place.odb
+	$(RUN_TIME) $(OR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha $(BUILD_DIR)/cts.odb
+	$(RUN_TIME) env ROUTE_STAGE=global $(OR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/grt.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/grt.odb
+	$(RUN_TIME) env ROUTE_STAGE=detail THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl 2>&1 \
+	    | tee $(LOG_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/route.odb
+	$(RUN_TIME) $(OR_RUN) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha $(BUILD_DIR)/final.def
+	$(RUN_TIME) klayout -b -r flow/gds.py -rd def=$(BUILD_DIR)/final.def -rd out=$@ \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(foreach m,$(SRAM_MACROS),$(BUILD_DIR)/lib/$(m).lef)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)" \
+	    -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt 2>&1 | tee $(LOG_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# One session for each corner, so that each view holds only its own delays.
+VIEWS = $(BUILD_DIR)/views
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
+             $(foreach c,slow fast,$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c).spef)
+
+$(VIEW_FILES) &: $(STAMPS)/hand.sha $(BUILD_DIR)/final.odb
+	mkdir -p $(VIEWS)
+	$(RUN_TIME) env VIEW_STEP=abstract $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in slow fast; do \
+	    env VIEW_STEP=timing VIEW_CORNER=$$corner $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+cts:    $(BUILD_DIR)/cts.odb
+grt:    $(BUILD_DIR)/grt.odb
+route:  $(BUILD_DIR)/route.odb
+finish: $(BUILD_DIR)/final.odb
+gds:    $(BUILD_DIR)/final.gds
+views:  $(VIEW_FILES)
+
+# Skew and insertion of every domain at each corner, from the routed database
+clock-report: $(BUILD_DIR)/route.odb
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
+	    | tee $(LOG_DIR)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -64,3 +144,26 @@ ci-flow: $(BUILD_DIR)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+
+.PHONY: bench model-test model ci signoff
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+# The signoff command exits 0 on PASS, OPEN and PARTIAL, 1 on FAIL.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+include model/murphi/model.mk
+
+# What CI runs on every landing.
+ci: model-test bench ci-flow
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

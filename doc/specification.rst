@@ -223,8 +223,17 @@ whose spare cell differs from the target of its code bit, and beats 1 to 9
 have mask 0. One final verify follows, and a count above BUDGET there retires
 the line FAILED with the syndromes of that verify.
 
-The failing positions are captured by a two-stage pipeline during the compare
-stream of every verify, so the remap pulse also meets the loop bound.
+Every verify writes its failing code bits (including those that a spare cell
+replaces) into the slot's residual store. After a remap decision the remap
+unit scans that store, 64 code bits per word and one failing bit per cycle in
+ascending code-bit order, assigns the pointers and reads each new pointer's
+target bit from the line buffer or the parity store. The decision is made in
+cycle 4 and the remap PROGRAM command is pushed in cycle 5, so the remap also
+meets the loop bound, while its write beats follow up to about 22 cycles
+later. Only one remap runs at a time. A separate capture pipeline during the
+stream, as first planned, would have cost about 6,700 cells for beats that are
+not needed before then. The slot posts its final READ only once the new
+pointer row is loaded.
 
 3.5 Scheduling and READ credits
 -------------------------------
@@ -286,21 +295,42 @@ Syndromes finish after the decision, because only a failed line needs them.
 3.7 Pipeline detail
 -------------------
 
-The stages of the loop bound in the plan are listed below. Cycle 0 is the
-edge at which the last readback beat is popped.
+The implemented stages of the loop bound are listed below. Cycle 0 is the
+edge at which the last readback beat is popped. A beat is popped only when its
+prefetched target beat is at the head of the compare buffer.
 
 =====  ========================================================================
 Cycle  Step
 =====  ========================================================================
-0      last beat popped from the inbound FIFO into its register
-1      substitution (pointers predecoded per beat) and compare with the
-       prefetched target beat
-2      four 16-bit popcounts registered, residual beat stored, first stage of
-       the failing-position capture
-3      parts summed into the residual count, second stage of the capture
-4      decision (retire, PROGRAM, remap or fail)
-5      PROGRAM command written into the command FIFO
+0      readback beat, target beat, pointer predecode and (beat 0) spare cells
+       registered
+1      substitution and compare over the code bits
+2      four 16-bit popcounts registered, failing bits written to the residual
+       store, syndrome beat weights registered
+3      sum into the line's residual count, one Horner step of the syndromes
+4      decision registered in the slot, syndromes multiplied by alpha^(-40j)
+5      PROGRAM command pushed into the command FIFO, fail log pushed
 =====  ========================================================================
+
+The syndromes are computed from the failing-bit word (substituted readback
+XOR target) instead of the substituted readback. The two are equal because the
+target is a codeword.
+
+The line buffer and parity store read ports are shared by all slots. Their
+priority is: remap target-bit reads, the admission read of the row word,
+PROGRAM target beats, then the compare prefetch. Both target buffers hold four
+beats counted with reads in flight, so each stream runs at one beat per cycle,
+and what waits is the pop from the readback FIFO, which has room for every
+posted beat.
+
+A media reset is seen by the loop as link_up falling. While link_up is 0 the
+loop pushes and pops nothing and flushes its media-side queues and pipelines.
+Every slot that waited on a READ, a verify or a PROGRAM push returns to wait
+for a READ, and a PROGRAM not yet seen by a completed verify stops counting.
+A remapped slot replays as verify READ, spare-only PROGRAM built from that
+compare, and final verify. The replay verify always leads to that PROGRAM,
+even when its count is within BUDGET. Slots that are loading, retiring or
+scanning for a remap carry on.
 
 3.8 Retire
 ----------
@@ -824,18 +854,24 @@ total                                      36,000
 =========================================  ================
 
 ``LINES`` is set at the first synthesis to the value whose cell count comes
-nearest 36,000. From the estimate, ``LINES`` = 1 and 3 would give about 33,000
-and 39,000 cells. Every cell serves the function, and nothing is added or
-removed to reach the size. The first synthesized count is recorded here once
-it has been measured.
+nearest 36,000. Every cell serves the function, and nothing is added or
+removed to reach the size. The counts below come from a flat Yosys mapping to
+the typical Liberty with the default, area-oriented ABC script, before scan
+and repair (run record ``runs/lines_choice.rst``).
 
-=======  ==============================
-LINES    Cells (Yosys, first synthesis)
-=======  ==============================
-1        not yet synthesized
-2        not yet synthesized
-3        not yet synthesized
-=======  ==============================
+=======  ======  ==================
+LINES    Cells   Distance to 36,000
+=======  ======  ==================
+1        30,278  -5,722
+2        33,717  -2,283
+3        38,252  +2,252
+=======  ======  ==================
+
+Values 2 and 3 lie equally far from the estimate, within what a change of
+synthesis settings moves, so ``LINES`` stays at the planned 2. With ``LINES``
+= 1 each media iteration would complete one line, below the required 1.9. The
+flow's own synthesis maps for delay at 12.0 ns and gives about 52,000 cells,
+of which about a fifth are buffers and inverters added for speed.
 
 13. Verification
 ================
@@ -881,6 +917,20 @@ two beats and the loop pipeline to two cycles. The other clocks are free
 interleavings rather than periods, and each reset is assumed longer than the
 synchronizers that it must pass (section 6.6). Each counterexample becomes a
 testbench run.
+
+The first link model run showed that the loop must pop the readback FIFO only
+while it sees link_up. Beats that the sequencer pushed between a core reset
+and its own reaction to it can still sit in the FIFO when the core is
+released. The rule was added to the model and the RTL. The runs also showed
+that the sequencer's zero-mask finish and its count of dropped read beats
+must cover every command that it had passed to the PHY before it saw the core
+reset, and that without the zero-mask finish the PHY hangs instead of
+shifting later bursts. At ``LINES`` = 2 the READ credit never stalls a READ,
+because each slot has at most one READ posted, and it is kept as a guard.
+
+The media link model reached 15,885,128 states in 120 s and the loop model
+67,081 states in 1 s, both on two threads, with no error. Every invariant was
+shown to fail once on a variant with its rule removed.
 
 13.3 Testbench runs
 -------------------
