@@ -61,7 +61,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stops +seed=2",
+      "+test=resets +seed=3",
+      "+test=minreset +seed=4",
+      "+test=remap +seed=5",
+      "+test=order +seed=6",
+      "+test=review_media +seed=7",
+      "+test=review_core +seed=8",
+      "+test=review_host +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

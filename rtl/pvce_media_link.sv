@@ -44,7 +44,7 @@ module pvce_media_link #(
     localparam int CMD_DEPTH_LOG2 = (LINES <= 2) ? 2 : 3;
 
     logic        media_side_rst_n;
-    logic        link_rst_in_n;
+    logic        core_rst_media_n;
     // The sequencer samples this reset once as data to learn of a core reset
     /* verilator lint_off SYNCASYNCNET */
     logic        link_rst_n;
@@ -85,14 +85,16 @@ module pvce_media_link #(
         .rst_out_n (media_side_rst_n)
     );
 
-    assign link_rst_in_n = media_rst_n & core_rst_n;
-
     pvce_reset_sync u_link_reset (
         .clk       (media_clk),
-        .rst_in_n  (link_rst_in_n),
+        .rst_in_n  (core_rst_n),
         .scan_mode (scan_mode),
-        .rst_out_n (link_rst_n)
+        .rst_out_n (core_rst_media_n)
     );
+
+    // The two pins are combined only after their synchronizers. A gate on the
+    // raw pins is not re-evaluated by the simulator when the bench drives them.
+    assign link_rst_n = media_side_rst_n & core_rst_media_n;
 
     // The core halves also reset with the media pin, so both halves of every
     // FIFO start from zero after a media reset.

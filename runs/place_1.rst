@@ -64,3 +64,17 @@ lock, exceptions, constrained, sdc and placement (taps) in both modes.
 The clock tree, routing, parasitic extraction and the fast corner after the
 tree were not run. The picture ``runs/place.png`` shows this placement, each
 unit in its own colour (grey cells are repair buffers and small units).
+
+4. Floorplan check on a bad input
+=================================
+
+``scripts/check_floorplan.py`` was run once on a copy of this database with
+four defects made by hand: ptr0 turned to R0 and moved, host_rsp_valid moved
+to the north edge, and one scan input of chain 5 disconnected. It exited with
+status 1 and printed::
+
+    FAIL  macro     ptr0  R0 ... orientation R0, away from the plan, top edge 2363.140 not 0.8 um above a multiple of 6.9, outside the die
+    FAIL  keep-out  855 cells within 10 um of a macro ...
+    FAIL  pins      ... host_rsp_valid on north met2 (planned west)
+    FAIL  scan      ... chain 5: last flop does not reach scan_out[5]
+    FLOORPLAN FAIL (4 checks)
