@@ -41,8 +41,8 @@ f67ca16 for the placement figures.
 | pin sides, macro orientation, keep-outs | as the floorplan | `scripts/check_floorplan.py` passes | place-1 |
 | signal layers | met1 to met4 | not yet (not routed) | |
 | static IR drop at 6 mW per SRAM | <= 3% per rail | not yet | |
-| lines per media iteration | >= 1.9 | see runs/bench.rst | bench |
-| resume after a clock restart | <= 16 cycles | see runs/bench.rst | bench |
+| lines per media iteration | >= 1.9 | 1.995 | runs/bench.rst |
+| resume after a clock restart | <= 16 cycles | met in every checked restart of the stops run | runs/bench.rst |
 | cell count | about 36,000 | 33,717 (area mapping, LINES = 2) | runs/lines_choice.rst |
 
 ## Layout of the repository
