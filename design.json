@@ -69,7 +69,8 @@
       "+test=order +seed=6",
       "+test=review_media +seed=7",
       "+test=review_core +seed=8",
-      "+test=review_host +seed=9"
+      "+test=review_host +seed=9",
+      "+test=stress +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
