@@ -257,7 +257,8 @@ The fields behave as follows.
 Firmware changes the bank in this order: it sees BANK_MISS, waits until
 STATUS.LOOP_EMPTY is 1, writes the 512 pointer rows of the new bank, writes
 BANK, and clears BANK_MISS. Admission resumes in the cycle after BANK matches
-the head line's bank.
+the head line's bank. A miss of the next line can arrive as soon as BANK is
+written, so firmware reads STATUS.BANK_WAIT again after clearing BANK_MISS.
 
 6. Resets and clock stops
 =========================
@@ -287,6 +288,16 @@ apb_rst_n    200 ns      abandons the access in flight. Configuration in the
                          the release waits until the core side has completed
                          a no-operation exchange.
 ===========  ==========  ====================================================
+
+During a core reset the engine's outputs behave as follows. host_rsp_valid
+may fall without the response being taken, because the response is cleared
+with the engine. media_cmd_valid, media_cmd_op and media_cmd_row may change,
+and commands sent up to 6 media_clk cycles after core_rst_n falls may still
+belong to cleared lines. A PROGRAM that the PHY accepted before the reset is
+finished with write beats of mask 0 from the sixth media_clk cycle on, and
+media_wr_valid stays 1 until its tenth beat. A beat offered on host_req in
+the first host_clk cycle after a host or core reset ends is taken within
+3 host_clk cycles.
 
 Any clock may be stopped at any time and restarted later. The other domains
 stall on full or empty FIFOs and resume, and traffic resumes within 16 cycles

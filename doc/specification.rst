@@ -936,29 +936,45 @@ shown to fail once on a variant with its rule removed.
 -------------------
 
 The self-checking testbench in ``tb/`` is written from this specification and
-the interface document alone. Its PHY model holds each cell's pulse threshold
-and stuck cells. The runs are listed below with their results.
+the interface document alone. Its PHY model holds each cell's value, pulse
+threshold and stuck state, abandons accepted commands on a media reset and
+checks the burst framing. Its scoreboard checks that every committed line is
+answered once, that DONE and REMAPPED rows read back within BUDGET through the
+pointer table, and that FAILED lines appear in the fail log with the right
+syndromes. At start-up every run checks the bench's own encoder, syndromes,
+counts, PROGRAM beats and remap against the model's cases in ``tests/cases``.
+The runs are listed below.
 
-=====  ============================================================  ========
-Run    Scenario                                                      Result
-=====  ============================================================  ========
-1      sustained workload, lines_per_iteration and power activity    not run
-2      random stops of each clock                                    not run
-3      media reset in every cycle of PROGRAM 8 and of the remap      not run
-       pulse
-4      core reset in every cycle of a PROGRAM burst, a READ return   not run
-       and a host line
-5      each reset alone and all together at minimum length, from a   not run
-       random start state, with an access in the first cycle after
-       each reset
-6      host reset with the host FIFO full and responses pending      not run
-7      APB reset with core_clk stopped mid-handshake                 not run
-8      host_clk and core_clk ratios swept                            not run
-9      remap and pointer loads into beats 0, 8 and 9                 not run
-10     failure, syndromes of errors at degree 0, 591 and between     not run
-11     same-row ordering and bank miss                               not run
-12     register map                                                  not run
-=====  ============================================================  ========
+=================  ============================================================
+Run                Scenario
+=================  ============================================================
+workload           sustained traffic at the nominal periods, prints
+                   lines_per_iteration, gives the power activity
+stops              random stops and restarts of every clock and random media
+                   resets, with the 16-cycle resume check
+resets             each reset alone in mid-traffic, then an access in the first
+                   cycle after it
+minreset           each reset at its minimum length, alone and together, from a
+                   random start, swept over the cycles of host commits,
+                   responses, APB handshakes and media transfers
+remap              remap with pointers into beats 0, 8 and 9, the retire rule,
+                   failures with syndromes at degree 0 and 591, budget 0 and
+                   limits 0 and 15
+order              same-row ordering, bank miss and pointer load, register map
+review_media       media reset in every cycle of PROGRAM 8 and of the remap
+                   pulse (R1)
+review_core        core reset in every cycle of a PROGRAM burst and a READ
+                   return (R2, N2)
+review_host        host reset with the FIFO full and responses pending (R13),
+                   APB reset with core_clk stopped (R10, N5), the line
+                   acceptance rule after each reset (N1)
+stress             mixed DONE, REMAPPED and FAILED lines under back-pressure
+=================  ============================================================
+
+The bench does not check the scan shift, the six-cycle loop bound other than
+through lines_per_iteration, admission order between different rows, a bank
+change with lines in flight, or LINES values other than 2. These are listed
+as open in the README. Results are kept in ``runs/bench.rst``.
 
 13.4 Sign-off
 -------------
