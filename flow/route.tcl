@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------------------
+# route.tcl    global and detailed routing of pvce
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/figures.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+# ROUTE_STAGE picks the stage: global reads cts.odb, detail reads grt.odb.
+set stage $::env(ROUTE_STAGE)
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Only met1 to met4 carry signals, since met5 holds the straps. Thinned
+# lower layers keep the detailed router out of the crowded pin rows.
+proc routing_setup {} {
+    set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+        -clock $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+    #                                    layer  adjustment
+    set_global_routing_layer_adjustment  met1   0.45
+    set_global_routing_layer_adjustment  met2   0.35
+    set_global_routing_layer_adjustment  met3   0.10
+    set_global_routing_layer_adjustment  met4   0.10
+}
+
+if {$stage eq "global"} {
+    load_stage $build/cts.odb
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    routing_setup
+
+    # The tree's non-default rules are taken off. The router otherwise drops
+    # them one net at a time in congested tiles, rerouting after each, which
+    # took 17 minutes against 3.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    # Overflow stops the run here, so detailed routing never starts on it.
+    global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+    estimate_parasitics -global_routing
+    stage_figures grt
+
+    # Diodes for the long nets, the SRAM inputs among them
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    check_placement -verbose
+
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+    foreach corner {slow fast} {
+        foreach clock {core_clk host_clk media_clk apb_clk} {
+            report_checks -path_delay max -path_group $clock -scenes $corner -format end \
+                -group_path_count 5 > $reports/grt_setup_${clock}_$corner.txt
+            report_checks -path_delay min -path_group $clock -scenes $corner -format end \
+                -group_path_count 5 > $reports/grt_hold_${clock}_$corner.txt
+        }
+    }
+    stage_figures antenna
+
+    # Detailed routing starts only from nearly met timing.
+    set setup [functional_setup slow]
+    set hold  [sta::worst_slack_cmd min]
+    if {$setup < $::env(ROUTE_SETUP_FLOOR_NS) || $hold < $::env(ROUTE_HOLD_FLOOR_NS)} {
+        write_db $build/grt_held.odb
+        error [format "route: setup %.3f ns or hold %.3f ns below the floor (%s, %s); grt_held.odb written" \
+            $setup $hold $::env(ROUTE_SETUP_FLOOR_NS) $::env(ROUTE_HOLD_FLOOR_NS)]
+    }
+    save_stage grt
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+if {$stage eq "detail"} {
+    load_stage $build/grt.odb
+    routing_setup
+
+    # The layer range comes from set_routing_layers, met1 to met4.
+    detailed_route \
+        -output_drc $reports/route_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+
+    # The database is written before extraction, which drops the router's patches.
+    save_stage route
+
+    check_antennas -report_file $reports/route_antenna.txt
+    extract_corners route
+    stage_figures route
+}
