@@ -77,3 +77,35 @@ The control draw's survivors were the spare-cell value update condition
 (pvce_loop_slot.sv:288), the port-1 clash term of the pointer port
 (pvce_ptr_port.sv:49), the remap start condition (pvce_remap.sv:141) and a
 compare-buffer register without reset (pvce_fetch.sv:183).
+
+3. Directed bench
+=================
+
+A second bench, ``tb/pvce_directed_tb.sv`` (runs pointers, remap and
+responses, about 0.6 s together), checks every PROGRAM's data and mask
+exactly, spare pointers on every position class of a beat, a remap that must
+use pointer 7 with pointer rows read back by APB, and responses held behind
+long host_rsp_ready stalls. With it the draw over all modules caught 25 of 30
+(26 needed), and the control draw passed. It caught the pulse builder's
+position compare (pvce_pulse_builder.sv:110) and the response stage
+(pvce_host_link.sv:111). The mutant run was made before a last tidy of the
+bench (one unused variable removed), and was not repeated on the final file.
+
+The survivors that remain are listed below with the reason found by
+reading. None of them was removed by a change of the design.
+
+==============================  =============================================
+Place                           Reason
+==============================  =============================================
+pvce_remap.sv:158               pointer 7 is always assigned last, so a stale
+                                flag for it is never read; looks unobservable
+pvce_loop_queue.sv:44           one entry of the PROGRAM target buffer; a
+                                deeper backlog with that data bit at 0 is the
+                                next test to write
+pvce_core_reset.sv:42           acts only with scan_mode = 1
+pvce_reset_sync.sv:27           only shortens the APB reset release into the
+                                core by two cycles, invisible at the ports in
+                                a zero-delay simulation
+pvce_async_fifo.sv:134          off-by-one fill count of the command FIFO,
+                                which never fills with two slots
+==============================  =============================================

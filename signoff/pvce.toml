@@ -71,3 +71,12 @@ name   = ["lb0.u_macro/addr0*", "lb0.u_macro/addr1*", "lb0.u_macro/wmask0*",
           "ptr1.u_macro/addr0*", "ptr1.u_macro/addr1*", "ptr1.u_macro/wmask0*",
           "ptr2.u_macro/addr0*", "ptr2.u_macro/addr1*", "ptr2.u_macro/wmask0*"]
 reason = "the SRAM Liberty gives these pins a 0.04 ns slew limit that no kit cell meets; they are held to the SDC's 0.75 ns limit instead"
+
+# ------------------------------------------------------------------------------
+# Directed bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "pvce_directed_tb"
+files    = ["tb/pvce_directed_tb.sv"]
+plusargs = ["+test=pointers", "+test=remap", "+test=responses"]
