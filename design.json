@@ -70,7 +70,8 @@
       "+test=review_media +seed=7",
       "+test=review_core +seed=8",
       "+test=review_host +seed=9",
-      "+test=stress +seed=10"
+      "+test=stress +seed=10",
+      "+test=backpressure +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. bench.rst    first passing bench and the first mutant draw
+.. bench.rst    bench runs and mutant draws
 .. ----------------------------------------------------------------------------
 
 ==================================
@@ -109,3 +109,99 @@ pvce_reset_sync.sv:27           only shortens the APB reset release into the
 pvce_async_fifo.sv:134          off-by-one fill count of the command FIFO,
                                 which never fills with two slots
 ==============================  =============================================
+
+
+4. Main bench alone over the mutant bars
+========================================
+
+The tests of the directed bench were moved into ``tb/pvce_tb.sv``, so that
+the design's own bench carries the bars at a release. The directed bench and
+its ``[[extra_bench]]`` entry were removed. The changes are listed below.
+
+===================  =========================================================
+Run                  Added
+===================  =========================================================
+backpressure         new run (seed 11). With media_wr_ready low for 30 to 89
+                     media cycles at a time: spare pointers on every even
+                     position of beats 1 to 8 with the spare cell and the odd
+                     cell above it wrong, and remaps in both slots that must
+                     take pointer 7. Then responses behind host_rsp_ready
+                     stalls of 40 to 199 host cycles, and twelve lines with
+                     host_rsp_ready held at 0, which must stop retires with
+                     STATUS.LOOP_EMPTY at 0 until the host takes a response
+order                the scan_mode bypass with scan_en at 0: every reset
+                     released with scan_mode at 1, four lines and one core
+                     reset, then back to the functional mode
+review_core          six core resets after a READ whose beats the PHY holds
+                     back for 36 to 50 media cycles, so they arrive after the
+                     release and must be dropped by count
+all runs             a remap PROGRAM must carry the whole target row as data,
+                     not only under its mask (PVCE specification, section 3.4)
+===================  =========================================================
+
+The PHY model and the host driver gained the long stall patterns and a
+shortest READ delay. They draw no random numbers while they are off, so the
+stimulus of the other runs is unchanged. The READ delay of review_core is set
+through a task, because Verilator 5.046 lost the two writes when
+test_review_core made them directly, and the runs then kept the default delay.
+
+``signoff run signoff/pvce.toml --only mutants`` (162 s) then gave the
+figures below.
+
+=====================================  ==============  ==============
+Draw                                   Before          After
+=====================================  ==============  ==============
+all modules, with the directed bench   25 of 30        bench removed
+all modules, main bench alone          23 of 30        26 of 30
+control logic, main bench alone        17 of 20        17 of 20
+=====================================  ==============  ==============
+
+The run backpressure catches the response stage (pvce_host_link.sv:111) and
+the position compare of the pulse builder (pvce_pulse_builder.sv:110), and
+order catches the scan_mode bypass of the core reset (pvce_core_reset.sv:42).
+The bar of 26 is met with no margin.
+
+Each new check was seen to fail on a faulty copy of the RTL in a scratch
+folder, or on a bench copy with a changed input.
+
+==========================================  ==============  =====================================
+Fault                                       Run             Result
+==========================================  ==============  =====================================
+stale READ beats pushed as readback         review_core     PROGRAM beats do not match
+retire taken with the response FIFO full    backpressure    STATUS shows an empty loop, lines
+                                                            unanswered
+fresh spare data sent only where masked     backpressure,   remap PROGRAM does not match (the
+                                            remap           bench before the change passed)
+spare-position neighbour cells needing      backpressure    lines take 2 PROGRAMs, 1 expected
+two pulses (bench input)
+==========================================  ==============  =====================================
+
+The survivors are listed below. The reason given in section 3 for
+pvce_loop_queue.sv:44 was wrong and is corrected here.
+
+==============================  ====================================================
+Place                           Reason
+==============================  ====================================================
+pvce_remap.sv:158               pointer 7 is the last one that a remap can take,
+                                because every failing bit takes one free pointer and
+                                a remap needs a count no larger than the free
+                                pointers, so no later assignment clears its flag
+pvce_loop_queue.sv:44           the shift from entry 3 of the PROGRAM target buffer
+                                needs four beats in it. With two slots at most two
+                                PROGRAMs, 20 beats, are on their way. 16 fit in the
+                                beat FIFO and two in the pulse builder, so the
+                                buffer holds at most two (the most seen in any run)
+pvce_async_fifo.sv:134          the command FIFO of four entries never fills, as
+                                each slot has at most one PROGRAM and one READ in
+                                it, so only an off-by-one full flag changes
+pvce_reset_sync.sv:27           the bypassed synchronizer releases the core side of
+                                the APB handshake two core cycles early, which the
+                                APB side, on its own slower synchronizer, never sees
+==============================  ====================================================
+
+The control draw keeps its three survivors (pvce_loop_slot.sv:288,
+pvce_ptr_port.sv:49, pvce_fetch.sv:183). The bench was not run at gate level,
+as no final netlist exists yet.
+
+The eleven runs took 26 s in the bench check, and the workload run still
+prints ``FIGURE lines_per_iteration 1.995``.

@@ -473,6 +473,9 @@ module pvce_tb;
   bit      host_abandon_on_reset;
   bit      host_reset_seen;
   bit      host_rsp_hold;
+  bit      rsp_stall_long;
+  bit      rsp_run_high;
+  int      rsp_run_left;
   int      host_transfers;
   int      host_beat_event_index;
   int      host_beat_event_line;
@@ -617,7 +620,17 @@ module pvce_tb;
       host_req_data = {random_next(rng_host), random_next(rng_host)};
       host_req_last = random_next(rng_host) % 2 == 0;
     end
-    host_rsp_ready = !host_rsp_hold && random_chance(rng_host, host_rsp_ready_pct);
+    // long stalls: low for 40 to 199 cycles, then high for 1 to 3
+    if (rsp_stall_long) begin
+      if (rsp_run_left <= 0) begin
+        rsp_run_high = !rsp_run_high;
+        rsp_run_left = rsp_run_high ? 1 + random_below(rng_host, 3) : 40 + random_below(rng_host, 160);
+      end
+      rsp_run_left--;
+      host_rsp_ready = !host_rsp_hold && rsp_run_high;
+    end else begin
+      host_rsp_ready = !host_rsp_hold && random_chance(rng_host, host_rsp_ready_pct);
+    end
   end
 
   always @(negedge host_rst_n) begin
@@ -789,7 +802,11 @@ module pvce_tb;
   int       phy_epoch;
   int       cmd_ready_pct;
   int       wr_ready_pct;
+  int       read_delay_min;
   int       read_delay_max;
+  bit       wr_stall_long;
+  bit       wr_run_high;
+  int       wr_run_left;
   int       read_gap_pct;
   bit       phy_force_ready;
   int       core_reset_media_strobes;
@@ -999,7 +1016,7 @@ module pvce_tb;
       for (int n = 0; n < prog_lines; n++) begin
         if (data !== prog_data[n][64 * beat +: 64] || mask !== prog_normal[n][64 * beat +: 64])
           prog_match_normal[n] = 0;
-        if (mask !== prog_remap[n][64 * beat +: 64] || (data & mask) !== (prog_remap_data[n][64 * beat +: 64] & mask))
+        if (mask !== prog_remap[n][64 * beat +: 64] || data !== prog_remap_data[n][64 * beat +: 64])
           prog_match_remap[n] = 0;
         any = any || prog_match_normal[n] || prog_match_remap[n];
       end
@@ -1188,7 +1205,7 @@ module pvce_tb;
         head = phy_queue[0];
         if (head.op == OP_READ) begin
           phy_phase = 1;
-          phy_wait = random_below(rng_phy, read_delay_max + 1);
+          phy_wait = read_delay_min + random_below(rng_phy, read_delay_max - read_delay_min + 1);
         end else begin
           phy_phase = 3;
           program_begin(head);
@@ -1209,7 +1226,17 @@ module pvce_tb;
       end
 
       next_cmd_ready = phy_queue.size() < 4 && (phy_force_ready || random_chance(rng_phy, cmd_ready_pct));
-      next_wr_ready = phy_phase == 3 && phy_beat < 10 && (phy_force_ready || random_chance(rng_phy, wr_ready_pct));
+      // long stalls: low for 30 to 89 cycles, then high for 4 to 19
+      if (wr_stall_long) begin
+        if (wr_run_left <= 0) begin
+          wr_run_high = !wr_run_high;
+          wr_run_left = wr_run_high ? 4 + random_below(rng_phy, 16) : 30 + random_below(rng_phy, 60);
+        end
+        wr_run_left--;
+        next_wr_ready = phy_phase == 3 && phy_beat < 10 && (phy_force_ready || wr_run_high);
+      end else begin
+        next_wr_ready = phy_phase == 3 && phy_beat < 10 && (phy_force_ready || random_chance(rng_phy, wr_ready_pct));
+      end
       if (phy_phase == 2 && !random_chance(rng_phy, read_gap_pct)) begin
         next_rd_valid = 1;
         next_rd_data = phy_snapshot[64 * phy_beat +: 64];
@@ -2018,7 +2045,14 @@ module pvce_tb;
       host_rsp_hold = 0;
       cmd_ready_pct = 90;
       wr_ready_pct = 90;
+      read_delay_min = 0;
       read_delay_max = 3;
+      wr_stall_long = 0;
+      wr_run_high = 0;
+      wr_run_left = 0;
+      rsp_stall_long = 0;
+      rsp_run_high = 0;
+      rsp_run_left = 0;
       read_gap_pct = 0;
       phy_force_ready = 0;
       thr_two_pct = 22;
@@ -2270,6 +2304,13 @@ module pvce_tb;
           return;
         end
       end
+    endtask
+
+    // Set through this task, because Verilator 5.046 lost writes to these two
+    // variables when test_review_core made them directly.
+    task read_delay(input int shortest, input int longest);
+      read_delay_min = shortest;
+      read_delay_max = longest;
     endtask
 
     task restore_config();
@@ -3177,6 +3218,51 @@ module pvce_tb;
       id = new_line(row, DONE);
       send_line(id);
       settle_and_check(100000.0);
+
+      // scan_mode bypass with scan_en at 0: the reset pins drive the trees
+      // directly, so the engine runs as soon as they are released
+      at_safe_time();
+      core_rst_n = 0;
+      host_rst_n = 0;
+      media_rst_n = 0;
+      apb_rst_n = 0;
+      wait_apb_cycles(2);
+      at_safe_time();
+      scan_mode = 1;
+      wait_apb_cycles(2);
+      set_reset(3, 1'b1);
+      set_reset(2, 1'b1);
+      set_reset(1, 1'b1);
+      set_reset(0, 1'b1);
+      after_core_reset();
+      for (int n = 0; n < 3; n++) begin
+        fresh_row(row, 1);
+        ids.push_back(new_line(row, DONE));
+        send_line(ids[n]);
+      end
+      foreach (ids[n])
+        wait_answered(ids[n], 60000.0);
+      reset_pulse(0, 400.0);
+      after_core_reset();
+      fresh_row(row, 1);
+      id = new_line(row, DONE);
+      send_line(id);
+      wait_answered(id, 60000.0);
+      at_safe_time();
+      core_rst_n = 0;
+      host_rst_n = 0;
+      media_rst_n = 0;
+      apb_rst_n = 0;
+      wait_apb_cycles(2);
+      at_safe_time();
+      scan_mode = 0;
+      wait_apb_cycles(2);
+      set_reset(3, 1'b1);
+      set_reset(2, 1'b1);
+      set_reset(1, 1'b1);
+      set_reset(0, 1'b1);
+      after_core_reset();
+      settle_and_check(100000.0);
     endtask
 
     // =========================================================================
@@ -3233,6 +3319,175 @@ module pvce_tb;
         #(1000.0);
       settle_and_check(100000.0);
       restore_config();
+    endtask
+
+    // =========================================================================
+    // backpressure: long stalls of media_wr_ready and host_rsp_ready
+    // =========================================================================
+
+    // Code cells equal to the target, so the line retires on its first verify.
+    task clean_row(input int id);
+      row_t cells;
+      cells = phy_cells[ln_row[id]];
+      cells[599:8] = ln_code[id];
+      phy_cells[ln_row[id]] = cells;
+    endtask
+
+    task wait_all_answered(input int ids[$], input real limit_ns);
+      foreach (ids[i])
+        wait_answered(ids[i], limit_ns);
+    endtask
+
+    // Pointer k sits in beat k + 1 at an even position that moves with the
+    // line, so over 32 lines every pointer takes every even position. Its
+    // spare cell and the odd cell above it both differ from the target.
+    task spare_positions();
+      int ids[$];
+      int id;
+      int site;
+      logic [31:0] row;
+      pointers_t p;
+      set_budget(0);
+      for (int n = 0; n < 32; n++) begin
+        fresh_row(row, 0);
+        uniform_row(row, 1);
+        id = new_line(row, DONE);
+        p = '0;
+        for (int k = 0; k < 8; k++) begin
+          site = 64 * (k + 1) + 2 * ((n + 5 * k) % 32);
+          p = pointer_set(p, k, site - 8);
+          cell_set(row, k, !ln_code[id][site - 8], 1'b0, 1);
+          cell_set(row, site + 1, !ln_code[id][site - 7], 1'b0, 1);
+        end
+        pointers_load(row, p);
+        ids.push_back(id);
+      end
+      foreach (ids[i])
+        send_line(ids[i]);
+      wait_all_answered(ids, 400000.0);
+      foreach (ids[i])
+        if (ln_programs[ids[i]] != 1)
+          fail($sformatf("line %0d with a pointer in every beat took %0d PROGRAMs, 1 expected", ids[i], ln_programs[ids[i]]));
+    endtask
+
+    // Seven pointers are taken or retired and one code bit stays wrong past
+    // the limit, so every remap must take pointer 7. Lines go in pairs, so
+    // both slots remap together, with spare cell 7 right or wrong by turns.
+    task remap_pointer_seven();
+      int pair[$];
+      int id;
+      int index;
+      int failing;
+      int owner;
+      logic [31:0] row;
+      pointers_t p;
+      pointers_t expected[int];
+      set_budget(0);
+      set_limit(1);
+      for (int n = 0; n < 8; n++) begin
+        fresh_row(row, 0);
+        uniform_row(row, 1);
+        id = new_line(row, REMAPPED);
+        p = '0;
+        owner = -1;
+        for (int k = 0; k < 7; k++) begin
+          index = (k + n) % 5 == 0 ? RETIRED : 70 * k + 9 * n + 3;
+          p = pointer_set(p, k, index);
+          if (index < CODE_BITS) begin
+            cell_set(row, k, ln_code[id][index], 1'b0, 1);
+            if (owner < 0)
+              owner = k;
+          end
+        end
+        expected[id] = p;
+        if (n % 4 == 3) begin
+          // a replaced bit whose spare cell is stuck wrong: its pointer retires
+          failing = pointer_index(p, owner);
+          cell_set(row, owner, !ln_code[id][failing], 1'b1, 1);
+          cell_set(row, 7, n % 8 == 3 ? !ln_code[id][failing] : ln_code[id][failing], 1'b0, 1);
+          expected[id] = pointer_set(expected[id], owner, RETIRED);
+        end else begin
+          failing = 20 + 61 * n;
+          cell_set(row, 8 + failing, !ln_code[id][failing], 1'b1, 1);
+          cell_set(row, 7, n % 2 == 1 ? !ln_code[id][failing] : ln_code[id][failing], 1'b0, 1);
+        end
+        expected[id] = pointer_set(expected[id], 7, failing);
+        pointers_load(row, p);
+        pair.push_back(id);
+        if (pair.size() == 2) begin
+          send_line(pair[0]);
+          send_line(pair[1]);
+          wait_all_answered(pair, 100000.0);
+          foreach (pair[i])
+            expect_pointers(pair[i], expected[pair[i]]);
+          pair.delete();
+        end
+      end
+      restore_config();
+    endtask
+
+    // Responses of lines, a third of them one PROGRAM long, queue behind long
+    // host_rsp_ready stalls.
+    task response_stalls();
+      int ids[$];
+      int id;
+      logic [31:0] row;
+      set_budget(0);
+      rsp_stall_long = 1;
+      for (int n = 0; n < 24; n++) begin
+        fresh_row(row, 1);
+        uniform_row(row, 1);
+        id = new_line(row, DONE);
+        clean_row(id);
+        if (n % 3 == 0)
+          cell_set(row, 8 + (37 * n) % CODE_BITS, !ln_code[id][(37 * n) % CODE_BITS], 1'b0, 1);
+        ids.push_back(id);
+      end
+      foreach (ids[i])
+        send_line(ids[i]);
+      wait_all_answered(ids, 400000.0);
+      rsp_stall_long = 0;
+      restore_config();
+    endtask
+
+    // With host_rsp_ready held at 0 the response FIFO fills, and the lines
+    // behind it wait in their slots until the host takes a response.
+    task response_fifo_full();
+      int ids[$];
+      int id;
+      logic [31:0] row;
+      logic [31:0] value;
+      host_rsp_hold = 1;
+      for (int n = 0; n < 12; n++) begin
+        fresh_row(row, 1);
+        id = new_line(row, DONE);
+        clean_row(id);
+        ids.push_back(id);
+        send_line(id);
+      end
+      while (host_queue.size() > 0 || host_presenting || $realtime - last_command_t < 4000.0)
+        #(200.0);
+      reg_read(REG_STATUS, value);
+      if (value[0] !== 1'b0)
+        fail($sformatf("STATUS 0x%08x shows an empty loop with 12 lines waiting for 8 response entries", value));
+      host_rsp_hold = 0;
+      wait_all_answered(ids, 100000.0);
+    endtask
+
+    task test_backpressure();
+      fail_reader_on = 1;
+
+      // write beats held back while both slots program
+      wr_stall_long = 1;
+      spare_positions();
+      remap_pointer_seven();
+      settle_and_check(100000.0);
+      wr_stall_long = 0;
+
+      // responses held back
+      response_stalls();
+      response_fifo_full();
+      settle_and_check(100000.0);
     endtask
 
     // =========================================================================
@@ -3306,7 +3561,7 @@ module pvce_tb;
       fail_reader_on = 1;
       cmd_ready_pct = 100;
       wr_ready_pct = 100;
-      read_delay_max = 0;
+      read_delay(0, 0);
       host_gap_pct = 0;
 
       for (int s = 0; s < 13; s++) begin
@@ -3333,6 +3588,22 @@ module pvce_tb;
         wait_media_cycles(s);
         core_reset_then_line(next);
       end
+
+      // READ beats held back by the PHY until after the release: the sequencer
+      // drops them by count, and the next line verifies on its own beats
+      read_delay(36, 50);
+      for (int s = 0; s < 6; s++) begin
+        fresh_row(row, 1);
+        id = new_line(row, ANY);
+        fresh_row(row, 1);
+        next = new_line(row, DONE);
+        send_line(id);
+        while (!(row_last_cmd_t.exists(ln_row[id]) && row_last_cmd_t[ln_row[id]] > ln_commit_t[id]))
+          #(1.0);
+        wait_media_cycles(s);
+        core_reset_then_line(next);
+      end
+      read_delay(0, 0);
       settle_and_check(60000.0);
     endtask
 
@@ -3583,6 +3854,7 @@ module pvce_tb;
       "review_core": steps.test_review_core();
       "review_host": steps.test_review_host();
       "stress":      steps.test_stress();
+      "backpressure": steps.test_backpressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s seed %0d: %0d lines committed, %0d answered (%0d lost to host resets), %0d commands (%0d READ, %0d PROGRAM), %0d APB accesses",
