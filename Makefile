@@ -74,7 +74,7 @@ export ROUTE_SETUP_FLOOR_NS ?= -0.10
 export ROUTE_HOLD_FLOOR_NS  ?= -0.02
 ROUTE_THREADS              ?= 8
 
-SOURCES_cts    = flow/cts.tcl flow/figures.tcl
+SOURCES_cts    = flow/cts.tcl flow/clock_trunk.tcl flow/figures.tcl
 SOURCES_grt    = flow/route.tcl flow/figures.tcl
 SOURCES_route  = flow/route.tcl
 SOURCES_finish = flow/finish.tcl
@@ -161,6 +161,8 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 include model/murphi/model.mk
+include scripts/sim_checks.mk
+include scripts/scan_checks.mk
 
 # What CI runs on every landing.
 ci: model-test bench ci-flow
