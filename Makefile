@@ -167,5 +167,32 @@ include scripts/scan_checks.mk
 # What CI runs on every landing.
 ci: model-test bench ci-flow
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: check-routed ir-figures own-checks
+
+# Floorplan rules, utilization over the L and the chains on the final database
+check-routed: $(BUILD_DIR)/final.odb
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py --scan $(BUILD_DIR)/final.odb
+
+# Static drop of each rail, as the sign-off run measured it
+ir-figures:
+	python3 scripts/ir_figures.py build/signoff/$(DESIGN)/report.json
+
+# The project's own checks, each of which the sign-off command does not make
+own-checks:
+	status=0; \
+	for check in clock-report check-routed reset-x loop-bound resume scan-shift ir-figures; do \
+	    $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# From a clean checkout to GDS and views, then the sign-off run and the own
+# checks. Both always run, and either one failing fails the target.
+signoff: $(BUILD_DIR)/final.gds $(VIEW_FILES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
