@@ -205,3 +205,31 @@ as no final netlist exists yet.
 
 The eleven runs took 26 s in the bench check, and the workload run still
 prints ``FIGURE lines_per_iteration 1.995``.
+
+5. Gate-level simulation
+========================
+
+``signoff run signoff/pvce.toml -D stage=place --only gatesim`` ran every
+bench run on the synthesized and the placed netlist from three random starts
+and from all ones. One run failed on both netlists from every start, and
+passed on the RTL::
+
+    fail synth/test=order,seed=6: BENCH FAIL 305380.500 ns [order]: APB access to 0x014 waits more than 400 cycles with core_clk running
+
+The run releases the resets with scan_mode at 1. Synthesis shares one gate
+between the bypass muxes of the two APB reset synchronizers
+(``~scan_mode | ~apb_rst_n``), a gate fed by bench pins alone. The bench
+wrote those pins from a method of its steps class, and Verilator 5.046 does
+not schedule logic behind a write made inside a class method, so that gate
+kept its start-up value and held the core side of the APB link in reset. In
+the RTL the mux is one expression with a register in it, and it was
+evaluated again at that register's edges. This is the same simulator
+behaviour that hid the media link fault in section 1. A small example of a
+class task writing two inputs of a NAND gave the wrong output, and the right
+one once a module-level process copied the levels to the pins.
+
+The bench now drives the reset and scan pins from module-level processes
+that follow the levels the class sets. Nothing else changed, and the RTL
+trace of the order run is identical with and without the change. With it,
+the gatesim check passed 22 of 22 items on the synthesized and placed
+netlists (11 runs, four starts each), and the bench check passed 17 of 17.

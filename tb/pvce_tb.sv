@@ -232,15 +232,34 @@ module pvce_tb;
   logic [7:0]  scan_in;
   wire  [7:0]  scan_out;
 
+  // Reset and scan pins
+  // The steps class sets the levels above and these processes copy them to
+  // the pins. Verilator orders no logic behind a write made inside a class
+  // method, so a netlist gate fed by these pins alone would keep its start-up
+  // value.
+  logic        pin_core_rst_n;
+  logic        pin_host_rst_n;
+  logic        pin_media_rst_n;
+  logic        pin_apb_rst_n;
+  logic        pin_scan_en;
+  logic        pin_scan_mode;
+
+  always @(posedge core_rst_n or negedge core_rst_n) pin_core_rst_n = core_rst_n;
+  always @(posedge host_rst_n or negedge host_rst_n) pin_host_rst_n = host_rst_n;
+  always @(posedge media_rst_n or negedge media_rst_n) pin_media_rst_n = media_rst_n;
+  always @(posedge apb_rst_n or negedge apb_rst_n) pin_apb_rst_n = apb_rst_n;
+  always @(posedge scan_en or negedge scan_en) pin_scan_en = scan_en;
+  always @(posedge scan_mode or negedge scan_mode) pin_scan_mode = scan_mode;
+
   pvce dut (
     .core_clk        (core_clk),
     .host_clk        (host_clk),
     .media_clk       (media_clk),
     .apb_clk         (apb_clk),
-    .core_rst_n      (core_rst_n),
-    .host_rst_n      (host_rst_n),
-    .media_rst_n     (media_rst_n),
-    .apb_rst_n       (apb_rst_n),
+    .core_rst_n      (pin_core_rst_n),
+    .host_rst_n      (pin_host_rst_n),
+    .media_rst_n     (pin_media_rst_n),
+    .apb_rst_n       (pin_apb_rst_n),
     .host_req_valid  (host_req_valid),
     .host_req_ready  (host_req_ready),
     .host_req_addr   (host_req_addr),
@@ -269,8 +288,8 @@ module pvce_tb;
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .apb_irq         (apb_irq),
-    .scan_en         (scan_en),
-    .scan_mode       (scan_mode),
+    .scan_en         (pin_scan_en),
+    .scan_mode       (pin_scan_mode),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
@@ -1537,6 +1556,12 @@ module pvce_tb;
     scan_en = 0;
     scan_mode = 0;
     scan_in = '0;
+    pin_core_rst_n = 1;
+    pin_host_rst_n = 1;
+    pin_media_rst_n = 1;
+    pin_apb_rst_n = 1;
+    pin_scan_en = 0;
+    pin_scan_mode = 0;
     errors = 0;
     judging = 0;
     line_count = 0;
