@@ -72,7 +72,7 @@ place:     $(BUILD_DIR)/place.odb
 export HOLD_MARGIN_NS       ?= 0.12
 export ROUTE_SETUP_FLOOR_NS ?= -0.10
 export ROUTE_HOLD_FLOOR_NS  ?= -0.02
-ROUTE_THREADS              ?= 8
+ROUTE_THREADS              ?= 10
 
 SOURCES_cts    = flow/cts.tcl flow/clock_trunk.tcl flow/figures.tcl
 SOURCES_grt    = flow/route.tcl flow/figures.tcl
@@ -154,8 +154,9 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 # The signoff command exits 0 on PASS, OPEN and PARTIAL, 1 on FAIL.
+# Coverage joined at RTL freeze.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 model-test:
 	python3 -m pytest -q model/test_model.py

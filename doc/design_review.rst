@@ -51,8 +51,9 @@ from the first review and N1 to N5 from a second reading of the plan.
      - Compare moves into the substitution cycle, four 16-bit popcounts are
        registered, and the sum follows a cycle later. Failing positions are
        captured in two stages during the stream.
-     - placed slow-corner timing of the loop (runs/), loop bound measured in
-       the ``workload`` run
+     - slow-corner timing of the loop after global route (runs/cts_2.rst), and
+       ``make loop-bound``: 6 core cycles worst over 368 pulses of the
+       ``workload`` and ``remap`` runs (runs/loop_bound.rst)
    * - R4
      - core_clk entering above the inside corner reaches lb0 after 3.56 mm of
        route, 3.8 ns of insertion against the 3.5 ns cap.
@@ -60,8 +61,10 @@ from the first review and N1 to N5 from a second reading of the plan.
      - The core_clk pin is placed at the head of the ptr0 to ptr1 channel
        with the root in the central band, and no clock gate sits on the
        farthest leaves.
-     - not yet covered: the skew and insertion report comes with the clock
-       tree
+     - ``make clock-report`` at both corners (runs/cts_2.rst): core_clk
+       misses the cap at the slow corner (4.50 ns, skew 1.45 ns after three
+       different trees) and meets it at the fast corner (1.79 ns); listed as
+       a miss in signoff/pending
    * - R5
      - A Gray beat pointer published only at each line's last beat moves by
        eight, so a sample in flight decodes to a wrong count.
@@ -76,7 +79,8 @@ from the first review and N1 to N5 from a second reading of the plan.
      - medium
      - Commands have their own FIFO of at least 2 x LINES entries beside the
        write-beat FIFO.
-     - loop bound measured in the ``workload`` run
+     - ``make loop-bound`` with LINES = 2 (6 cycles, runs/loop_bound.rst);
+       LINES = 3 is not run
    * - R7
      - The 40 unused cells sit at the low-degree end, so a plain 64-bit
        Horner step reports every syndrome multiplied by alpha^(40j).
@@ -115,14 +119,17 @@ from the first review and N1 to N5 from a second reading of the plan.
      - medium
      - A scan_mode bypass follows each region register, and the region
        registers are kept off the chains.
-     - not yet covered: the scan shift simulation comes with stitching
+     - ``make scan-shift``: every chain flushed in Icarus, the four region
+       registers are the only storage off the chains and no chain is reset
+       during shift (runs/scan_shift.rst)
    * - R12
      - Channels of 59.9 um carry the control pins of two macros, and the
        taps were left out of the utilization (46.5%).
      - low
      - Channels of 80 um, outline recomputed with taps, SRAM read budget
        with the 10% derate for typical-only views.
-     - scripts/check_floorplan.py in CI
+     - scripts/check_floorplan.py in CI on the placed database, and
+       ``make check-routed`` on the final one
    * - R13
      - A host reset clears the host copy of the read pointer while the FIFO
        is full, and the next beat overwrites a committed line. A response
@@ -138,8 +145,9 @@ from the first review and N1 to N5 from a second reading of the plan.
        the sign-off crossings check rejects.
      - medium
      - The region registers are cleared by the synchronizer output.
-     - not yet covered: the sign-off crossings check and the recovery and
-       removal slack of the first whole run
+     - sign-off crossings check, passed on the placed database with every
+       crossing listed; recovery and removal slack of the whole run
+       (runs/signoff_1.rst)
    * - N1
      - After a core reset between lines, a complete new line is accepted and
        dropped by the rule that discards beats up to the next last, so it

@@ -35,6 +35,11 @@ encodes and buffers them, the loop sits at the inside corner of the L-shaped
 outline, and the PHY sits in the southeast notch. The ports, protocols and
 registers are given in the PVCE interface and register map.
 
+The RTL is frozen at commit 1ddffd3. The first whole sign-off run and the
+gate-level simulations called for no RTL change. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and the
+benches' coverage is checked on every landing.
+
 2. Code and row format
 ======================
 
@@ -805,6 +810,34 @@ so its local tree is kept compact next to the notch. The core reset tree
 follows the same trunk, with the release register of each region in that
 region (section 6.4).
 
+Each clock is built by ``flow/clock_trunk.tcl`` before the tree builder
+runs. Its sinks are grouped by k-means into register taps, which also take
+the SRAM clock pins, and clock-gate taps of their own. A buffer at the pin
+drives a trunk with repeaters at most 1,200 um apart down to a root at the
+centre of the taps, and two levels of quarter buffers reach the taps, so
+every tap sits at the same depth. The tree builder then grows only the local
+tree below each register tap and below each clock gate. A gate therefore
+stands in place of the first level of a local tree. The taps are listed
+below.
+
+=========  =============  =========
+Clock      Register taps  Gate taps
+=========  =============  =========
+core_clk   12             4
+media_clk  3              1
+host_clk   1              1
+apb_clk    1              1
+=========  =============  =========
+
+At the slow corner a clkbuf_16 stage takes 0.34 to 0.77 ns with the 5%
+derate, and the latest core_clk register sees ten stages, so core_clk
+arrives between 3.05 and 4.50 ns and misses the 3.5 ns cap and the 0.6 ns
+skew limit. The fast corner is within both (1.22 to 1.79 ns). The estimate of
+3.0 mm of trunk above did not count the root and quarter buffers that drive
+3 mm of wire each, or the three levels of a local tree below 300 to 600
+registers. The figures and the trees tried are given in the run record
+``runs/cts_2.rst``.
+
 10.2 Power grid
 ---------------
 
@@ -969,12 +1002,19 @@ review_host        host reset with the FIFO full and responses pending (R13),
                    APB reset with core_clk stopped (R10, N5), the line
                    acceptance rule after each reset (N1)
 stress             mixed DONE, REMAPPED and FAILED lines under back-pressure
+backpressure       media_wr_ready and host_rsp_ready held low for long spells,
+                   pointers on every even position of beats 1 to 8 with the
+                   spare cell also wrong, remaps that must take pointer 7,
+                   STATUS.LOOP_EMPTY while responses wait
 =================  ============================================================
 
-The bench does not check the scan shift, the six-cycle loop bound other than
-through lines_per_iteration, admission order between different rows, a bank
-change with lines in flight, or LINES values other than 2. These are listed
-as open in the README. Results are kept in ``runs/bench.rst``.
+The order run also releases the resets with scan_mode at 1 and scan_en at 0,
+and checks that four lines and a core reset pass through the bypassed
+synchronizers. The bench does not check the scan shift, the six-cycle loop
+bound other than through lines_per_iteration, admission order between
+different rows, a bank change with lines in flight, or LINES values other
+than 2. The project's own checks in section 13.4 cover the scan shift and the
+loop bound. Results are kept in ``runs/bench.rst`` and ``runs/coverage.rst``.
 
 13.4 Sign-off
 -------------
@@ -984,7 +1024,25 @@ The design is signed off with::
     signoff run signoff/pvce.toml
 
 in the modes ``func`` and ``shift`` at the default corners. The project's own
-scripts cover the scan shift, the four-state reset simulation, the loop bound,
-the resume time, skew and insertion per domain, and the floorplan checks
-(utilization over the L, keep-outs, pin sides, macro orientation, chains and
-routing layers).
+checks cover what that command does not measure. Each is a make target, and
+``make signoff`` runs them all after the sign-off run.
+
+=================  ============================================================
+Target             Check
+=================  ============================================================
+clock-report       skew and insertion of every domain at both corners on the
+                   routed database, against 0.6 ns, 3.5 ns and 3.0 ns for
+                   media_clk
+check-routed       floorplan rules on the final database: utilization over
+                   the L, keep-outs, pin sides, macro orientation, chains,
+                   routing layers
+reset-x            four-state simulation in Icarus, no control output unknown
+                   after reset
+loop-bound         core cycles from the last readback beat leaving the inbound
+                   FIFO to the next PROGRAM entering the command FIFO, at most 6
+resume             cycles of the restarted domain until traffic moves after a
+                   clock restart or a media reset, at most 16
+scan-shift         a pattern flushed through every chain of the final netlist,
+                   with each chain's length and contents checked at scan_out
+ir-figures         the static drop of each rail from the sign-off report
+=================  ============================================================

@@ -52,6 +52,23 @@ if {$stage eq "global"} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     check_placement -verbose
 
+    # A long net can collect a dozen diodes, whose load a small driver cannot
+    # switch (a nor4_1 reached a 9.6 ns slew at a clock gate's enable), so
+    # slew, load and timing are repaired again on the routed estimate.
+    # The resizer stops with EST-0104 on the router's parasitics once the
+    # diodes are in, and the incremental router crashes in addDirtyNet when
+    # the repairs are legalized, so the repairs use the placement estimate
+    # and every net is routed again afterwards, with a second antenna pass.
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+    repair_timing -setup -repair_tns 100 -setup_margin 0.0
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_2.rpt
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+    check_placement -verbose
+
     estimate_parasitics -global_routing
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
     foreach corner {slow fast} {
