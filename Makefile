@@ -36,17 +36,21 @@ $(STAMPS)/%.sha: FORCE
 # Flow
 # ------------------------------------------------------------------------------
 
-MACRO_VIEWS = $(foreach m,$(SRAM_MACROS),$(BUILD_DIR)/lib/$(m).lib $(BUILD_DIR)/lib/$(m).lef)
+MACRO_LIBS  = $(foreach m,$(SRAM_MACROS),$(BUILD_DIR)/lib/$(m).lib)
+MACRO_LEFS  = $(foreach m,$(SRAM_MACROS),$(BUILD_DIR)/lib/$(m).lef)
+MACRO_VIEWS = $(MACRO_LIBS) $(MACRO_LEFS)
 
 $(MACRO_VIEWS) &: $(STAMPS)/views.sha
 	mkdir -p $(BUILD_DIR)/lib
 	python3 flow/macro_views.py --sram-dir $(SRAM_DIR) --out $(BUILD_DIR)/lib $(SRAM_MACROS)
 
-$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sha $(MACRO_VIEWS)
+# The views are rewritten only when their content changes, so a change of
+# the LEF copies remakes the layout and not the synthesis.
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sha $(MACRO_LIBS)
 	mkdir -p $(LOG_DIR)
 	$(RUN_TIME) $(YOSYS) -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
 
-$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha $(BUILD_DIR)/synth.v $(MACRO_LEFS)
 	$(RUN_TIME) $(OR_RUN) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.sha $(BUILD_DIR)/floorplan.odb
@@ -67,7 +71,7 @@ place:     $(BUILD_DIR)/place.odb
 # Clock tree, routing, finish and views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts grt route finish gds views clock-report
+.PHONY: cts grt route eco finish gds views clock-report
 
 export HOLD_MARGIN_NS       ?= 0.12
 export ROUTE_SETUP_FLOOR_NS ?= -0.10
@@ -77,6 +81,7 @@ ROUTE_THREADS              ?= 10
 SOURCES_cts    = flow/cts.tcl flow/clock_trunk.tcl flow/figures.tcl
 SOURCES_grt    = flow/route.tcl flow/figures.tcl
 SOURCES_route  = flow/route.tcl
+SOURCES_eco    = flow/eco.tcl flow/figures.tcl
 SOURCES_finish = flow/finish.tcl
 SOURCES_gds    = flow/gds.py
 SOURCES_hand   = flow/views.tcl
@@ -92,7 +97,16 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/grt.odb
 	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl 2>&1 \
 	    | tee $(LOG_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/route.odb
+# Timing ECO on the routed database: setup and hold repair on extracted
+# parasitics, with the new and resized cells routed again.
+export ECO_SETUP_MARGIN_NS ?= 0.10
+export ECO_HOLD_MARGIN_NS  ?= 0.05
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/route.odb
+	$(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
+	    | tee $(LOG_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/eco.odb
 	$(RUN_TIME) $(OR_RUN) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha $(BUILD_DIR)/final.def
@@ -114,6 +128,7 @@ $(VIEW_FILES) &: $(STAMPS)/hand.sha $(BUILD_DIR)/final.odb
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
+eco:    $(BUILD_DIR)/eco.odb
 cts:    $(BUILD_DIR)/cts.odb
 grt:    $(BUILD_DIR)/grt.odb
 route:  $(BUILD_DIR)/route.odb
@@ -122,7 +137,7 @@ gds:    $(BUILD_DIR)/final.gds
 views:  $(VIEW_FILES)
 
 # Skew and insertion of every domain at each corner, from the routed database
-clock-report: $(BUILD_DIR)/route.odb
+clock-report: $(BUILD_DIR)/eco.odb
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
 	    | tee $(LOG_DIR)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -713,26 +713,42 @@ an estimate.
 -----------
 
 The utilization is the area of standard cells, taps and macros over the area
-of the L-shaped core, and the target is 45%. The outline is derived from the
-estimates below.
+of the L-shaped core, and the target is 45%. The die is a 1.4:1 rectangle of
+width W and height H less a southeast notch of 0.35 W by 0.40 H, drawn as a
+rectilinear die and core with a 10 um margin, so the core area is
 
-=============================================  ===========
-Item                                           Area
-=============================================  ===========
-standard cells after tree and repair           0.53 mm2
-taps                                           0.05 mm2
-5 x 2 kbyte macros (683.1 x 416.54 um each)    1.42 mm2
-1 x 1 kbyte macro (479.78 x 397.5 um)          0.19 mm2
-total                                          2.19 mm2
-=============================================  ===========
+    (W - 20)(H - 20) - 0.35 W x 0.40 H = 1.204 H^2 - 48 H + 400 um2
 
-The core therefore needs 2.19 / 0.45 = 4.87 mm2. The die is a 1.4:1
-rectangle of 2,850 x 2,036 um less a southeast notch of 998 x 814 um (35% of
-the width and 40% of the height), drawn as a rectilinear die and core with a
-10 um margin. The inside corner is at (1,852, 814). The core is
-2,830 x 2,016 um less the 998 x 814 um notch, that is 5.705 - 0.812 =
-4.89 mm2, so the estimated utilization is 44.8%. The outline is recomputed
-from the first synthesized area and fixed at RTL freeze.
+with W = 1.4 H. The first outline was derived from the estimates of the
+plan. At RTL freeze it was derived again from the area of run route-1 after
+routing, given below.
+
+=============================================  ==========  ==========
+Item                                           Plan        route-1
+=============================================  ==========  ==========
+standard cells and taps after tree and repair  0.58 mm2    0.738 mm2
+5 x 2 kbyte macros (683.1 x 416.54 um each)    1.42 mm2    1.423 mm2
+1 x 1 kbyte macro (479.78 x 397.5 um)          0.19 mm2    0.191 mm2
+total                                          2.19 mm2    2.351 mm2
+=============================================  ==========  ==========
+
+The routed area needs a core of 2.351 / 0.45 = 5.224 mm2, which gives
+H = 2,103 um. Rounded to whole microns the outline is given below.
+
+=============================  ====================  ====================
+Item                           First outline         Outline at freeze
+=============================  ====================  ====================
+die width x height             2,850 x 2,036 um      2,946 x 2,104 um
+notch width x height           998 x 814 um          1,031 x 842 um
+inside corner                  (1,852, 814)          (1,915, 842)
+core area                      4.893 mm2             5.230 mm2
+bounding-box area              5,802,600 um2         6,198,384 um2
+utilization of route-1's area  48.1%                 45.0%
+=============================  ====================  ====================
+
+The bounding-box area of 6,198,384 um2 is the outline's figure for the
+die_area_um2 goal. The macros keep their places, so the die grows to the
+east and the north, and the notch and its pins move with the die's edges.
 
 9.2 Macro placement
 -------------------

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/figures.tcl
 
-load_stage $build/route.odb
+load_stage $build/eco.odb
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -52,11 +52,12 @@ export DONT_USE_CELLS   ?= sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# die 2,850 x 2,036 um less a southeast notch of 998 x 814 um
-export DIE_WIDTH     ?= 2850
-export DIE_HEIGHT    ?= 2036
-export NOTCH_WIDTH   ?= 998
-export NOTCH_HEIGHT  ?= 814
+# die 2,946 x 2,104 um less a southeast notch of 1,031 x 842 um, derived
+# from the routed area of run route-1 at 45% utilization
+export DIE_WIDTH     ?= 2946
+export DIE_HEIGHT    ?= 2104
+export NOTCH_WIDTH   ?= 1031
+export NOTCH_HEIGHT  ?= 842
 export CORE_MARGIN   ?= 10
 export MACRO_HALO    ?= 10
 export CHANNEL_UM    ?= 80

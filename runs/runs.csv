@@ -1,3 +1,7 @@
 run,date,rtl_commit,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,record
 place-1,2026-12-23,f67ca16,detailed placement,+0.84,0.00,+0.05,not routed,not routed,670000,46.7,runs/place_1.rst
 cts-1/grt-1,2026-12-23,f67ca16,global route,+0.089,0.00,+0.160,0,not routed,2356474 (with macros),41 (rows),runs/cts_grt_1.rst
+place-2,2026-12-23,1ddffd3,detailed placement,+0.51 (ideal clocks),0.00,+0.01,not routed,not routed,670000,46.7,runs/cts_2.rst
+cts-2,2026-12-23,1ddffd3,clock tree (trunk 4),+0.744 (functional),0.00,+0.092,not routed,not routed,,,runs/cts_2.rst
+grt-2,2026-12-23,1ddffd3,global route,+0.324 (functional),0.00,+0.175,0,not routed,738000,48.1,runs/route_1.rst
+route-1,2026-12-23,1ddffd3,detailed route and GDS,-0.361 (sign-off),-4.63,-0.070,0,0,672360 (placed cells),48.1,runs/signoff_1.rst

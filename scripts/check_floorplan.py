@@ -20,7 +20,7 @@ import odb
 # ------------------------------------------------------------------------------
 
 MARGIN_UM = 10.0
-NOTCH_UM = (998.0, 814.0)
+NOTCH_UM = (1031.0, 842.0)
 UTILIZATION_PCT = (45.0, 6.0)          # target, allowed deviation
 CHANNEL_UM = 80.0
 HALO_UM = 10.0
@@ -282,7 +282,7 @@ def check_layers(block, report):
         wire = net.getWire()
         if wire is None:
             continue
-        for layer in {shape.getTechLayer().getName() for shape in wire_shapes(wire)}:
+        for layer in wire_layers(wire):
             if layer not in SIGNAL_LAYERS:
                 high.append(f"{net.getName()} on {layer}")
     routed = sum(1 for net in block.getNets() if net.getWire() is not None)
@@ -290,13 +290,19 @@ def check_layers(block, report):
                  f"signals on met1 to met4 ({routed} routed nets)" + ("" if not high else ": " + ", ".join(high[:5])))
 
 
-def wire_shapes(wire):
-    decoder = odb.dbWireShapeItr()
+# The layers of a net's wire segments and of the top of its vias
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
     decoder.begin(wire)
-    shape = odb.dbShape()
-    while decoder.next(shape):
-        if not shape.isVia():
-            yield shape
+    layers = set()
+    segments = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return layers
+        if opcode in segments:
+            layers.add(decoder.getLayer().getName())
 
 
 # ------------------------------------------------------------------------------
