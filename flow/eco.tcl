@@ -45,6 +45,11 @@ foreach inst [$block getInsts] {
 # since a buffering move asks the router for trees that a routed database
 # does not give (RSZ-0074).
 global_route -start_incremental
+
+# Extracted wires load some drivers far more than the placement estimate
+# did (1,467 pins over the slew limit on route-2), so slew and load are
+# repaired first.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) \
     -skip_buffer_removal -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 2
@@ -100,6 +105,17 @@ detailed_route \
     -output_drc $reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+# Antennas are checked on the detailed wires, and each round of diodes is
+# routed again.
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+check_antennas -report_file $reports/eco_antenna.txt
 
 save_stage eco
 
