@@ -62,9 +62,10 @@ from the first review and N1 to N5 from a second reading of the plan.
        with the root in the central band, and no clock gate sits on the
        farthest leaves.
      - ``make clock-report`` at both corners (runs/cts_2.rst): core_clk
-       misses the cap at the slow corner (4.50 ns, skew 1.45 ns after three
-       different trees) and meets it at the fast corner (1.79 ns); listed as
-       a miss in signoff/pending
+       misses the cap at the slow corner after three different trees
+       (4.50 ns on the placement estimate, 6.38 ns and skew 2.56 ns after
+       routing) and meets it at the fast corner (2.30 ns); listed as a miss
+       in signoff/pending
    * - R5
      - A Gray beat pointer published only at each line's last beat moves by
        eight, so a sample in flight decodes to a wrong count.
@@ -145,9 +146,10 @@ from the first review and N1 to N5 from a second reading of the plan.
        the sign-off crossings check rejects.
      - medium
      - The region registers are cleared by the synchronizer output.
-     - sign-off crossings check, passed on the placed database with every
-       crossing listed; recovery and removal slack of the whole run
-       (runs/signoff_1.rst)
+     - sign-off crossings check, passed on every routed database with every
+       crossing listed; recovery and removal slack of the whole runs, met in
+       both modes at every corner in signoff-3 (runs/signoff_1.rst,
+       runs/signoff_3.rst)
    * - N1
      - After a core reset between lines, a complete new line is accepted and
        dropped by the rule that discards beats up to the next last, so it

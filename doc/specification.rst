@@ -847,8 +847,11 @@ apb_clk    1              1
 
 At the slow corner a clkbuf_16 stage takes 0.34 to 0.77 ns with the 5%
 derate, and the latest core_clk register sees ten stages, so core_clk
-arrives between 3.05 and 4.50 ns and misses the 3.5 ns cap and the 0.6 ns
-skew limit. The fast corner is within both (1.22 to 1.79 ns). The estimate of
+arrives between 3.05 and 4.50 ns on the placement estimate and misses the
+3.5 ns cap and the 0.6 ns skew limit. After routing and extraction it
+arrives between 3.82 and 6.38 ns at the slow corner (skew 2.56 ns) and
+between 1.36 and 2.30 ns at the fast corner (run eco-2). media_clk arrives
+between 2.46 and 3.66 ns at the slow corner, over its 3.0 ns cap. The estimate of
 3.0 mm of trunk above did not count the root and quarter buffers that drive
 3 mm of wire each, or the three levels of a local tree below 300 to 600
 registers. The figures and the trees tried are given in the run record

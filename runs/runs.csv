@@ -5,3 +5,6 @@ place-2,2026-12-23,1ddffd3,detailed placement,+0.51 (ideal clocks),0.00,+0.01,no
 cts-2,2026-12-23,1ddffd3,clock tree (trunk 4),+0.744 (functional),0.00,+0.092,not routed,not routed,,,runs/cts_2.rst
 grt-2,2026-12-23,1ddffd3,global route,+0.324 (functional),0.00,+0.175,0,not routed,738000,48.1,runs/route_1.rst
 route-1,2026-12-23,1ddffd3,detailed route and GDS,-0.361 (sign-off),-4.63,-0.070,0,0,672360 (placed cells),48.1,runs/signoff_1.rst
+route-2,2026-12-24,1ddffd3,detailed route (outline at freeze),-0.331 (extracted),-1.25,-1.159 (removal),0,0,,45.3,runs/signoff_3.rst
+eco-1,2026-12-24,1ddffd3,timing ECO and GDS,+0.129 (sign-off),0.00,-0.011 (removal at tt),0,0,686152 (placed cells),45.3,runs/signoff_3.rst
+eco-2,2026-12-24,1ddffd3,timing ECO with antenna rounds and GDS,-1.071 (sign-off),-2.80,met,0,0,,45.4,runs/signoff_3.rst

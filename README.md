@@ -10,71 +10,77 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Placement of run place-1, each unit in its own colour, macros in dark grey](runs/place.png)
+![Final layout of run route-2, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows run place-1: the L-shaped core (2,850 x 2,036 um less the
-998 x 814 um southeast notch where the PHY sits), the line buffer macros at
+The picture shows run route-2: the L-shaped core (2,946 x 2,104 um less the
+1,031 x 842 um southeast notch where the PHY sits), the line buffer macros at
 the bottom, the parity store in the middle and the pointer table along the
 top. The loop (red) and the media link (blue) sit around the inside corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the Murphi
-models, two testbenches, the constraints of both modes and the flow scripts
-through GDS exist. The flow has run through detailed placement (place-1) and,
-on that database, through the clock tree and global route (cts-1/grt-1).
-Detailed routing, GDS and the whole sign-off run are still open, so several
-targets below have no measured figure yet. The clock tree misses its
-insertion cap, as design review finding R4 foresaw, and needs the planned
-trunk. The bench passes all ten runs, and the mutant draw over all modules
-catches 25 of 30 (26 needed), which stands in `signoff/pending`. Figures of
-place-1 and cts-1/grt-1 come from the RTL of commit f67ca16, before the media
-link reset fix, which changed one gate after the synchronizers.
+The design is **not signed off**. The RTL is frozen at commit 1ddffd3. `make
+signoff` builds from a clean checkout to GDS and then runs the sign-off
+command and the project's own checks. Its stages have run one by one, but not
+yet as one command from a clean checkout. A whole sign-off run has been made
+on the routed full-size design (signoff-3, on route-2 with its timing ECO, 29
+minutes). It passes 26 checks, DRC, LVS, antennas, static IR drop, routing,
+the benches on RTL and on both netlists, coverage, mutants, equivalence and
+crossings among them, and fails on setup slack, clock slew and port skew, and
+slew and load (`runs/signoff_3.rst`). Every miss stands in `signoff/pending`
+with its figure. The clock trees miss the insertion and skew caps at the slow
+corner after three different trees (`runs/cts_2.rst`).
 
 The table gives each target against its measured figure and the run that
 made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with OCV | 12.0 ns, slack >= 0 | +0.089 ns (propagated clocks, global route) | cts-1/grt-1 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | +2.79, +5.80, +16.27 ns (ideal clocks, placed) | place-1 |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.160 ns (global route) | cts-1/grt-1 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the lock | constraints pass `signoff --early` | place-1 |
-| skew per domain | <= 0.6 ns | core_clk 1.380, media_clk 0.683, host_clk 0.226, apb_clk 0.043 ns (slow, global route): **miss** | cts-1/grt-1 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 5.134 ns **miss**, media_clk 2.987, host_clk 2.696, apb_clk 1.105 ns (slow, global route) | cts-1/grt-1 |
-| recovery and removal on every reset tree | slack >= 0 | recovery +1.08 ns (ideal clocks, placed) | place-1 |
-| pulse loop bound | <= 6 core cycles | not yet measured by a project script | |
-| utilization over the L | 45% | 46.7% | place-1 |
-| outline and notch | 1.4:1, notch 35% x 40% | 2,850 x 2,036 um, notch 998 x 814 um | place-1 |
-| pin sides, macro orientation, keep-outs | as the floorplan | `scripts/check_floorplan.py` passes | place-1 |
-| signal layers | met1 to met4 | global route on met1 to met4, no overflow; detailed route not finished | cts-1/grt-1 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail | not yet | |
-| lines per media iteration | >= 1.9 | 1.995 | runs/bench.rst |
-| resume after a clock restart | <= 16 cycles | met in every checked restart of the stops run | runs/bench.rst |
-| cell count | about 36,000 | 33,717 (area mapping, LINES = 2) | runs/lines_choice.rst |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | -1.071 ns on 7 SRAM address pins after the ECO's antenna diodes (**miss**); +0.129 ns before them | signoff-3; signoff-2 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met (+2.09, +4.52, +15.64 ns at ss) | eco-2 |
+| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift | signoff-3 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | constraints pass the sdc check; port registers of core_clk 1.26 ns and media_clk 0.94 ns from their mean arrival (**miss**) | signoff-3 |
+| skew per domain | <= 0.6 ns | core_clk 2.56, media_clk 1.20 (**miss**), host_clk 0.54, apb_clk 0.03 ns at ss | clock-report on eco-2 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 6.38 (**miss**), media_clk 3.66 (**miss**), host_clk 3.00, apb_clk 1.48 ns at ss; core_clk 2.30 ns at ff | clock-report on eco-2 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-3 |
+| pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
+| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
+| utilization over the L | 45% | 45.4% | check-routed on eco-2 |
+| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | specification 9.1 |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on eco-2 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-3 |
+| slew, capacitance | Liberty's and the SDC's limits | 581 slew and 20 capacitance pins over at ss (**miss**); clock pin slew 281 ps at tt (**miss**) | signoff-3 |
+| antennas | no violation | none | signoff-3 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail | VGND 0.39%, VPWR 0.36% (6.97 mV), fed at the met5 strap ends | signoff-3, ir-figures |
+| lines per media iteration | >= 1.9 | 1.995 | signoff-3 (bench) |
+| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,548 core, 1,157 host, 2,355 media, 91 apb, flushed | scan-shift on final.v |
+| no control output unknown after reset | none | 0 of 4,621 samples | reset-x |
+| coverage | 90% lines and branches | 99.63% and 99.39% | signoff-3 |
+| cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-3; runs/lines_choice.rst |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | self-checking top-level testbench with its PHY model |
+| `tb/` | self-checking top-level testbench with its PHY model, and the benches of the own checks |
 | `model/` | Python reference model and case generator; `model/murphi/` the protocol models |
 | `tests/cases/` | test inputs written by the model |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface and register map, design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, sign-off figures and the layout picture |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Yosys with
-read_slang, OpenROAD, Verilator, Python 3 with pytest, the sky130A PDK with
-sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`, and, for `make model`
-only, rumur (Debian package `rumur`). `build/` holds every result and may be a
-link to a cache folder.
+read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 with
+pytest, the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in
+`$PDK_ROOT`, the OpenROAD flow's sky130hd platform in `$FLOW_HOME`, and, for
+`make model` only, rumur (Debian package `rumur`). `build/` holds every result
+and may be a link to a cache folder.
 
 ## Commands
 
@@ -83,23 +89,52 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, `signoff run signoff/pvce.toml --only
-lock,design,bench,mutants`, and the flow through detailed placement with the
-floorplan check and `signoff run --early` on the placed database. Other
-targets: `make place`, `make cts`, `make grt`, `make route`, `make finish`,
-`make gds` and `make views` (the flow stage by stage and the hand-off views),
-`make clock-report`, `make model` (Murphi models, outside CI) and
-`make signoff` (the whole sign-off run).
+lock,design,bench,mutants,coverage`, and the flow through detailed placement
+with the floorplan check and `signoff run --early` on the placed database
+(14 minutes on a clean clone). The flow stage by stage: `make synth`,
+`floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`
+and `views` (the hand-off LEF, netlist, SDC, and Liberty and SPEF of each
+corner). `make signoff` builds everything to GDS and views, runs
+`signoff run signoff/pvce.toml` and then the own checks below, and fails if
+either fails.
+
+| Target | Own check |
+|---|---|
+| `make clock-report` | skew and insertion of every domain at both corners, routed database |
+| `make check-routed` | floorplan rules, utilization over the L and chains on the final database |
+| `make reset-x` | four-state Icarus simulation, no control output unknown after reset |
+| `make loop-bound` | core cycles from the last readback beat to the next PROGRAM, at most 6 |
+| `make resume` | cycles until traffic moves after a clock restart or media reset, at most 16 |
+| `make scan-shift` | a pattern flushed through every chain of the final netlist |
+| `make ir-figures` | the static drop of each rail from the sign-off report |
+
+`make model` runs the Murphi models, outside CI.
 
 ## Open items
 
-- Mutant survivors: 25 of 30 caught, 26 needed (runs/bench.rst).
-- Clock tree: core_clk insertion and skew, media_clk skew (runs/cts_grt_1.rst).
-- Detailed routing, GDS, DRC, LVS, IR drop and the whole sign-off run.
-- Own scripts not written yet: scan shift simulation through every chain,
-  four-state reset simulation, loop-bound and resume measurement in
-  simulation, utilization from the routed database, IR figures.
-- Coverage joins CI at RTL freeze, and the outline is recomputed then.
-- Found by reading: the core halves of the media FIFOs still reset through an
-  AND of the raw media_rst_n pin and the core region reset in front of their
-  synchronizer, the pattern that hid the core reset from the media side in
-  simulation. It follows the pin in every run so far.
+- Setup at ss misses by 1.071 ns on seven SRAM address pins after the
+  ECO's antenna rounds. The ECO should repair timing once more after its
+  diodes (runs/signoff_3.rst).
+- Slew and load: 581 and 20 pins over after the ECO's repair_design, which
+  buffers on estimated wires. Placement-stage repair should see wire loads
+  nearer the extracted ones.
+- Clock trees: core_clk and media_clk miss the insertion and skew caps at
+  the slow corner, and 79 clock pins near lb0 exceed 150 ps of slew at
+  typical. Three trees were tried (runs/cts_2.rst). A core_clk pin at the
+  head of the ptr1 to ptr2 channel would save one stage, but the pin plan
+  is the specification's.
+- The port registers of core_clk and media_clk sit 1.26 and 0.94 ns from
+  their domain's mean arrival, a result of the same skew.
+- The route stage's own figures disagree with extraction by up to 0.5 ns
+  (runs/route_1.rst). The ECO reads the route stage's parasitics, which
+  agree with the sign-off's.
+- The bench checks LINES = 2 only. The loop bound has no margin (every
+  PROGRAM at cycle 5), and the release of apb_rst_n takes 17 APB cycles to
+  the first access, which no limit binds.
+- Found by reading: the core halves of the media FIFOs reset through an AND
+  of the raw media_rst_n pin and the core region reset ahead of their
+  synchronizer. The crossings check passes it and no run fails from it.
+- `make signoff` has not yet been run as one command from a clean checkout.
+  The stages ran one by one this session (runs/signoff_3.rst).
+- The duplicates tool shows repeated port lists between the benches and a
+  repeated centre computation in flow/clock_trunk.tcl, not factored out.
