@@ -97,13 +97,19 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/grt.odb
 	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl 2>&1 \
 	    | tee $(LOG_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-# Timing ECO on the routed database: setup and hold repair on extracted
-# parasitics, with the new and resized cells routed again.
+# Timing ECO on the routed database in two passes: slew, setup and hold
+# repair on extracted parasitics, with the new and resized cells routed again.
 export ECO_SETUP_MARGIN_NS ?= 0.10
 export ECO_HOLD_MARGIN_NS  ?= 0.05
 
-$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/route.odb
-	$(RUN_TIME) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
+$(BUILD_DIR)/eco_first.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/route.odb
+	$(RUN_TIME) env ECO_INPUT=route ECO_OUTPUT=eco_first \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
+	    | tee $(LOG_DIR)/eco_first.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/eco_first.odb
+	$(RUN_TIME) env ECO_INPUT=eco_first ECO_OUTPUT=eco \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
 	    | tee $(LOG_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/eco.odb

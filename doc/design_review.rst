@@ -61,11 +61,11 @@ from the first review and N1 to N5 from a second reading of the plan.
      - The core_clk pin is placed at the head of the ptr0 to ptr1 channel
        with the root in the central band, and no clock gate sits on the
        farthest leaves.
-     - ``make clock-report`` at both corners (runs/cts_2.rst): core_clk
-       misses the cap at the slow corner after three different trees
-       (4.50 ns on the placement estimate, 6.38 ns and skew 2.56 ns after
-       routing) and meets it at the fast corner (2.30 ns); listed as a miss
-       in signoff/pending
+     - ``make clock-report`` at both corners (runs/cts_2.rst,
+       runs/signoff_4.rst): core_clk misses the cap at the slow corner after
+       six different trees (4.50 ns on the placement estimate, 6.10 ns and
+       skew 2.34 ns after routing on eco-3) and meets it at the fast corner
+       (2.22 ns); listed as a miss in signoff/pending
    * - R5
      - A Gray beat pointer published only at each line's last beat moves by
        eight, so a sample in flight decodes to a wrong count.
@@ -148,8 +148,8 @@ from the first review and N1 to N5 from a second reading of the plan.
      - The region registers are cleared by the synchronizer output.
      - sign-off crossings check, passed on every routed database with every
        crossing listed; recovery and removal slack of the whole runs, met in
-       both modes at every corner in signoff-3 (runs/signoff_1.rst,
-       runs/signoff_3.rst)
+       both modes at every corner in signoff-3, signoff-4 and signoff-5
+       (runs/signoff_1.rst, runs/signoff_3.rst, runs/signoff_4.rst)
    * - N1
      - After a core reset between lines, a complete new line is accepted and
        dropped by the rule that discards beats up to the next last, so it

@@ -829,9 +829,11 @@ region (section 6.4).
 Each clock is built by ``flow/clock_trunk.tcl`` before the tree builder
 runs. Its sinks are grouped by k-means into register taps, which also take
 the SRAM clock pins, and clock-gate taps of their own. A buffer at the pin
-drives a trunk with repeaters at most 1,200 um apart down to a root at the
+drives a trunk with repeaters at most 1,500 um apart down to a root at the
 centre of the taps, and two levels of quarter buffers reach the taps, so
-every tap sits at the same depth. The tree builder then grows only the local
+every tap sits at the same depth. The router is given met3 and met4 for
+clock nets, whose resistance is about a sixth of that of met1 and met2, to
+keep the routed tree near the tree builder's estimate. The tree builder then grows only the local
 tree below each register tap and below each clock gate. A gate therefore
 stands in place of the first level of a local tree. The taps are listed
 below.
@@ -849,13 +851,17 @@ At the slow corner a clkbuf_16 stage takes 0.34 to 0.77 ns with the 5%
 derate, and the latest core_clk register sees ten stages, so core_clk
 arrives between 3.05 and 4.50 ns on the placement estimate and misses the
 3.5 ns cap and the 0.6 ns skew limit. After routing and extraction it
-arrives between 3.82 and 6.38 ns at the slow corner (skew 2.56 ns) and
-between 1.36 and 2.30 ns at the fast corner (run eco-2). media_clk arrives
-between 2.46 and 3.66 ns at the slow corner, over its 3.0 ns cap. The estimate of
-3.0 mm of trunk above did not count the root and quarter buffers that drive
-3 mm of wire each, or the three levels of a local tree below 300 to 600
-registers. The figures and the trees tried are given in the run record
-``runs/cts_2.rst``.
+arrives between 3.76 and 6.10 ns at the slow corner (skew 2.34 ns) and
+between 1.35 and 2.22 ns at the fast corner (run eco-3). media_clk arrives
+between 2.28 and 3.46 ns at the slow corner, over its 3.0 ns cap. The routed
+trees are slower than the estimate mainly because global routing keeps the
+clock nets on met3 and met4 only in its first pass, and its overflow and
+antenna passes move parts of the trunk nets to met1 and met2 (2.2 kohm on
+the core_clk root net). The estimate of 3.0 mm of trunk above did not count
+the root and quarter buffers that drive 3 mm of wire each, or the three
+levels of a local tree below 300 to 600 registers. The figures and the trees
+tried are given in the run records ``runs/cts_2.rst`` and
+``runs/signoff_4.rst``.
 
 10.2 Power grid
 ---------------

@@ -8,7 +8,7 @@
 # builder then grows only the local trees below them.
 
 set trunk_buffer   sky130_fd_sc_hd__clkbuf_16
-set trunk_reach_um 1200
+set trunk_reach_um 1500
 set trunk_keepout  12
 
 # ------------------------------------------------------------------------------

@@ -8,7 +8,7 @@ load_stage $build/place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
-    -clock $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+    -clock met3-$::env(MAX_SIGNAL_LAYER)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]

@@ -18,17 +18,25 @@ file mkdir $reports
 # fast one), whose slack matched the sign-off's within 10 ps on route-1. An
 # extraction in this session would turn the router's patches into wires that
 # detailed_route then rejects as non-orthogonal (DRT-1010).
+#
+# The stage runs twice. The first pass reads the routed database, and the
+# second reads the first pass's result and its extraction, which catches
+# the loads of new wires and the diodes that the first pass added after
+# its timing repair (setup -1.071 ns at ss on eco-2 from these).
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+
 unset ::sdc_scan_free
 set ::clock_tree_built 1
-load_stage $build/route.odb
+load_stage $build/$input.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
-    -clock $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+    -clock met3-$::env(MAX_SIGNAL_LAYER)
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/route_$corner.spef
+    read_spef -corner $corner $build/${input}_$corner.spef
 }
-stage_figures eco_in
+stage_figures ${output}_in
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -81,7 +89,7 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
-puts "eco: [llength $moved] new or resized cells"
+puts "$output: [llength $moved] new or resized cells"
 
 # The wires of every net on a new or resized cell are routed again.
 set touched [dict create]
@@ -98,11 +106,11 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "$output: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 detailed_route \
-    -output_drc $reports/eco_drc.rpt \
+    -output_drc $reports/${output}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 
@@ -111,21 +119,21 @@ detailed_route \
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route \
-        -output_drc $reports/eco_drc.rpt \
+        -output_drc $reports/${output}_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1
 }
-check_antennas -report_file $reports/eco_antenna.txt
+check_antennas -report_file $reports/${output}_antenna.txt
 
-save_stage eco
+save_stage $output
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-extract_corners eco
-stage_figures eco
+extract_corners $output
+stage_figures $output
 foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -format end -group_path_count 10 > $reports/eco_setup_$corner.txt
-    report_checks -path_delay min -scenes $corner -format end -group_path_count 10 > $reports/eco_hold_$corner.txt
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 10 > $reports/${output}_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 10 > $reports/${output}_hold_$corner.txt
 }

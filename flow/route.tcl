@@ -17,9 +17,13 @@ set stage $::env(ROUTE_STAGE)
 
 # Only met1 to met4 carry signals, since met5 holds the straps. Thinned
 # lower layers keep the detailed router out of the crowded pin rows.
+# Clock nets are given met3 and met4, whose resistance is a sixth of met1's
+# and met2's, as the tree builder assumed. On met1 and met2 the trunk nets
+# of route-2 reached 2.6 kohm and the tree 6.4 ns at ss. The overflow and
+# antenna passes still move parts of them to the lower layers.
 proc routing_setup {} {
     set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
-        -clock $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+        -clock met3-$::env(MAX_SIGNAL_LAYER)
     #                                    layer  adjustment
     set_global_routing_layer_adjustment  met1   0.45
     set_global_routing_layer_adjustment  met2   0.35

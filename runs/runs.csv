@@ -8,3 +8,7 @@ route-1,2026-12-23,1ddffd3,detailed route and GDS,-0.361 (sign-off),-4.63,-0.070
 route-2,2026-12-24,1ddffd3,detailed route (outline at freeze),-0.331 (extracted),-1.25,-1.159 (removal),0,0,,45.3,runs/signoff_3.rst
 eco-1,2026-12-24,1ddffd3,timing ECO and GDS,+0.129 (sign-off),0.00,-0.011 (removal at tt),0,0,686152 (placed cells),45.3,runs/signoff_3.rst
 eco-2,2026-12-24,1ddffd3,timing ECO with antenna rounds and GDS,-1.071 (sign-off),-2.80,met,0,0,,45.4,runs/signoff_3.rst
+signoff-4,2026-12-24,1ddffd3,make signoff from a clean checkout of 945387a,-1.071 (sign-off),-2.80,met,0,0,690438,45.4,runs/signoff_4.rst
+route-3,2026-12-24,1ddffd3,detailed route (clock nets on met3 and met4),+0.074 (route stage),0.00,+0.139,0,0,,45.4,runs/signoff_4.rst
+route-4,2026-12-24,1ddffd3,detailed route (branch drivers); ECO stopped by DRT-1231,+0.048 (route stage),0.00,,0,0,,,runs/signoff_4.rst
+eco-3,2026-12-24,1ddffd3,timing ECO in two passes and GDS,-0.991 (sign-off),-1.25,met,0,0,689753,45.4,runs/signoff_4.rst

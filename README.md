@@ -10,9 +10,9 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of run route-2, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of run eco-3, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows run route-2: the L-shaped core (2,946 x 2,104 um less the
+The picture shows run eco-3: the L-shaped core (2,946 x 2,104 um less the
 1,031 x 842 um southeast notch where the PHY sits), the line buffer macros at
 the bottom, the parity store in the middle and the pointer table along the
 top. The loop (red) and the media link (blue) sit around the inside corner.
@@ -21,42 +21,47 @@ top. The loop (red) and the media link (blue) sit around the inside corner.
 
 The design is **not signed off**. The RTL is frozen at commit 1ddffd3. `make
 signoff` builds from a clean checkout to GDS and then runs the sign-off
-command and the project's own checks. Its stages have run one by one, but not
-yet as one command from a clean checkout. A whole sign-off run has been made
-on the routed full-size design (signoff-3, on route-2 with its timing ECO, 29
-minutes). It passes 26 checks, DRC, LVS, antennas, static IR drop, routing,
-the benches on RTL and on both netlists, coverage, mutants, equivalence and
-crossings among them, and fails on setup slack, clock slew and port skew, and
-slew and load (`runs/signoff_3.rst`). Every miss stands in `signoff/pending`
-with its figure. The clock trees miss the insertion and skew caps at the slow
-corner after three different trees (`runs/cts_2.rst`).
+command and the project's own checks. It was run once as one command from a
+clean checkout of commit 945387a (signoff-4): 2 h 20 min, SIGNOFF OPEN with
+slack, clocks and electrical open, the clock-report own check failing and
+the other six own checks passing, every figure equal to the stage-by-stage
+run signoff-3 (`runs/signoff_4.rst`). The current flow (met3 and met4
+as the clock nets' routing layers, ECO in two passes) gave signoff-5 on route-3
+and eco-3, 33 minutes for the sign-off run and the own checks. It passes 26
+checks, DRC, LVS, antennas, static IR drop, routing, the benches on RTL and
+on both netlists, coverage, mutants, equivalence and crossings among them,
+leaves open setup slack, clock slew and port skew, and slew and load, and
+failed the record check on a stale figure. Every miss stands in
+`signoff/pending` with its figure. The clock trees miss the insertion and
+skew caps at the slow corner after six different trees (`runs/cts_2.rst`,
+`runs/signoff_4.rst`).
 
 The table gives each target against its measured figure and the run that
 made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | -1.071 ns on 7 SRAM address pins after the ECO's antenna diodes (**miss**); +0.129 ns before them | signoff-3; signoff-2 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met (+2.09, +4.52, +15.64 ns at ss) | eco-2 |
-| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift | signoff-3 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | constraints pass the sdc check; port registers of core_clk 1.26 ns and media_clk 0.94 ns from their mean arrival (**miss**) | signoff-3 |
-| skew per domain | <= 0.6 ns | core_clk 2.56, media_clk 1.20 (**miss**), host_clk 0.54, apb_clk 0.03 ns at ss | clock-report on eco-2 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 6.38 (**miss**), media_clk 3.66 (**miss**), host_clk 3.00, apb_clk 1.48 ns at ss; core_clk 2.30 ns at ff | clock-report on eco-2 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-3 |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | -0.991 ns on 3 SRAM address pins (**miss**) | signoff-5 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met (+2.16, +4.34, +15.63 ns at ss) | eco-3 |
+| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.035 ns at ff) | signoff-5 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | constraints pass the sdc check; port registers of core_clk 1.02 ns and media_clk 0.94 ns from their mean arrival (**miss**) | signoff-5 |
+| skew per domain | <= 0.6 ns | core_clk 2.34, media_clk 1.18 (**miss**), host_clk 0.58, apb_clk 0.03 ns at ss | clock-report on eco-3 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 6.10 (**miss**), media_clk 3.46 (**miss**), host_clk 2.76, apb_clk 1.50 ns at ss; core_clk 2.22 ns at ff | clock-report on eco-3 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-5 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
-| utilization over the L | 45% | 45.4% | check-routed on eco-2 |
+| utilization over the L | 45% | 45.4% | check-routed on eco-3 |
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | specification 9.1 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on eco-2 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-3 |
-| slew, capacitance | Liberty's and the SDC's limits | 581 slew and 20 capacitance pins over at ss (**miss**); clock pin slew 281 ps at tt (**miss**) | signoff-3 |
-| antennas | no violation | none | signoff-3 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail | VGND 0.39%, VPWR 0.36% (6.97 mV), fed at the met5 strap ends | signoff-3, ir-figures |
-| lines per media iteration | >= 1.9 | 1.995 | signoff-3 (bench) |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on eco-3 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-5 |
+| slew, capacitance | Liberty's and the SDC's limits | 473 slew and 15 capacitance pins over at ss (**miss**); clock pin slew 281 ps at tt (**miss**) | signoff-5 |
+| antennas | no violation | none | signoff-5 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail | VGND 0.39%, VPWR 0.36% (6.98 mV), fed at the met5 strap ends | signoff-5, ir-figures |
+| lines per media iteration | >= 1.9 | 1.995 | signoff-5 (bench) |
 | scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,548 core, 1,157 host, 2,355 media, 91 apb, flushed | scan-shift on final.v |
 | no control output unknown after reset | none | 0 of 4,621 samples | reset-x |
-| coverage | 90% lines and branches | 99.63% and 99.39% | signoff-3 |
-| cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-3; runs/lines_choice.rst |
+| coverage | 90% lines and branches | 99.63% and 99.39% | signoff-5 |
+| cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-5; runs/lines_choice.rst |
 
 ## Layout of the repository
 
@@ -112,29 +117,38 @@ either fails.
 
 ## Open items
 
-- Setup at ss misses by 1.071 ns on seven SRAM address pins after the
-  ECO's antenna rounds. The ECO should repair timing once more after its
-  diodes (runs/signoff_3.rst).
-- Slew and load: 581 and 20 pins over after the ECO's repair_design, which
-  buffers on estimated wires. Placement-stage repair should see wire loads
-  nearer the extracted ones.
+- Setup at ss misses by 0.991 ns on three SRAM address pins. The launching
+  registers' clock arrives about 2 ns after the SRAMs', and a repeater
+  that the ECO's second pass placed on the long lb1 address net drives
+  182 fF with a 1.5 ns slew after its antenna diodes (runs/signoff_4.rst).
+- Slew and load: 473 and 15 pins over after two ECO passes. repair_design
+  buffers long nets on estimated wires, and the rerouting of each pass
+  makes some of them longer.
 - Clock trees: core_clk and media_clk miss the insertion and skew caps at
-  the slow corner, and 79 clock pins near lb0 exceed 150 ps of slew at
-  typical. Three trees were tried (runs/cts_2.rst). A core_clk pin at the
-  head of the ptr1 to ptr2 channel would save one stage, but the pin plan
-  is the specification's.
-- The port registers of core_clk and media_clk sit 1.26 and 0.94 ns from
+  the slow corner, and 82 clock pins near lb0 exceed 150 ps of slew at
+  typical. The routed trees are about 1.5 ns slower than the tree builder's
+  estimate because their trunk nets still run partly on met1 and met2.
+  Global routing keeps clock nets on met3 and met4 in its first pass, but
+  its overflow and antenna passes move parts of them back. Six trees were
+  tried (runs/cts_2.rst, runs/signoff_4.rst). A core_clk pin at the head of
+  the ptr1 to ptr2 channel would save one stage, but the pin plan is the
+  specification's.
+- The port registers of core_clk and media_clk sit 1.02 and 0.94 ns from
   their domain's mean arrival, a result of the same skew.
+- The record check of signoff-5 failed because `runs/signoff.csv` still
+  held signoff-3's count of excepted endpoints (5,938 against 5,900). The
+  file now holds signoff-5's figures, and the next whole run checks it.
+- The ECO's detailed route can stop on a pin without an access point
+  (DRT-1231), as it did on route-4, and the stage does not yet recover
+  from it.
 - The route stage's own figures disagree with extraction by up to 0.5 ns
-  (runs/route_1.rst). The ECO reads the route stage's parasitics, which
-  agree with the sign-off's.
+  (runs/route_1.rst). The ECO reads extracted parasitics, which agree with
+  the sign-off's.
 - The bench checks LINES = 2 only. The loop bound has no margin (every
   PROGRAM at cycle 5), and the release of apb_rst_n takes 17 APB cycles to
   the first access, which no limit binds.
 - Found by reading: the core halves of the media FIFOs reset through an AND
   of the raw media_rst_n pin and the core region reset ahead of their
   synchronizer. The crossings check passes it and no run fails from it.
-- `make signoff` has not yet been run as one command from a clean checkout.
-  The stages ran one by one this session (runs/signoff_3.rst).
 - The duplicates tool shows repeated port lists between the benches and a
   repeated centre computation in flow/clock_trunk.tcl, not factored out.
