@@ -112,6 +112,12 @@ detailed route on route-4 also stopped on a pin of an untouched register::
 
     [ERROR DRT-1231] Pin u_media_link.u_sequencer.owed\[2\]$_DFF_PN0_/RESET_B does not have access point
 
+An in-session recovery was tried on route-4's first pass: the router's
+output was captured, the wire of the named pin's net destroyed, and
+detailed_route run again. The second run passed the pin, but it started
+from the state that the stopped run left and ended its 64 iterations with
+5,162 violations, most of them shorts, so the recovery was not kept.
+
 Route-4 was not taken further. A post-tree step that removed every tree
 builder buffer with a single clkbuf_16 or clock gate as its driver and a
 single load was also tried on the placement estimate. Removing the 20
@@ -193,7 +199,8 @@ scan-shift and ir-figures (0.39%).
 Signoff-5 was made with ``make signoff`` on the build that the runs above
 left, not from a clean checkout. The flow of this record has therefore not
 yet run as one command from a clean checkout, and the ECO does not recover
-from DRT-1231, which stopped it on route-4. The clock trunk nets need a way
+from DRT-1231, which stopped it on route-4. A recovery would have to route
+again from the database written before the stopped run. The clock trunk nets need a way
 to stay on met3 and met4 through the overflow and antenna passes of global
 routing, for example by routing them ahead of the other nets and keeping
 their guides through the later passes. The gated branches of core_clk and

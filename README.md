@@ -140,7 +140,8 @@ either fails.
   file now holds signoff-5's figures, and the next whole run checks it.
 - The ECO's detailed route can stop on a pin without an access point
   (DRT-1231), as it did on route-4, and the stage does not yet recover
-  from it.
+  from it. Routing again in the same session after destroying that pin's
+  net did not converge (runs/signoff_4.rst).
 - The route stage's own figures disagree with extraction by up to 0.5 ns
   (runs/route_1.rst). The ECO reads extracted parasitics, which agree with
   the sign-off's.
