@@ -126,3 +126,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_lines_per_iteration"
 min    = 1.9
+
+# Outline derived at RTL freeze from 45% utilization over the L-shaped core:
+# 2,946 x 2,104 um less the 1,031 x 842 um southeast notch.
+[[goal]]
+figure = "die_area_um2"
+max    = 6198384
