@@ -1,0 +1,364 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst    placing, clocking and powering pvce in the controller
+.. ----------------------------------------------------------------------------
+
+=======================
+PVCE integration notes
+=======================
+
+1. Design
+=========
+
+PVCE is one flat hard block, ``pvce``, in sky130hd with six SRAM macros. The
+controller places one instance for each media channel. The block is an
+L-shaped die whose southeast notch holds the PHY, with the host link on the
+west edge, the media link on the two notch edges and every clock, reset, scan
+and APB pin on the north edge. It has four asynchronous clocks (core_clk
+12.0 ns, host_clk 16.0 ns, media_clk 20.0 ns, apb_clk 40.0 ns), one reset
+for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
+protocols and registers are given in the PVCE interface and register map.
+
+The block is not signed off. The figures below come from the routed database
+eco-3 and its sign-off run signoff-5, and each names its run. They will be
+replaced by those of the final run.
+
+2. Outline, pins and keep-outs
+==============================
+
+2.1 Outline
+-----------
+
+The die is drawn as a rectilinear outline with its origin at the lower-left
+corner. Its dimensions are listed below (PVCE specification, section 9.1).
+
+===========================  ==================================
+Item                         Value
+===========================  ==================================
+die bounding box             2,946 x 2,104 um (6,198,384 um2)
+notch, southeast             1,031 x 842 um
+inside corner                (1,915, 842)
+die area of the L            5,330,282 um2
+core margin                  10 um from every die edge
+LEF                          CLASS BLOCK, SIZE 2946 BY 2104
+===========================  ==================================
+
+2.2 Signal pins
+---------------
+
+Pins sit just inside the die edge, 1.2 um long, on met3 on the west and
+east-facing edges and on met2 on the north and south-facing edges. The
+positions below are pin centres read from the final DEF of eco-3. Every bus
+runs bit 0 first, from south to north or from west to east.
+
+=================================  ===================  =====  ======================
+Pins                               Edge                 Layer  Position (um)
+=================================  ===================  =====  ======================
+host_req_addr[31:0]                west, x = 0          met3   y 563.4 to 774.9
+host_req_data[63:0]                west                 met3   y 781.7 to 1,210.7
+host_req_last, _ready, _valid      west                 met3   y 1,217.5 to 1,231.1
+host_rsp_addr[31:0]                west                 met3   y 1,237.9 to 1,449.4
+host_rsp_ready, _status, _valid    west                 met3   y 1,456.2 to 1,476.6
+host_clk, host_rst_n               north, y = 2,104     met2   x 40.7, 48.5
+scan_en, scan_mode                 north                met2   x 700.8, 703.1
+core_clk, core_rst_n               north                met2   x 803.4, 812.6
+apb_p* (81 pins), apb_irq          north                met2   x 1,561.5 to 1,828.3
+apb_clk, apb_rst_n                 north                met2   x 1,850.4, 1,858.6
+media_clk, media_rst_n             north                met2   x 1,880.7, 1,888.5
+scan_in[n], scan_out[n]            north                met2   section 6
+media_cmd_* (36 pins)              notch, x = 1,915     met3   y 43.9 to 300.2
+media_rd_data[63:0], _valid        notch, x = 1,915     met3   y 307.7 to 776.2
+media_wr_data[63:0]                notch, y = 842       met2   x 1,958.5 to 2,419.4
+media_wr_mask[63:0]                notch, y = 842       met2   x 2,426.7 to 2,887.7
+media_wr_ready, media_wr_valid     notch, y = 842       met2   x 2,895.0, 2,902.4
+=================================  ===================  =====  ======================
+
+2.3 Keep-outs and layers
+------------------------
+
+Signals inside the block route on met1 to met4 only, and met5 carries only the
+block's horizontal supply straps across the whole L (check-routed and the
+sign-off routing check on eco-3). The abstract obstructs li1 to met5 over the
+whole L, so no chip wire crosses the block. The notch is free of shapes and
+holds the PHY, which faces the media pins on both notch edges.
+
+The keep-outs inside need nothing from the controller. They are a 10 um halo
+of standard cells around every SRAM, a 2 um halo of the SRAM grid, and soft
+blockages in the 80 um channels between lb0 and lb1 and between ptr0 and ptr1.
+
+3. Clocks
+=========
+
+Each clock enters at one north pin and drives its own tree, built by the
+block's flow. The specification caps the insertion at 3.5 ns (3.0 ns for
+media_clk) and the skew at 0.6 ns (PVCE specification, section 6.1). The
+table gives the earliest and latest arrival at a register or SRAM clock pin,
+with the skew, from ``make clock-report`` on eco-3 (run with signoff-5), and
+the mean arrival at the port registers from signoff-5. Figures in bold miss
+the caps.
+
+=========  =====  ===================  ===================  ===================
+Clock      Sinks  ss_100C_1v60 (ns),   ff_n40C_1v95 (ns),   Port registers,
+                  earliest to latest   earliest to latest   mean (ns), ss /
+                  (skew)               (skew)               tt / ff
+=========  =====  ===================  ===================  ===================
+core_clk   7,805  3.76 to **6.10**     1.35 to 2.22         4.74 / 2.64 / 1.72
+                  (**2.34**)           (**0.86**)
+host_clk   1,157  2.17 to 2.76 (0.58)  0.82 to 1.02 (0.20)  2.52 / 1.39 / 0.93
+media_clk  2,355  2.28 to **3.46**     0.84 to 1.25 (0.41)  3.10 / 1.73 / 1.13
+                  (**1.18**)
+apb_clk       91  1.47 to 1.50 (0.03)  0.56 to 0.58 (0.01)  1.41 / 0.80 / 0.54
+=========  =====  ===================  ===================  ===================
+
+The clock report covers the slow and fast corners only, so the insertion and
+skew at tt_025C_1v80 were not measured. The chip tree takes each clock pin as
+one sink with the insertion above. Host and APB ports are timed from the mean
+arrival at their port registers, so the fabric registers that face them must
+be balanced to the block's clock pin plus that mean. The PHY times the media
+ports from media_clk at the pin, so the insertion of media_clk is spent
+inside the block's budget. core_clk times no functional port, only the scan
+ports of chains 0 to 4, scan_en and scan_mode. media_clk comes from the PHY
+and may stop while the array is parked, and core_clk and host_clk are gated
+at the block's root by the power manager (PVCE specification, section 6.1).
+
+4. Port budgets
+===============
+
+The budgets are the specification's locked limits. Each figure is the time
+that the outside takes, from the reference edge to the pin for an input and
+from the pin to the next edge for an output. The minimum is 0 ns for every
+port. Setup uncertainty is 3% of the period in func and 1.20 ns in shift, and
+hold uncertainty is 50 ps in both.
+
+========================  =========  ==============================  ==========  ==========
+Ports                     Clock      Reference                       func (ns)   shift (ns)
+========================  =========  ==============================  ==========  ==========
+host_req_*, host_rsp_*    host_clk   mean arrival, port registers    8.8 of 16   20 of 40
+media_cmd_*, media_rd_*,  media_clk  func: clock at the pin,         8.0 of 20   20 of 40
+media_wr_*                           shift: mean arrival
+apb_p*, apb_irq           apb_clk    mean arrival, port registers    18.0 of 40  20 of 40
+scan_in[n], scan_out[n]   the        mean arrival, port registers    half the    20 of 40
+                          chain's                                    period
+scan_en, scan_mode        core_clk   mean arrival, port registers    6.0 of 12   20 of 40
+core_rst_n, host_rst_n,   none       set_max_delay 12.0 ns to the    no budget   no budget
+media_rst_n, apb_rst_n               synchronizers, no hold check
+========================  =========  ==============================  ==========  ==========
+
+Half the period is 6.0 ns for chains 0 to 4, 8.0 ns for chain 5, 10.0 ns for
+chain 6 and 20.0 ns for chain 7. scan_en and scan_mode are held by case
+analysis in both modes, 0 in func and 1 in shift. Clock ports are driven by
+clkbuf_8, resets and the host, APB and scan inputs by buf_2, and media inputs
+by buf_4. Media outputs drive 10 fF and every other output 20 fF.
+
+5. Resets
+=========
+
+Every reset is active low, asserts asynchronously and is released through a
+two-stage synchronizer in each domain that it reaches, so the pins need no
+timing relation to any clock. The minimum lengths hold with core_clk,
+host_clk and apb_clk running, and media_clk may be stopped during any reset
+(PVCE specification, section 6.6). The behaviour of each reset asserted alone
+is summarized below (PVCE specification, section 6.5).
+
+===========  =======  ==================  ======================================
+Reset        Minimum  Synchronized into   Effect when asserted alone
+===========  =======  ==================  ======================================
+core_rst_n   400 ns   core, host, media,  clears the engine, and lines in it get
+                      APB                 no response. APB accesses end with
+                                          PSLVERR, and an accepted PROGRAM ends
+                                          with zero-mask beats
+host_rst_n   100 ns   host                drops the line being received and the
+                                          responses not yet taken. Committed
+                                          lines are kept
+media_rst_n  200 ns   media, core half    clears the media FIFOs. Every line in
+                      of the media link   the loop replays from a verify READ,
+                                          and none is lost or duplicated
+apb_rst_n    200 ns   APB, core side of   abandons the access in flight.
+                      the handshake       Configuration keeps its values
+===========  =======  ==================  ======================================
+
+The PHY must keep the port rules of the PVCE interface and register map,
+section 4.3. While media_rst_n is asserted, the PHY abandons every accepted
+command and burst, and after the release it returns no beat of a command
+accepted before the reset. The PHY must therefore see the same media_rst_n
+as the block. The bench run minreset asserts each reset at its minimum
+length, alone and together, from random starts (PVCE specification, section
+13.3), and passed in the bench check of signoff-5.
+
+6. Scan
+=======
+
+The eight chains are each within one clock domain, so no lockup latch is
+needed. The lengths below come from ``make scan-shift`` on the final netlist
+of eco-3 (run with signoff-5), equal to those of signoff-4. The chains hold
+11,380 scan flops, and the four core region release registers are the only
+storage off the chains.
+
+=====  =========  ======  ======================
+Chain  Clock      Flops   scan_in, scan_out x
+=====  =========  ======  ======================
+0      core_clk   1,557   284.1, 285.9
+1      core_clk   1,553   860.9, 863.2
+2      core_clk   1,568   1,416.1, 1,418.0
+3      core_clk   1,551   1,981.9, 1,984.2
+4      core_clk   1,548   2,548.2, 2,550.0
+5      host_clk   1,157   61.0, 62.8
+6      media_clk  2,355   1,901.0, 1,902.8
+7      apb_clk       91   1,838.9, 1,841.2
+=====  =========  ======  ======================
+
+In shift, all four clock ports carry one 25 MHz (40 ns) test clock, scan_en
+and scan_mode are 1, and the four resets are held at 1. scan_en enables
+every clock gate, and scan_mode bypasses every reset synchronizer and region
+release register, so a reset pin drives its tree directly. Chain 6 sets the
+load length at 2,355 cycles, 94.2 us at 40 ns. In functional mode scan_en
+and scan_mode must be 0.
+
+scan_out is tied to 0 in the RTL, so the chains exist only in the netlist
+and a chip RTL simulation sees 0 on every scan_out. Capture was neither
+constrained nor simulated, and no test patterns were generated.
+
+7. Power
+========
+
+7.1 Supply entry and grid
+-------------------------
+
+The SRAMs' vccd1 and vssd1 are joined to VPWR and VGND. The grid has met1
+rails (0.48 um), met4 vertical straps (1.60 um at a 27.14 um pitch) and met5
+horizontal straps (1.60 um at a 27.20 um pitch per net, VPWR and VGND
+alternating 13.6 um apart), and met5 is tied to the SRAMs' met4 supply pins.
+The supply enters only at the met5 strap ends on the die edge, where the chip
+grid must meet them at the same height. The pins are listed below (final DEF
+of eco-3).
+
+=====  ===========================  =====  ==========================
+Net    Edge                         Pins   Strap centres, y (um)
+=====  ===========================  =====  ==========================
+VPWR   west, x = 0                  76     38.08 to 2,078.08
+VPWR   east of the northeast arm    46     854.08 to 2,078.08
+VGND   west, x = 0                  77     24.48 to 2,091.68
+VGND   east of the northeast arm    46     867.68 to 2,091.68
+=====  ===========================  =====  ==========================
+
+Each pin is a 1.6 x 1.6 um met5 shape. The straps of the south arm end short
+of the notch edge and carry no pin.
+
+7.2 Power and static drop
+-------------------------
+
+Signoff-5 gives 98.8 mW on the bench's workload run (seed 1) in func at
+tt_025C_1v80. The macros take 62.3 mW, of which 36 mW is the specification's
+6 mW per SRAM and 26.3 mW what the typical SRAM Liberty gives. The clock
+network takes 17.5 mW and leakage 0.1 mW.
+
+The specification limits the static drop to 3% of the supply on each rail,
+from the chip supply to any cell or macro pin. The drops of the levels add,
+so the limit is shared between the block's grid and the controller grid that
+feeds the strap ends. The block takes 1%, about two and a half times its
+measured drop, so its share holds for a block current up to 2.5 times the
+estimate, and the controller keeps 2%. The shares and the drop of signoff-5,
+with ideal supplies at the strap ends, are given below.
+
+==================================  ===========  ===========
+Item                                VPWR         VGND
+==================================  ===========  ===========
+limit, chip supply to cell pin      3% (54 mV)   3% (54 mV)
+controller grid, to the strap ends  2% (36 mV)   2% (36 mV)
+block grid, from the strap ends     1% (18 mV)   1% (18 mV)
+measured in signoff-5               0.36%        0.39%
+                                    (6.54 mV)    (6.98 mV)
+==================================  ===========  ===========
+
+The worst drop of both rails is at lb1, near (1,205, 310). The sign-off's ir
+check holds the block to the whole 3%, and ``make ir-figures`` reads it
+against 3% by default. The 1% share was checked by running
+``scripts/ir_figures.py --limit 1`` on the report of signoff-5, which passed
+at 0.39% and failed as expected with ``--limit 0.3``. Dynamic drop and
+current density were not analysed.
+
+8. Estimates
+============
+
+The following figures are estimates, for the reasons given.
+
+* Every path that touches an SRAM, at every corner. The SRAMs have
+  typical-corner Liberty views only, taken with a 10% derate on their own
+  delays. This includes the setup miss of signoff-5 on the lb1 address pins
+  and the SRAM arcs inside the block's own Liberty views.
+* Power and static drop. Each SRAM is taken at the specification's 6 mW on
+  top of what its typical Liberty gives, and the activity comes from a
+  zero-delay run, so glitch power is left out. The block's 1% share of the
+  drop rests on the same estimate.
+
+9. Hand-off views
+=================
+
+The constraints of both modes, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, are committed. They source the sign-off
+installation's ``sdc.tcl`` for the mean-arrival references and cannot be
+read without it. Every other view is built only, from the final database
+into ``build/pvce``, and those of eco-3 were built with signoff-5. The built
+views are listed below with their targets.
+
+* ``make views``, ``views/pvce.lef``. The abstract, with its obstructions cut
+  to the L, signal pins on met2 and met3 and supply pins on the met5 strap
+  ends.
+* ``make views``, ``views/pvce.v``. The netlist without fill, tap and end cap
+  cells.
+* ``make views``, ``views/pvce.sdc``. The func constraints with propagated
+  clocks, written after the tree. Its port delays name port-register clock
+  pins as reference pins, so it is read with the netlist.
+* ``make views``, ``views/pvce_slow.lib``, ``pvce_fast.lib``,
+  ``pvce_slow.spef`` and ``pvce_fast.spef``. The func-mode timing models at
+  ss_100C_1v60 and ff_n40C_1v95, each written in a session with its own
+  corner alone, and the parasitics at max and min RC.
+* ``make gds``, ``final.gds``. The layout with the cell and SRAM layouts
+  merged.
+
+``make views`` does not yet build a shift-mode SDC, Liberty of the shift
+mode, or any view at tt_025C_1v80.
+
+10. Releases
+============
+
+The table gives each release with its commit, the run that proved it and the
+views that went with it.
+
+=======  ===============================  ============  ================================  ==========
+Release  Content                          Commit        Proof                             Views
+=======  ===============================  ============  ================================  ==========
+1        RTL, reference model and a       1ddffd3       ``signoff run --only              none
+         passing testbench                              lock,design,bench``, nine runs
+                                                        pass, lines_per_iteration 1.995
+                                                        (run record "bench and mutants",
+                                                        section 1)
+2        floorplan, clock and reset       4e0fce6       place-1, ``signoff run --early``  none
+         plan, func and shift                           passes lock, exceptions,
+         constraints                                    constrained, sdc and taps in
+                                                        both modes (run record
+                                                        "place-1", section 2)
+3        routed design, both modes        not reached   signoff-5 on eco-3, func setup    none
+         closed at both corners                         -0.991 ns at ss_100C_1v60 and
+                                                        the clock and electrical misses
+4        sign-off, release 1.0            not reached   signoff-5 ends SIGNOFF FAIL on    none
+                                                        its record check, with slack,
+                                                        clocks and electrical open
+=======  ===============================  ============  ================================  ==========
+
+No views went with releases 1 and 2, because the view step did not exist
+then. The views of eco-3 were built with signoff-5 but go with no release.
+Release 2's proof was made on the RTL of commit f67ca16, before the bench of
+release 1 passed. Its sdc, constrained, exceptions and placement checks
+passed again on the frozen RTL in the whole runs signoff-1, signoff-3 and
+signoff-5.
+
+Releases 3 and 4 are not reached, and the design is not closed. Four misses
+stand in the pending list after signoff-5. Setup misses by 0.991 ns at
+ss_100C_1v60 on 3 SRAM address pins (worst lb1 addr1[4]). 473 pins are over
+the 0.75 ns slew limit and 15 over their capacitance at ss_100C_1v60. Clock
+pin slew reaches 281 ps at tt_025C_1v80 on 82 pins near lb0, and the port
+registers of core_clk and media_clk sit 1.02 and 0.94 ns from their mean
+arrival at ss_100C_1v60. core_clk and media_clk exceed the insertion and
+skew caps of section 3 in the clock report. The record check of signoff-5
+failed on a stale count of excepted endpoints in the run table, which now
+holds signoff-5's figures and has not been checked by a whole run since.
