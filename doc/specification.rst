@@ -868,13 +868,19 @@ tried are given in the run records ``runs/cts_2.rst`` and
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
 Over the macros met5 runs across and is tied to the macros' met4 supply pins.
-The supply enters on the met5 strap ends at the block boundary, where the
-chip grid meets the block. The static drop must stay within 3% on each rail
-(VPWR and VGND) with 6 mW per SRAM, an estimate. In a hierarchy the drops of
-the levels add, so the 3% is shared between them. PVCE is one flat level and
-its own grid takes the whole limit at its boundary, and the controller grid
-that feeds the strap ends must fit its drop in the share that the controller
-keeps.
+The supply enters on the met5 strap ends at the west edge and at the east
+edge of the northeast arm, where the controller grid meets the block.
+
+The static drop from the chip supply to any cell or macro pin must stay
+within 3% on each rail (VPWR and VGND) with 6 mW per SRAM, an estimate. The
+drops of the levels add, so the limit is shared. The block's grid takes 1%
+(18 mV at 1.80 V) from its strap ends to its cells and macros, and the
+controller grid keeps 2% (36 mV) from the chip supply to the strap ends. The
+block's share is about two and a half times its drop in signoff-5 (0.39% on
+VGND, 0.36% on VPWR, fed with ideal supplies at the strap ends), so it holds
+for a block current up to 2.5 times the estimate. The sign-off's drop check
+holds the block to the whole 3%, so the 1% share is checked on its figure
+apart (PVCE integration notes, section 7.2).
 
 11. Scan
 ========
