@@ -63,6 +63,27 @@ made it.
 | coverage | 90% lines and branches | 99.63% and 99.39% | signoff-5 |
 | cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-5; runs/lines_choice.rst |
 
+## Releases
+
+The table gives each release with its commit, the run that proved it and the
+views that went with it. The placement, clocking, budgets, resets, scan,
+power and views of the block are given in the PVCE integration notes.
+
+| Release | Content | Commit | Proof | Views |
+|---|---|---|---|---|
+| 1 | RTL, reference model and a passing testbench | 1ddffd3 | `signoff run --only lock,design,bench`, nine runs pass, lines_per_iteration 1.995 (run record "bench and mutants", section 1) | none |
+| 2 | floorplan, clock and reset plan, func and shift constraints | 4e0fce6 | place-1, `signoff run --early` passes lock, exceptions, constrained, sdc and taps in both modes (run record "place-1", section 2) | none |
+| 3 | routed design, both modes closed at both corners | not reached | signoff-5 on eco-3, func setup -0.991 ns at ss_100C_1v60 and the clock and electrical misses | none |
+| 4 | sign-off, release 1.0 | not reached | signoff-5 ends SIGNOFF FAIL on its record check, with slack, clocks and electrical open | none |
+
+No views went with releases 1 and 2, because the view step did not exist
+then. The views of eco-3 were built with signoff-5 but go with no release.
+Release 2's proof was made on the RTL of commit f67ca16, before the bench of
+release 1 passed. Its sdc, constrained, exceptions and placement checks
+passed again on the frozen RTL in the whole runs signoff-1, signoff-3 and
+signoff-5. Releases 3 and 4 wait on the misses of the pending list
+and under "Open items" below.
+
 ## Layout of the repository
 
 | Folder | Contents |
