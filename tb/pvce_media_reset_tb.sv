@@ -359,6 +359,9 @@ module pvce_media_reset_tb;
                 fail($sformatf("PHY took command %0d again or out of order (last %0d)", id, last_accepted));
             if (pushed_media[id] != media_epoch)
                 fail($sformatf("PHY took command %0d, pushed before the last media reset", id));
+            for (int unsigned skipped = last_accepted + 1; skipped < id; skipped++)
+                if (pushed_op[skipped] != 2'd0 && pushed_epoch[skipped] == epoch)
+                    fail($sformatf("PHY took command %0d, but command %0d of the same epoch never", id, skipped));
             if (pushed_epoch[id] != epoch) begin
                 accepted_old++;
                 old_commands++;
@@ -548,13 +551,16 @@ module pvce_media_reset_tb;
     end
 
     // =========================================================================
-    // Faults for the check to find
+    // Injected faults and release spread
     // =========================================================================
 
     // no_and     the core halves ignore media_rst_n
     // core_only  a media pulse reaches the core halves and not the media halves
     // split      the command FIFO write pointer misses a media reset that the
     //            rest of its half takes
+    // late       the core half leaves reset one core_clk edge late
+    // late_part  the command FIFO write side leaves reset one core_clk edge
+    //            after the rest of the core half
 
     // Forced again at each change, because a simulator may evaluate the
     // right-hand side of a force only once.
@@ -569,6 +575,28 @@ module pvce_media_reset_tb;
     always @(dut.u_cmd_fifo.wr_bin)
         if (dut.core_side_rst_n)
             cmd_wr_bin_seen = dut.u_cmd_fifo.wr_bin;
+
+    always @(posedge dut.core_side_rst_n) begin
+        if (inject == "late" && pin_scan_mode == 1'b0) begin
+            #0.001;
+            force dut.core_side_rst_n = 1'b0;
+            @(posedge core_clk);
+            #0.001;
+            release dut.core_side_rst_n;
+        end else if (inject == "late_part" && pin_scan_mode == 1'b0) begin
+            #0.001;
+            force dut.u_cmd_fifo.wr_bin = '0;
+            force dut.u_cmd_fifo.wr_gray = '0;
+            force dut.u_cmd_fifo.u_rd_gray_sync.meta = '0;
+            force dut.u_cmd_fifo.u_rd_gray_sync.q = '0;
+            @(posedge core_clk);
+            #0.001;
+            release dut.u_cmd_fifo.wr_bin;
+            release dut.u_cmd_fifo.wr_gray;
+            release dut.u_cmd_fifo.u_rd_gray_sync.meta;
+            release dut.u_cmd_fifo.u_rd_gray_sync.q;
+        end
+    end
 
     always @(negedge pin_media_rst_n) begin
         if (inject == "core_only" && pin_scan_mode == 1'b0) begin
