@@ -14,7 +14,8 @@ in it and were given only the requirements and the plan. Each finding below
 was worked as a concrete case, the plan was fixed, and the fix is covered by
 the test or run named in the last column. Bench runs are named by their
 ``+test`` argument (PVCE specification, section 13). Findings R1 to R14 come
-from the first review and N1 to N5 from a second reading of the plan.
+from the first review and N1 to N5 from a second reading of the plan. F1 was
+found by reading the frozen RTL and needed no change (section 2).
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -194,3 +195,186 @@ from the first review and N1 to N5 from a second reading of the plan.
        before it takes an access. The core-side request synchronizer also
        resets to busy through the APB reset.
      - bench ``review_host`` (APB reset with core_clk stopped)
+   * - F1
+     - The core halves of the three media FIFOs reset through an AND of the
+       raw media_rst_n pin and the region 2 reset, ahead of their own
+       synchronizer. A glitch of that gate, or a media pulse that clears one
+       half and not the other, would let the media side read old entries as
+       in N2. No sequence was found in which this happens (section 2).
+     - none
+     - None needed. In functional mode the AND is one gate whose two inputs
+       reach it on one path each, so it pulses low only when an input does,
+       and a high runt only releases the synchronizer's clear while its
+       second stage holds 0. Both halves clear without a clock edge, and no pointer moves until
+       link_up rises with every FIFO empty. A runt narrower than the
+       flip-flops' minimum pulse width is excluded by the minimum length of
+       media_rst_n, as for every reset pin.
+     - bench ``pvce_media_reset_tb``: 69 reset steps, seeds 1 to 20 pass in
+       Icarus and in Verilator, and the run fails with the AND removed, with
+       a pulse that reaches the core halves alone, with one pointer that
+       misses the reset and with a late release; the gate traced in the
+       synthesized and final netlists of eco-3; sign-off crossings check of
+       signoff-5 (structure only)
+
+2. Reset of the media FIFO halves
+=================================
+
+2.1 Structure
+-------------
+
+The core half of each media FIFO (the write sides of the command and
+write-beat FIFOs, the read side of the readback FIFO, their pointer
+synchronizers and the link_up synchronizer) is reset by core_side_rst_n in
+pvce_media_link. That net is the output of a pvce_reset_sync on core_clk
+whose input is media_rst_n AND the reset of core region 2. The media halves
+are reset by a second pvce_reset_sync on media_clk, fed by media_rst_n alone.
+The AND is what makes a media reset clear both halves. Without it a media
+reset would zero the media read pointers while the core write pointers kept
+their values.
+
+The gate as built in the synthesized and final netlists of eco-3 is listed
+below. Both netlists have the same gates. The final one adds buffers, scan
+flip-flops and some larger sizes.
+
+==================  ==========================================  ==========================================
+Net                 Driver                                      Loads
+==================  ==========================================  ==========================================
+core_side_rst_in_n  a21oi_1 ``_75959_``. A1 is nand2 of         RESET_B of u_core_reset.meta and .held
+                    not scan_mode and region_q[2], A2 is        (through one buf_2 in the final netlist),
+                    nand2 of scan_mode and core_rst_n, B1 is    and the nand2 of the scan bypass
+                    media_rst_n inverted
+region_q[2]         dfrtp_1, region release register            A1's nand2 only
+media_rst_n         inv_1                                       B1, and the bypass o21ai_4 of the media
+inverted                                                        side, where scan_mode at 0 masks it
+core_side_rst_n     nand2 of the scan bypass, from held         RESET_B of 55 flip-flops and nothing else
+                                                                (five buffers in the final netlist)
+==================  ==========================================  ==========================================
+
+Synthesis merged the AND with the bypass mux of region 2 into one complex
+gate. With scan_mode at 0, A2 is held at 1 (its nand2 also serves the bypass
+of the other regions), and the gate computes media_rst_n AND region_q[2],
+each reaching it on one path with one polarity. Only scan_mode reconverges,
+and it is constant in each mode. meta and held exist once each. The
+equivalence check proves function and not freedom from glitches, so this
+structure must be traced again after any new synthesis.
+
+2.2 Cases
+---------
+
+Each way in which the gate's inputs can move is listed below with its outcome.
+
+=============================  ==============================================  ==============================================
+Case                           Behaviour                                       Outcome
+=============================  ==============================================  ==============================================
+media_rst_n asserted alone,    The gate falls once. meta and held clear        Both halves clear without a clock edge.
+at any phase, with either      asynchronously and core_side_rst_n falls on
+clock stopped                  one net. u_media_reset clears the media
+                               halves in the same way.
+media_rst_n released alone     The gate rises once. held releases the core     Each half leaves reset in its own domain. No
+                               half on the second core_clk edge, one net       pointer moves before link_up rises, which
+                               whose recovery and removal are timed (met at    follows the sequencer's settle count and two
+                               every corner in signoff-5). The media half      core_clk stages, and every FIFO is empty
+                               leaves reset on the second media_clk edge.      then.
+core reset alone               region_q[2] falls and the core half clears      The core half leaves reset five core cycles
+                               asynchronously. The sequencer clears the        after core_rst_n rises, two after the other
+                               media halves synchronously (N2). region_q[2]    regions, although the PVCE specification,
+                               rises on a core_clk edge, so the synchronizer   section 6.4, gives three for every region.
+                               adds two cycles and no metastability.           Meanwhile its outputs are those of a link that
+                                                                               is down, and the loop waits.
+both resets asserted or        The gate moves once, at the first assertion     As the two cases above.
+released together              and at the last release.
+media_rst_n rising as region   The gate can pulse high for the skew between    held samples meta, which is 0, so
+2 falls, or falling as region  its inputs, which releases the synchronizer's   core_side_rst_n stays low. A low pulse needs
+2 rises                        clear for that instant.                         an input to fall and rise again, which neither
+                                                                               a register output nor a pin within its rules
+                                                                               does.
+media_rst_n shorter than the   Any pulse wider than the RESET_B minimum pulse  As the first two cases. A narrower runt can
+specification's 200 ns         width of sdfrtp_1 (under 0.4 ns at              leave either synchronizer metastable and clear
+                               ss_100C_1v60 for a sharp edge) clears both      one half, or part of one. That holds for any
+                               halves completely.                              pin that feeds two synchronizers, with or
+                                                                               without the AND, and is excluded by the
+                                                                               minimum length of media_rst_n (PVCE
+                                                                               specification, section 6.6).
+scan_mode at 1                 The gate passes media_rst_n AND core_rst_n to   Both pins are held high while shifting
+                               the tree unsynchronized, as every bypassed      (``make scan-shift``). A change of scan_mode
+                               tree does.                                      can glitch every bypass mux, so a functional
+                                                                               reset must follow it.
+sign-off crossings check       In func mode, with scan_mode at 0, media_rst_n  It passes the reset scheme. The check judges
+                               reaches only meta and held of u_core_reset      structure, not glitches, pulse widths or
+                               (core_clk) and of u_media_reset (media_clk),    reset-domain crossings, and shift mode is not
+                               4 of the 18 reset crossings of signoff-5.       searched.
+=============================  ==============================================  ==============================================
+
+2.3 Bench run
+-------------
+
+The directed bench ``pvce_media_reset_tb`` drives pvce_core_reset and
+pvce_media_link with a traffic source of PROGRAMs and READs and a PHY model
+that keeps the PHY's reset rule (PVCE interface, section 4.3). Each run
+applies 69 steps: media pulses at the minimum length and of 0.3 to 120 ns at
+random phases, assertion and release 0.01 and 0.5 ns either side of a clock
+edge, both resets together, media_rst_n rising as core_rst_n falls and
+falling on the edge that releases region 2, one reset inside the other,
+either clock stopped across a media reset, and media resets with scan_mode
+at 1. It checks that each half is clear while its reset is asserted, that a
+media reset reaches both halves without a clock edge, that the core half
+leaves reset on the second core_clk edge after its synchronizer input rises,
+that every FIFO is empty when link_up rises, that the pointers of each FIFO
+are never more than its depth apart while link_up is 1, and that the PHY and
+the core side see no command lost within a reset epoch, repeated, out of
+order or older than the last media reset, and every readback beat in order
+from a READ of the current epoch. It was built from the RTL of commit
+1ddffd3 with::
+
+    iverilog -g2012 -s pvce_media_reset_tb -o build/media_reset.vvp \
+        tb/pvce_media_reset_tb.sv tb/pvce_sim_models.sv rtl/pvce_core_reset.sv \
+        rtl/pvce_media_link.sv rtl/pvce_async_fifo.sv rtl/pvce_reset_sync.sv \
+        rtl/pvce_sync.sv rtl/pvce_media_sequencer.sv rtl/pvce_clock_gate.sv
+    vvp -n build/media_reset.vvp +seed=N
+
+and from the same files with ``verilator --binary --timing`` (5.046). The
+option ``+inject=`` adds a fault: ``no_and`` removes the AND, ``core_only``
+lets a media pulse reach the core halves alone, ``split`` keeps the command
+write pointer through a media reset that the rest of its half takes, and
+``late`` releases the core half one core_clk edge late. ``late_part``
+releases the command FIFO's write side one edge after the rest of the core
+half. The results are listed below. Counts are sums over the 20 seeds.
+
+===================================  ======================  ======================
+Run                                  Icarus 13.0             Verilator 5.046
+===================================  ======================  ======================
+seeds 1 to 20                        20 pass                 20 pass
+commands taken by the PHY            17,478                  17,586
+PROGRAM beats, of them mask 0        98,820, 278             99,460, 311
+readback beats                       61,455                  61,578
+commands taken after a core reset    33                      29
+seed 1, ``+inject=no_and``           fail                    fail
+seed 1, ``+inject=core_only``        fail                    fail
+seed 1, ``+inject=split``            fail                    fail
+seed 1, ``+inject=late``             fail                    fail
+seed 1, ``+inject=late_part``        pass                    pass
+===================================  ======================  ======================
+
+With the AND removed, the first media reset zeroed the media read pointers
+while the core write pointers kept theirs. After the release the PHY took
+command 13, pushed before the reset, then command 10 again, PROGRAM 10
+carried the beats of PROGRAM 14, and the core received readback beats of no
+READ (Icarus, seed 1, ``+max_errors=400``). A pulse that reached the core
+halves alone gave the same kinds of failure. A write pointer that missed the
+reset brought the link up with the command pointers five apart, and traffic
+did not resume after the next media reset. The ``late_part`` run passes with
+figures equal to those of seed 1, because until link_up rises the next state
+of every flip-flop of the core half is its reset value. A release spread
+over the half therefore shows nothing unless it lasts until link_up rises.
+
+Across the fault runs, seven checks never fired: a media half not clear while
+its reset is asserted, a release in scan mode with a pin low, a command that
+was never pushed, a command with the wrong code, a zero-mask beat with no
+reset, a masked beat after a zero-mask beat, and a command inside a burst.
+These checks have not been seen to fail.
+
+The bench is zero-delay RTL simulation, so it shows neither glitches nor
+metastability, and a 0.3 ns pulse acts as a clean one. The glitch and
+pulse-width cases rest on the netlist trace and the Liberty figure above. The
+bench was not run on a netlist, runs with LINES = 2 only, and is not part of
+``make ci``, ``make signoff`` or the sign-off bench.
