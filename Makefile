@@ -187,7 +187,7 @@ include scripts/sim_checks.mk
 include scripts/scan_checks.mk
 
 # What CI runs on every landing.
-ci: model-test bench ci-flow
+ci: model-test bench media-reset ci-flow
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -199,9 +199,11 @@ ci: model-test bench ci-flow
 check-routed: $(BUILD_DIR)/final.odb
 	$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py --scan $(BUILD_DIR)/final.odb
 
-# Static drop of each rail, as the sign-off run measured it
+# Static drop of each rail, as the sign-off run measured it, against the
+# block's share of the 3% limit (the controller grid keeps the rest)
+IR_SHARE_PCT ?= 1
 ir-figures:
-	python3 scripts/ir_figures.py build/signoff/$(DESIGN)/report.json
+	python3 scripts/ir_figures.py --limit $(IR_SHARE_PCT) build/signoff/$(DESIGN)/report.json
 
 # The project's own checks, each of which the sign-off command does not make
 own-checks:

@@ -40,3 +40,29 @@ resume:
 sim-checks:
 	python3 scripts/reset_x.py --out $(CHECKS_DIR)/reset_x
 	$(MEASURE) --check loop --check resume
+
+# Media resets in every step of a link transfer. Each seed must pass, and each
+# fault that the bench exists to catch must fail it.
+MEDIA_RESET_SEEDS  ?= $(shell seq 1 20)
+MEDIA_RESET_FAULTS ?= no_and core_only split late
+MEDIA_RESET_RTL     = pvce_core_reset pvce_media_link pvce_async_fifo pvce_reset_sync pvce_sync \
+                      pvce_media_sequencer pvce_clock_gate
+
+.PHONY: media-reset
+
+media-reset:
+	mkdir -p $(CHECKS_DIR)/media_reset
+	iverilog -g2012 -s pvce_media_reset_tb -o $(CHECKS_DIR)/media_reset/bench.vvp \
+	    tb/pvce_media_reset_tb.sv tb/pvce_sim_models.sv $(foreach m,$(MEDIA_RESET_RTL),rtl/$(m).sv)
+	status=0; \
+	for seed in $(MEDIA_RESET_SEEDS); do \
+	    vvp -n $(CHECKS_DIR)/media_reset/bench.vvp +seed=$$seed > $(CHECKS_DIR)/media_reset/seed_$$seed.log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $(CHECKS_DIR)/media_reset/seed_$$seed.log; then echo "seed $$seed: pass"; \
+	    else echo "seed $$seed: FAIL"; status=1; fi; \
+	done; \
+	for fault in $(MEDIA_RESET_FAULTS); do \
+	    vvp -n $(CHECKS_DIR)/media_reset/bench.vvp +seed=1 +inject=$$fault > $(CHECKS_DIR)/media_reset/fault_$$fault.log 2>&1; \
+	    if grep -q '^BENCH FAIL' $(CHECKS_DIR)/media_reset/fault_$$fault.log; then echo "fault $$fault: caught"; \
+	    else echo "fault $$fault: NOT CAUGHT"; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "MEDIA RESET PASS" || { echo "MEDIA RESET FAIL"; exit 1; }
