@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sim_checks.mk    reset, loop-bound and resume checks in simulation
+# sim_checks.mk    reset, loop-bound, resume and LINES range checks
 # ------------------------------------------------------------------------------
 
 # Included from the top Makefile, so paths are relative to the repository root.
@@ -17,6 +17,12 @@ RESUME_LIMIT     ?= 16
 LOOP_RUNS        ?= workload remap
 RESUME_RUNS      ?= stops resets minreset
 
+# Sizes and tests of the LINES range runs. The floor is the specification's
+# 1.9 at LINES = 2 scaled to 95% of LINES, and can only be raised.
+LINES_RANGE_SIZES     ?= 1 3
+LINES_RANGE_TESTS     ?= workload
+LINES_RANGE_FLOOR_PCT ?= 95
+
 # Bench defines for a seen-to-fail run, e.g. SKIP_RESET=2 or LOOP_DELAY=1
 RESET_X_DEFINES  ?=
 MEASURE_DEFINES  ?=
@@ -26,7 +32,7 @@ MEASURE = python3 scripts/loop_bound.py --out $(CHECKS_DIR)/measure --threads $(
           --loop-limit $(LOOP_BOUND_LIMIT) --resume-limit $(RESUME_LIMIT) \
           $(foreach d,$(MEASURE_DEFINES),--define $(d))
 
-.PHONY: reset-x loop-bound resume sim-checks
+.PHONY: reset-x loop-bound resume sim-checks lines-range
 
 reset-x:
 	python3 scripts/reset_x.py --out $(CHECKS_DIR)/reset_x $(foreach d,$(RESET_X_DEFINES),--define $(d))
@@ -40,3 +46,7 @@ resume:
 sim-checks:
 	python3 scripts/reset_x.py --out $(CHECKS_DIR)/reset_x
 	$(MEASURE) --check loop --check resume
+
+lines-range:
+	python3 scripts/lines_range.py --out $(CHECKS_DIR)/lines_range --threads $(CHECK_THREADS) \
+	    --lines $(LINES_RANGE_SIZES) --tests "$(LINES_RANGE_TESTS)" --floor-pct $(LINES_RANGE_FLOOR_PCT)

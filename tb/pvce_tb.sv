@@ -16,6 +16,21 @@ module pvce_tb;
   localparam real DRIVE     = 1.0;
   localparam int  MAX_LINES = 4096;
 
+  // Loop slots of the engine. A build with BENCH_LINES runs the engine at
+  // that size, and LINES_FLOOR_PCT can raise the workload floor so that the
+  // check is seen to fail.
+`ifdef BENCH_LINES
+  localparam int  LINES     = `BENCH_LINES;
+  defparam dut.LINES = LINES;
+`else
+  localparam int  LINES     = 2;
+`endif
+`ifdef LINES_FLOOR_PCT
+  localparam int  FLOOR_PCT = `LINES_FLOOR_PCT;
+`else
+  localparam int  FLOOR_PCT = 95;
+`endif
+
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_CTRL        = 12'h004;
   localparam logic [11:0] REG_BUDGET      = 12'h008;
@@ -2377,8 +2392,13 @@ module pvce_tb;
       figure = read_batching(from_t, to_t, reads, runs);
       $display("FIGURE lines_per_iteration %0.3f", figure);
       note($sformatf("%0d READs in %0d runs between %0.1f and %0.1f ns", reads, runs, from_t, to_t));
-      if (figure < 1.9)
-        fail($sformatf("lines_per_iteration %0.3f is below 1.9", figure));
+
+      // Floor of 95% of LINES (1.9 at LINES = 2), compared in integers
+      if (FLOOR_PCT < 95)
+        fail($sformatf("lines_per_iteration floor of %0d%% is below the specification's 95%%", FLOOR_PCT));
+      if (runs == 0 || reads * 100 < runs * LINES * FLOOR_PCT)
+        fail($sformatf("lines_per_iteration %0.3f is below %0.3f (%0d%% of LINES = %0d)", figure,
+                       real'(LINES * FLOOR_PCT) / 100.0, FLOOR_PCT, LINES));
     endtask
 
     // =========================================================================

@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# lines_range.py    bench runs at other LINES values
+# -----------------------------------------------------------------------------
+"""Run the bench with the engine built at other LINES values.
+
+Run from the repository root:
+    python3 scripts/lines_range.py --out build/pvce/checks/lines_range --lines 1 3
+Ends with LINES-RANGE PASS or LINES-RANGE FAIL (exit 1).
+"""
+
+import argparse
+import concurrent.futures
+import glob
+import hashlib
+import json
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+WRAPPER = "tb/pvce_lines_tb.sv"
+MODELS = "tb/pvce_sim_models.sv"
+TOP = "pvce_lines_tb"
+RUN_TIME_LIMIT_S = 120
+BUILD_TIME_LIMIT_S = 900
+
+# The specification's floor at LINES = 2 is 1.9, that is 95% of LINES.
+FLOOR_PCT = 95
+
+SLOTS_LINE = re.compile(r"^lines slots built (\d+), expected (\d+), peak active (\d+)$", re.M)
+FIGURE_LINE = re.compile(r"^FIGURE lines_per_iteration (\d+\.\d+)$", re.M)
+COUNT_LINE = re.compile(r"^note [\d.]+ ns: (\d+) READs in (\d+) runs between", re.M)
+
+
+def stop(message):
+    print(f"LINES-RANGE FAIL: {message}")
+    sys.exit(1)
+
+
+def bench_files():
+    design = json.loads(pathlib.Path("design.json").read_text())
+    files = []
+    for pattern in design["files"]:
+        matches = sorted(glob.glob(pattern))
+        if not matches:
+            stop(f"design.json names {pattern}, which matches no file")
+        files.extend(matches)
+    bench = design["bench"]
+    files = [MODELS] + files + bench["files"] + [WRAPPER]
+    for name in files:
+        if not pathlib.Path(name).is_file():
+            stop(f"{name} is missing")
+    return files, bench["plusargs"], bench.get("timescale", "1ns/1ps"), design["clocks"][0]["period_ns"]
+
+
+def build(out, files, timescale, defines, threads):
+    """Build the wrapper with Verilator, unless the sources and flags are unchanged.
+
+    Returns the binary, or None and a reason."""
+    obj = out / "obj"
+    binary = obj / "bench"
+    command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
+               *[f"-D{d}" for d in defines], "--top-module", TOP, "-j", str(threads),
+               "--Mdir", str(obj), "-o", "bench", *files]
+    version = subprocess.run(["verilator", "--version"], stdout=subprocess.PIPE, text=True).stdout
+    digest = hashlib.sha256((version + " ".join(command)).encode())
+    for name in files:
+        digest.update(pathlib.Path(name).read_bytes())
+    stamp = out / "build.sha"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        return binary, "up to date"
+    if obj.exists():
+        shutil.rmtree(obj)
+    out.mkdir(parents=True, exist_ok=True)
+    if stamp.exists():
+        stamp.unlink()
+    log = out / "build.log"
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=BUILD_TIME_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        return None, f"the Verilator build did not finish in {BUILD_TIME_LIMIT_S} s"
+    log.write_text(" ".join(command) + "\n" + result.stdout)
+    if result.returncode != 0 or not binary.is_file():
+        return None, f"the Verilator build failed, see {log}"
+    stamp.write_text(digest.hexdigest())
+    return binary, f"built in {time.monotonic() - start:.0f} s"
+
+
+def select_runs(plusargs, tests):
+    """The bench's own plusargs of the named tests, in the order of design.json."""
+    chosen = []
+    for entry in plusargs:
+        match = re.search(r"\+test=(\w+)", entry)
+        if match and match.group(1) in tests:
+            chosen.append(entry)
+    found = {re.search(r"\+test=(\w+)", e).group(1) for e in chosen}
+    missing = [t for t in tests if t not in found]
+    if missing:
+        stop(f"design.json has no bench run of {', '.join(missing)}")
+    return chosen
+
+
+def run_one(binary, entry, period, out):
+    """One bench run. Returns its name, its log text, and a list of misses."""
+    name = ",".join(arg.lstrip("+") for arg in entry.split())
+    command = [str(binary), *entry.split(), f"+period_ns={period:g}"]
+    log = out / f"{name}.log"
+    start = time.monotonic()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=RUN_TIME_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        return name, "", [f"did not finish in {RUN_TIME_LIMIT_S} s"], RUN_TIME_LIMIT_S
+    seconds = time.monotonic() - start
+    log.write_text(" ".join(command) + "\n" + result.stdout)
+    text = result.stdout
+    misses = []
+    if result.returncode != 0:
+        misses.append(f"exited with {result.returncode}")
+    verdicts = [line for line in text.splitlines() if line.startswith("BENCH ")]
+    if not verdicts:
+        misses.append("printed no BENCH verdict")
+    for line in verdicts:
+        if line != "BENCH PASS":
+            misses.append(line)
+    return name, text, misses, seconds
+
+
+def judge(lines, test, text, floor_pct):
+    """Slot count, and for the workload the peak and the floor. Returns figures and misses."""
+    misses = []
+    figures = {"peak": None, "figure": None, "reads": None, "runs": None}
+    slots = SLOTS_LINE.findall(text)
+    if len(slots) != 1:
+        misses.append("printed no slot line")
+    else:
+        built, expected, peak = (int(v) for v in slots[0])
+        figures["peak"] = peak
+        if built != lines or expected != lines:
+            misses.append(f"elaborated {built} loop slots, the bench expected {expected}, the run asked for {lines}")
+        if test == "workload" and peak != lines:
+            misses.append(f"at most {peak} of {lines} loop slots held a line at once")
+    if test != "workload":
+        return figures, misses
+    figure = FIGURE_LINE.findall(text)
+    counts = COUNT_LINE.findall(text)
+    if len(figure) != 1 or len(counts) != 1:
+        misses.append("printed no lines_per_iteration figure or READ count")
+        return figures, misses
+    reads, runs = int(counts[0][0]), int(counts[0][1])
+    figures.update(figure=float(figure[0]), reads=reads, runs=runs)
+    if runs == 0 or reads * 100 < runs * lines * floor_pct:
+        misses.append(f"lines_per_iteration {figure[0]} ({reads} READs in {runs} runs) is below "
+                      f"{lines * floor_pct / 100:.3f}, {floor_pct}% of LINES = {lines}")
+    return figures, misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True, help="build folder of the check")
+    parser.add_argument("--lines", type=int, nargs="+", required=True, help="LINES values, 1 to 3")
+    parser.add_argument("--tests", default="workload", help="bench tests of design.json to run")
+    parser.add_argument("--floor-pct", type=int, default=FLOOR_PCT,
+                        help="lines_per_iteration floor in percent of LINES, never below 95")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    if args.floor_pct < FLOOR_PCT:
+        stop(f"a floor of {args.floor_pct}% is below the specification's {FLOOR_PCT}%")
+    for lines in args.lines:
+        if not 1 <= lines <= 3:
+            stop(f"LINES = {lines} is outside the range of 1 to 3 that the RTL accepts")
+    if shutil.which("verilator") is None:
+        stop("verilator not found")
+
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    files, plusargs, timescale, period = bench_files()
+    entries = select_runs(plusargs, args.tests.split())
+
+    # Builds side by side, sharing the thread budget
+    workers = max(1, min(len(args.lines), args.threads))
+    per_build = max(1, args.threads // workers)
+    builds = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        jobs = {lines: pool.submit(build, out / f"lines_{lines}", files, timescale,
+                                   [f"BENCH_LINES={lines}", f"LINES_FLOOR_PCT={args.floor_pct}"], per_build)
+                for lines in args.lines}
+        for lines, job in jobs.items():
+            builds[lines] = job.result()
+            print(f"LINES = {lines}: {builds[lines][1]}")
+
+    # Runs side by side, one thread each
+    work = [(lines, entry) for lines in args.lines if builds[lines][0] for entry in entries]
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        jobs = {key: pool.submit(run_one, builds[key[0]][0], key[1], period, out / f"lines_{key[0]}")
+                for key in work}
+        for key, job in jobs.items():
+            results[key] = job.result()
+
+    print()
+    print(f"{'LINES':>5}  {'run':28} {'floor':>6} {'figure':>7} {'READs':>6} {'runs':>5} {'peak':>5} {'time':>6}  result")
+    failed = False
+    for lines in args.lines:
+        binary, reason = builds[lines]
+        if binary is None:
+            print(f"{lines:5d}  {'(build)':28} {'':6} {'':7} {'':6} {'':5} {'':5} {'':6}  FAIL")
+            print(f"       {reason}")
+            failed = True
+            continue
+        for entry in entries:
+            name, text, misses, seconds = results[(lines, entry)]
+            test = re.search(r"\+test=(\w+)", entry).group(1)
+            figures, more = judge(lines, test, text, args.floor_pct) if text else ({}, [])
+            misses += more
+            floor = f"{lines * args.floor_pct / 100:.3f}" if test == "workload" else ""
+            figure = f"{figures['figure']:.3f}" if figures.get("figure") is not None else ""
+            reads = figures.get("reads") if figures.get("reads") is not None else ""
+            runs = figures.get("runs") if figures.get("runs") is not None else ""
+            peak = figures.get("peak") if figures.get("peak") is not None else ""
+            print(f"{lines:5d}  {name:28} {floor:>6} {figure:>7} {reads!s:>6} {runs!s:>5} {peak!s:>5} "
+                  f"{seconds:5.0f}s  {'FAIL' if misses else 'pass'}")
+            for miss in misses:
+                print(f"       {miss}")
+            failed = failed or bool(misses)
+    print()
+    print(f"logs in {out}/lines_N")
+    print("LINES-RANGE FAIL" if failed else "LINES-RANGE PASS")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
