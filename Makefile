@@ -187,7 +187,7 @@ include scripts/sim_checks.mk
 include scripts/scan_checks.mk
 
 # What CI runs on every landing.
-ci: model-test bench ci-flow
+ci: model-test bench ci-flow lines-range
 
 # ------------------------------------------------------------------------------
 # Sign-off
