@@ -1,0 +1,213 @@
+.. ----------------------------------------------------------------------------
+.. lines_range.rst    bench runs at LINES = 1 and 3
+.. ----------------------------------------------------------------------------
+
+=======================================
+Run record: bench runs at LINES 1 and 3
+=======================================
+
+1. Build
+========
+
+``LINES`` is a parameter of ``pvce`` with the default 2, and the bench of
+``design.json`` instantiates the engine without overriding it. A build with
+the define ``BENCH_LINES`` sets the engine's ``LINES`` from the bench
+(``defparam dut.LINES``) and the bench's own ``LINES`` to the same value.
+Without the define the bench is unchanged, and the sign-off bench run still
+gives ``bench_lines_per_iteration=1.995``.
+
+``tb/pvce_lines_tb.sv`` instantiates ``pvce_tb`` and reports the width of
+the loop's slot vector, which is the value that was elaborated, and the peak
+number of slots that held a line at once. ``scripts/lines_range.py`` builds
+it with Verilator as the bench is built, once for each size, into
+``$(BUILD_DIR)/checks/lines_range/lines_N``, and runs the bench's own
+plusargs from ``design.json``. ``make lines-range`` runs the workload
+(``+test=workload +seed=1``) at ``LINES`` = 1 and 3, and CI runs it after the
+flow checks.
+
+A run passes when the bench ends with BENCH PASS and no BENCH FAIL, the
+elaborated slot count equals the requested ``LINES``, and in the workload
+all slots held a line at once and lines_per_iteration reaches the floor.
+The script checks the floor again from the READ count that the bench
+prints.
+
+2. Floor
+========
+
+The PVCE specification (section 3.5) gives ``LINES`` as the figure of the
+design and requires at least 1.9 at ``LINES`` = 2, that is 95% of ``LINES``.
+The same ratio gives the floors below. The bench compares in integers
+(READs x 100 against runs x ``LINES`` x 95), so the floor at ``LINES`` = 2
+is exactly the specification's 1.9.
+
+=====  =====
+LINES  Floor
+=====  =====
+1      0.950
+2      1.900
+3      2.850
+=====  =====
+
+Note that the figure can never be below 1.0, because every run of READs
+holds at least one READ. At ``LINES`` = 1 the floor therefore only shows that
+the workload ran and was measured.
+
+3. Result
+=========
+
+``make lines-range`` in a clean build folder took 45 s on four threads: the
+two builds took 42 s and 39 s side by side on two jobs each, and each run
+2 s. The table gives the workload at each size. The row for ``LINES`` = 2
+comes from the same script with ``LINES_RANGE_SIZES="1 2 3"``.
+
+=====  ======  ======  =====  ====  ====  ======
+LINES  Floor   Figure  READs  Runs  Peak  Result
+=====  ======  ======  =====  ====  ====  ======
+1      0.950   1.329   408    307   1     pass
+2      1.900   1.995   409    205   2     pass
+3      2.850   2.738   408    149   3     FAIL
+=====  ======  ======  =====  ====  ====  ======
+
+::
+
+        3  test=workload,seed=1          2.850   2.738    408   149     3     2s  FAIL
+           BENCH FAIL 330261.600 ns [workload]: lines_per_iteration 2.738 is below 2.850 (95% of LINES = 3)
+           lines_per_iteration 2.738 (408 READs in 149 runs) is below 2.850, 95% of LINES = 3
+    LINES-RANGE FAIL
+
+Apart from the floor, every check of the workload held at both sizes. All
+110 lines were answered DONE exactly once, the whole run had 770 commands
+(440 READ, 330 PROGRAM) at both sizes, and the scoreboard, the PHY model
+and the start-up checks against the model's cases raised no error. The miss
+stands in ``signoff/pending`` as ``lines_range``. The RTL is frozen, so it
+is not changed here.
+
+4. Cause of the miss at LINES = 3
+=================================
+
+The READs were counted by run length with a temporary monitor of the
+command pushes on the same sources. The monitor is not part of the project.
+
+=====  ===============================================
+LINES  Runs of READs by length
+=====  ===============================================
+2      204 of 2, 1 of 1
+3      96 of 3, 46 of 2, 7 of 4
+=====  ===============================================
+
+A slot that enters READ_WAIT records which other slots are busy (in VERIFY
+or PROG_WAIT) and posts its READ once all of them have left that state. The
+batch of READs therefore leaves at the decision of the last slot to verify.
+When that decision retires the line, the slot is freed at that edge and the
+next line is admitted one core cycle after the batch has left. That line
+waits for the slots now in VERIFY and posts its READ with part of the next
+batch, while the other lines' PROGRAMs split the iteration into two runs.
+The trace below (core edges in ns) shows three retirements in a row. Two
+iterations go out as runs of two before the batch of three forms again.
+
+::
+
+    111126  slot 0 retires
+    111138  row 0x057 admitted
+    111318  PROGRAM 0x00d
+    111582  READ 0x057, slot 2 retires
+    111594  READ 0x00d, row 0x09d admitted
+    112266  PROGRAM 0x057
+    112554  READ 0x057, slot 1 retires
+    112566  READ 0x09d, row 0x04d admitted
+    113118  PROGRAM 0x057
+    113406  PROGRAM 0x09d
+    113418  READ 0x057
+    113430  READ 0x04d
+    113442  READ 0x09d
+
+The same happens at ``LINES`` = 2, but there the new line's READ follows the
+previous batch with no PROGRAM in between, so the definition counts both in
+one run although they leave apart (0.53 us apart at 103.7 us of the
+``LINES`` = 2 workload, seen with the same monitor). The 1.995 at
+``LINES`` = 2 therefore does not show that the READs of an iteration leave
+together after a retirement.
+
+A fix would change the loop's READ release or admission timing, which is an
+RTL change, or the specification's figure at ``LINES`` = 3. Neither is made
+here.
+
+5. Other bench runs at each size
+================================
+
+The ten other runs of ``design.json`` were run once at each size with
+``LINES_RANGE_TESTS`` set to all eleven tests. They are not part of CI. The
+peak of active slots is judged in the workload only, because the remap,
+review_media and review_core runs hold one line at a time.
+
+=====  ===========================================================
+LINES  Result
+=====  ===========================================================
+1      ten of eleven pass, stress (seed 10) fails
+2      eleven pass
+3      ten of eleven pass, the workload fails on the floor (above)
+=====  ===========================================================
+
+::
+
+    1  test=stress,seed=10  FAIL
+       BENCH FAIL 119830.400 ns [stress]: no quiet point within 100000 ns: 5 lines unanswered, 0 beats queued, PHY queue 1 phase 3
+       BENCH FAIL 257110.400 ns [stress]: no quiet point within 100000 ns: 1 lines unanswered, 0 beats queued, PHY queue 1 phase 3
+
+The engine did not stop. With one slot and the stress run's back-pressure it
+answered one line every 3.7 to 4.4 us. The first phase's 30 lines were
+committed by 20.1 us, and the wait for a quiet point began at 19.8 us, but
+the last answer came at 136.9 us, 117 us later, against the bench's 100 us
+limit. The five lines still open at 119.8 us were answered between 120.6 and
+136.9 us. A STATUS error at 133.6 us (lines still stored at the supposed
+quiet point) follows from the same delay, the second phase missed the limit
+in the same way, and all 54 lines of the run were answered by its end. The
+same run passes within the limit at ``LINES`` = 2 and 3.
+Raising the limit would relax a check, so it is left as it is, and the miss
+stands in ``signoff/pending`` as ``lines_stress``.
+
+6. Check seen to fail
+=====================
+
+``make lines-range LINES_RANGE_SIZES=1 LINES_RANGE_FLOOR_PCT=140`` sets the
+floor at ``LINES`` = 1 to 1.400, above the 1.329 reached. The bench and the
+script both failed::
+
+    1  test=workload,seed=1          1.400   1.329    408   307     1     2s  FAIL
+       BENCH FAIL 461021.600 ns [workload]: lines_per_iteration 1.329 is below 1.400 (140% of LINES = 1)
+       lines_per_iteration 1.329 (408 READs in 307 runs) is below 1.400, 140% of LINES = 1
+    LINES-RANGE FAIL
+
+A floor below 95% is refused (``LINES-RANGE FAIL: a floor of 90% is below
+the specification's 95%``).
+
+7. CI time
+==========
+
+The bench part of CI was run in this tree on four CPUs while other flows ran
+on the machine. The times are given below.
+
+=====================================  ======  ======
+Step                                   Result  Time
+=====================================  ======  ======
+make model-test                        pass    1 s
+make bench                             pass    413 s
+make lines-range, clean build folder   FAIL    45 s
+=====================================  ======  ======
+
+In ``make bench`` the sign-off command passed design, bench, mutants and
+coverage, found lock not applicable, and ended SIGNOFF PARTIAL, as every
+partial run does. The flow part (``ci-flow``) was not run. The two runs add
+about 45 s to CI.
+
+8. Not checked
+==============
+
+* Only seed 1 of the workload runs in CI. Seeds 1 to 6 gave the same READ
+  count and figure at both sizes, and only the timing moved, so the seed
+  does not vary the workload's pulse counts. The reason was not looked into.
+* The loop bound and resume time were not measured at ``LINES`` = 1 or 3,
+  because the measurement wrapper follows two slots. The specification puts
+  the command FIFO's effect on the bound at ``LINES`` = 3.
+* No gate-level simulation, coverage, mutant draw or synthesis was run at
+  ``LINES`` = 1 or 3.
