@@ -101,16 +101,34 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/grt.odb
 # repair on extracted parasitics, with the new and resized cells routed again.
 export ECO_SETUP_MARGIN_NS ?= 0.10
 export ECO_HOLD_MARGIN_NS  ?= 0.05
+ECO_ROUTE_RETRIES          ?= 3
+
+# A pass whose detailed route stops on DRT-1231 (a pin without access point)
+# is run again in a new session from the database written before that route,
+# at most ECO_ROUTE_RETRIES times. Any other failure ends it at once. Every
+# attempt appends to the pass's log, from which eco.tcl reads the pins.
+define eco_pass
+	mkdir -p $(LOG_DIR)
+	: > $(LOG_DIR)/$(2).log
+	for attempt in $$(seq 0 $(ECO_ROUTE_RETRIES)); do \
+	    start=$$(wc -l < $(LOG_DIR)/$(2).log); \
+	    $(RUN_TIME) env ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_ATTEMPT=$$attempt ECO_LOG=$(LOG_DIR)/$(2).log \
+	        $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
+	        | tee -a $(LOG_DIR)/$(2).log; \
+	    status=$${PIPESTATUS[0]}; \
+	    test $$status -eq 0 && exit 0; \
+	    tail -n +$$((start + 1)) $(LOG_DIR)/$(2).log | grep -q '^Error: .*DRT-1231$$' || exit $$status; \
+	    echo "$(2): attempt $$attempt stopped on DRT-1231"; \
+	done; \
+	echo "$(2): DRT-1231 after $(ECO_ROUTE_RETRIES) new attempts"; \
+	exit 1
+endef
 
 $(BUILD_DIR)/eco_first.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/route.odb
-	$(RUN_TIME) env ECO_INPUT=route ECO_OUTPUT=eco_first \
-	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
-	    | tee $(LOG_DIR)/eco_first.log; test $${PIPESTATUS[0]} -eq 0
+	$(call eco_pass,route,eco_first)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/eco_first.odb
-	$(RUN_TIME) env ECO_INPUT=eco_first ECO_OUTPUT=eco \
-	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl 2>&1 \
-	    | tee $(LOG_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(call eco_pass,eco_first,eco)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/eco.odb
 	$(RUN_TIME) $(OR_RUN) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
