@@ -20,15 +20,12 @@ set input   $::env(ECO_INPUT)
 set output  $::env(ECO_OUTPUT)
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
 
-# The ECO's detailed route can stop on a pin without an access point
-# (DRT-1231) on a net that the ECO did not touch, as on route-4. Routing
-# again in the stopped session left 5,162 violations, so the pass is run
-# again in a new session (ECO_ATTEMPT above 0) from the database written
-# before that route, and the nets on every pin that the stage's log names
-# lose their wires and are routed again from their guides. The pins are
-# read from the log because tee and log_begin do not capture error
-# messages. The log is read before this session writes to it, and a pin
-# named again after its net was routed again ends the pass.
+# A detailed route can stop on a pin without an access point (DRT-1231) on
+# a net that the ECO did not touch, as on route-4. The pass then runs again
+# in a new session (ECO_ATTEMPT above 0) from the database written before
+# that route, with the wires of the named pins' nets destroyed, because
+# routing again in the stopped session left 5,162 violations. The pins are
+# read from the stage's log, since tee and log_begin miss error messages.
 set earlier {}
 set latest {}
 if {$attempt > 0} {
@@ -45,6 +42,7 @@ if {$attempt > 0} {
     if {$latest eq ""} {
         error "$output: no DRT-1231 pin in $::env(ECO_LOG)"
     }
+    # A pin named again after its net was rerouted ends the pass.
     foreach pin $latest {
         if {$pin in $earlier} {
             error "$output: DRT-1231 again on $pin after its net was routed again"
