@@ -12,3 +12,4 @@ signoff-4,2026-12-24,1ddffd3,make signoff from a clean checkout of 945387a,-1.07
 route-3,2026-12-24,1ddffd3,detailed route (clock nets on met3 and met4),+0.074 (route stage),0.00,+0.139,0,0,,45.4,runs/signoff_4.rst
 route-4,2026-12-24,1ddffd3,detailed route (branch drivers); ECO stopped by DRT-1231,+0.048 (route stage),0.00,,0,0,,,runs/signoff_4.rst
 eco-3,2026-12-24,1ddffd3,timing ECO in two passes and GDS,-0.991 (sign-off),-1.25,met,0,0,689753,45.4,runs/signoff_4.rst
+eco-4,2026-12-24,1ddffd3,timing ECO in two passes on route-4 (first pass rerun after DRT-1231),-1.132 (eco stage),-1.13,+0.056,,0 (detailed route),,,runs/eco_recovery.rst
