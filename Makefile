@@ -78,8 +78,8 @@ export ROUTE_SETUP_FLOOR_NS ?= -0.10
 export ROUTE_HOLD_FLOOR_NS  ?= -0.02
 ROUTE_THREADS              ?= 10
 
-SOURCES_cts    = flow/cts.tcl flow/clock_trunk.tcl flow/figures.tcl
-SOURCES_grt    = flow/route.tcl flow/figures.tcl
+SOURCES_cts    = flow/cts.tcl flow/clock_tree.tcl flow/figures.tcl
+SOURCES_grt    = flow/route.tcl flow/clock_tree.tcl flow/figures.tcl
 SOURCES_route  = flow/route.tcl
 SOURCES_eco    = flow/eco.tcl flow/figures.tcl
 SOURCES_finish = flow/finish.tcl
@@ -142,10 +142,15 @@ finish: $(BUILD_DIR)/final.odb
 gds:    $(BUILD_DIR)/final.gds
 views:  $(VIEW_FILES)
 
-# Skew and insertion of every domain at each corner, from the routed database
+# Skew and insertion of every domain at each corner, and the layers of the
+# clock branch nets, from the routed database
 clock-report: $(BUILD_DIR)/eco.odb
+	status=0; \
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
-	    | tee $(LOG_DIR)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+	    | tee $(LOG_DIR)/clock_report.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/clock_layers.py $(BUILD_DIR)/eco.odb 2>&1 \
+	    | tee $(LOG_DIR)/clock_layers.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks

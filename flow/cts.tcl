@@ -15,69 +15,35 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Trunks
+# Clock trees
 # ------------------------------------------------------------------------------
 
-# Each clock pin sits on the north edge above its logic. A hand-built trunk
-# takes each clock to taps at the centres of its sinks (SRAM clock pins
-# among them), so that the tree builder only grows local trees. core_clk
-# enters at the head of the ptr0 to ptr1 channel. Its 16 taps make two levels
-# of quarters below the root, so every tap sits at the same depth.
-source [file dirname [info script]]/clock_trunk.tcl
-set tap_nets {}
-#                         clock      taps  gate taps
-foreach {clock taps gate_taps} {
-                          core_clk   12    4
-                          media_clk  3     1
-                          host_clk   1     1
-                          apb_clk    1     1
-} {
-    lappend tap_nets {*}[build_trunk $clock $taps $gate_taps]
+# Every clock is built by hand, leaves first, so that each sink sees the same
+# number of stages and each stage drives at most the load of its budget in
+# the specification's clock section. The tree builder is not used.
+source [file dirname [info script]]/clock_tree.tcl
+foreach clock {core_clk media_clk host_clk apb_clk} {
+    build_clock_tree $clock
 }
-
-# The tree builder grows a tree behind a clock gate only when its net is
-# listed. Names are passed as one string, since a Tcl list would brace the
-# escaped ones.
-foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend tap_nets [$gated getName]
-        }
-    }
-}
-
-# ------------------------------------------------------------------------------
-# Local trees
-# ------------------------------------------------------------------------------
-
-# Leaf clusters of at most 24 sinks within 60 um keep the clock pin slew
-# under 150 ps at the typical corner, which clusters of 30 within 120 um
-# broke on 115 pins (176 ps).
-estimate_parasitics -placement
-unset_dont_use sky130_fd_sc_hd__clkbuf_16
-clock_tree_synthesis \
-    -clk_nets [join $tap_nets " "] \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable \
-    -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 60 \
-    -repair_clock_nets
-set_dont_use $::env(DONT_USE_CELLS)
+tree_diodes
+detailed_placement
+check_placement -verbose
 global_connect
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+tree_report cts
 
 # ------------------------------------------------------------------------------
 # Repair against the built tree
 # ------------------------------------------------------------------------------
 
-# Port budgets count from the tree's mean arrival, so the constraints are read
-# again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-
-estimate_parasitics -placement
-report_clock_skew -digits 3
+# Port budgets count from the tree's mean arrival, so the constraints were
+# read again above with the tree in place. The gates' copies spread the
+# enable nets, so slew and load are repaired first.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+    -max_wire_length $::env(MAX_WIRE_UM)
 report_worst_slack -max
 report_worst_slack -min
 

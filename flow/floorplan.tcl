@@ -185,16 +185,17 @@ place_group [port_names {host_req_* host_rsp_*}] west 0 560 1480
 
 # Clocks, resets, scan and APB on the north edge, each above its logic. The
 # core chains fill vertical stripes of the core, so each chain's pins sit
-# above its stripe.
+# above its stripe. core_clk enters at the west end of the ptr1 to ptr2 gap,
+# the point of the edge nearest both halves of its tree.
 place_group host_clk                      north $height 40 41
 place_group host_rst_n                    north $height 48 49
 place_group {scan_in[5] scan_out[5]}      north $height 60 64
 place_group {scan_in[0] scan_out[0]}      north $height 283 287
 place_group {scan_en scan_mode}           north $height 700 704
-place_group core_clk                      north $height 803 804
-place_group core_rst_n                    north $height 812 813
 place_group {scan_in[1] scan_out[1]}      north $height 860 864
 place_group {scan_in[2] scan_out[2]}      north $height 1415 1419
+place_group core_clk                      north $height 1545 1546
+place_group core_rst_n                    north $height 1552 1553
 place_group [port_names {apb_p* apb_irq}] north $height 1560 1830
 place_group {scan_in[7] scan_out[7]}      north $height 1838 1842
 place_group apb_clk                       north $height 1850 1851

@@ -18,8 +18,11 @@ set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 
+# Routed wires run longer than the estimate, so no net is left longer than
+# MAX_WIRE_UM without a repeater.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+    -max_wire_length $::env(MAX_WIRE_UM)
 
 # ------------------------------------------------------------------------------
 # Legalization

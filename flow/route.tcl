@@ -18,9 +18,7 @@ set stage $::env(ROUTE_STAGE)
 # Only met1 to met4 carry signals, since met5 holds the straps. Thinned
 # lower layers keep the detailed router out of the crowded pin rows.
 # Clock nets are given met3 and met4, whose resistance is a sixth of met1's
-# and met2's, as the tree builder assumed. On met1 and met2 the trunk nets
-# of route-2 reached 2.6 kohm and the tree 6.4 ns at ss. The overflow and
-# antenna passes still move parts of them to the lower layers.
+# and met2's, as the tree's budget assumes.
 proc routing_setup {} {
     set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
         -clock met3-$::env(MAX_SIGNAL_LAYER)
@@ -46,9 +44,54 @@ if {$stage eq "global"} {
         }
     }
 
+    # The clock branch nets are routed alone first, on met3 and met4 only,
+    # and held as special nets while the rest is routed and repaired, so that
+    # no later pass moves them. With the clock layers set for all nets, the
+    # overflow and antenna passes of route-3 still moved parts of the trunk
+    # to met1 and met2 (2.2 kohm on the core_clk root net). The cells on the
+    # branch nets stay where they are meanwhile.
+    source [file dirname [info script]]/clock_tree.tcl
+    set block [ord::get_db_block]
+    set branches [clock_branch_nets]
+    set branch_names [dict create]
+    foreach net $branches {
+        dict set branch_names [$net getName] 1
+    }
+    set others {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+            ![dict exists $branch_names [$net getName]]} {
+            lappend others $net
+        }
+    }
+    set held {}
+    foreach net $branches {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+    }
+    foreach net $others {
+        $net setSpecial
+    }
+    set_routing_layers -signal met3-$::env(MAX_SIGNAL_LAYER) -clock met3-$::env(MAX_SIGNAL_LAYER)
+    global_route -congestion_iterations 50 -congestion_report_file $reports/grt_clock_congestion.rpt -verbose
+    foreach net $others {
+        $net clearSpecial
+    }
+    foreach net $branches {
+        $net setSpecial
+    }
+    routing_setup
+    puts "route: [llength $branches] clock branch nets routed on met3 and met4 and held"
+
     # Overflow stops the run here, so detailed routing never starts on it.
     global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
+    # These figures leave out the held branch nets' wire.
     estimate_parasitics -global_routing
     stage_figures grt
 
@@ -64,7 +107,8 @@ if {$stage eq "global"} {
     # the repairs are legalized, so the repairs use the placement estimate
     # and every net is routed again afterwards, with a second antenna pass.
     estimate_parasitics -placement
-    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+        -max_wire_length $::env(MAX_WIRE_UM)
     repair_timing -setup -repair_tns 100 -setup_margin 0.0
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
     detailed_placement
@@ -72,8 +116,17 @@ if {$stage eq "global"} {
     global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_2.rpt
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
     check_placement -verbose
+    foreach net $branches {
+        $net clearSpecial
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 
-    estimate_parasitics -global_routing
+    # The router's estimate leaves out the held branch nets, so the reports
+    # and the floor below use the placement estimate, with the clock nets on
+    # met3 and met4.
+    estimate_parasitics -placement
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
     foreach corner {slow fast} {
         foreach clock {core_clk host_clk media_clk apb_clk} {

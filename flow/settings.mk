@@ -73,6 +73,7 @@ export PIN_V_LAYER   ?= met2
 
 export PLACE_DENSITY     ?= 0.55
 export SLEW_MARGIN_PCT   ?= 20
+export MAX_WIRE_UM       ?= 600
 export CAP_MARGIN_PCT    ?= 20
 export MIN_SIGNAL_LAYER  ?= met1
 export MAX_SIGNAL_LAYER  ?= met4
