@@ -15,7 +15,10 @@ was worked as a concrete case, the plan was fixed, and the fix is covered by
 the test or run named in the last column. Bench runs are named by their
 ``+test`` argument (PVCE specification, section 13). Findings R1 to R14 come
 from the first review and N1 to N5 from a second reading of the plan. F1 was
-found by reading the frozen RTL and needed no change (section 2).
+found by reading the frozen RTL and needed no change (section 2). C1 to C6
+come from the review of the changed clock plan (hand-built trees with cloned
+clock gates, branch nets held on met3 and met4, core_clk pin moved to the
+ptr1 to ptr2 gap), made in the same way by a reviewer who had no part in it.
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -215,6 +218,63 @@ found by reading the frozen RTL and needed no change (section 2).
        misses the reset and with a late release; the gate traced in the
        synthesized and final netlists of eco-3; sign-off crossings check of
        signoff-5 (structure only)
+   * - C1
+     - The clock plan of the specification's section 10 measures skew as the
+       spread of late arrivals. With OCV the earliest sink takes the early
+       derate, and the three pin buffers of core_clk share only the port, so
+       the skew seen by a path is (3.64 - 0.06) - (2.84 - 0.06) x 0.905 =
+       1.07 ns, not 0.80 ns. A balanced 3.5 ns tree that splits at the pin
+       keeps 0.33 ns of such skew.
+     - medium
+     - Open. The tree is to split below one shared trunk, so that the shared
+       path counts as common, and the clock report is to give the spread
+       with the early derate on the earliest sink as well.
+     - not yet covered. The clock report of signoff-6 gives the spread of
+       late arrivals only.
+   * - C2
+     - A diode beside each branch-net sink more than 150 um from its driver
+       does not meet the met3 side-area ratio at a clock gate, whose clock
+       pin has 0.41 um2 of gate. Such a sink takes 102 um of met3 bare and
+       705 um with one diode_2, against 213 um and 1,477 um at a clkbuf_16.
+     - medium
+     - Open. The diodes are to be placed by each sink's gate area and the
+       length of its met3 run. Meanwhile the ECO's antenna rounds repair the
+       branch nets on the detailed wires, since they are held only during
+       global routing.
+     - antenna check of route-5 (route stage) and of signoff-6
+   * - C3
+     - Branch nets held as special nets are not routed by the detailed router
+       and are not repaired for antennas. A cell on them moved by a later
+       legalization would leave an open.
+     - medium
+     - Every cell on a branch net is locked while the nets are held, and the
+       nets are released and their cells unlocked before the global-route
+       database is written, so detailed routing and every later stage see
+       plain signal nets.
+     - route-5: 0 routing violations, clock layers 386 um of met1 and met2
+       beyond pin access on 44 of 533 branch nets, against 4,772 um on 91 of
+       554 on route-3
+   * - C4
+     - The pin buffers have no load limit. A trunk of 2.6 mm (0.50 pF) would
+       give a 0.75 ns slew at ss, the sign-off's limit.
+     - low
+     - Open. A load limit of 0.45 pF on each pin buffer, splitting its trunk
+       above that. The pin buffers of cts-3 drive at most 0.33 pF.
+     - tree stage of cts-3
+   * - C5
+     - The port stage of core_clk is given 0.020 pF, while three pin buffers
+       would load it with 0.022 pF.
+     - low
+     - cts-3 has two pin buffers on core_clk (0.015 pF of pins and the wire
+       between them), which the budget now states.
+     - tree stage of cts-3
+   * - C6
+     - A media_clk gate copy drives 0.061 pF against its limit of 0.06 pF.
+     - low
+     - None. The limit holds for the builder's estimate (spanning tree at
+       0.19 fF/um), and the 0.061 pF is the placement estimate after
+       legalization moved the cells.
+     - tree stage of cts-3
 
 2. Reset of the media FIFO halves
 =================================

@@ -807,63 +807,115 @@ APB, clocks, resets and scan                    north
 10.1 Clock and reset trees
 --------------------------
 
-Clock and reset pins sit on the north edge above their logic. core_clk enters
-at x = 803 and runs a trunk down the ptr0 to ptr1 channel to a root near
-(800, 1,000) in the central band. media_clk enters at x = 1,880 and runs a
-1.2 mm trunk down to the inside corner, with a compact local tree along the
-notch edges. host_clk enters near the northwest corner and runs down the west
-channel, and apb_clk enters beside the APB logic.
+Clock and reset pins sit on the north edge. core_clk enters at x = 1,545,
+the west end of the gap between ptr1 and ptr2, where the trunks to both
+halves of its tree are shortest together, and core_rst_n beside it at
+x = 1,552. media_clk enters at x = 1,880 above the notch, host_clk near the
+northwest corner at x = 40 and apb_clk beside the APB logic at x = 1,850.
+The core reset tree follows the core_clk trunk, with the release register of
+each region in that region (section 6.4).
 
-The core_clk pin sits at the head of the ptr0 to ptr1 channel because the
-longest route from there is about 3.0 mm (to the northeast arm), against
-about 3.6 mm from a pin above the inside corner. At 3.56 mm the route needs
-about 2.1 ns of trunk, and a gated leaf of 1.5 ns with the derate brings it
-to 3.8 ns, over the 3.5 ns cap. At 3.0 mm the trunk scales to about 1.8 ns,
-1.9 ns with the derate, which leaves about 1.6 ns for the leaf levels. That is
-not enough for a gated leaf with margin, so no clock gate sits on the
-farthest leaves. The media_clk cap of 3.0 ns also pays for its 1.2 mm trunk,
-so its local tree is kept compact next to the notch. The core reset tree
-follows the same trunk, with the release register of each region in that
-region (section 6.4).
+Each clock is built by ``flow/clock_tree.tcl`` from its sinks up, and the
+tree builder of the flow is not used. Registers and SRAM clock pins are cut
+into leaf groups across the longer side of their spread until each group
+fits the leaf limits below, with a clkbuf_16 at its centre. The leaves are
+cut into tap groups in the same way. A clock gate whose registers fit a leaf
+drives them in place of a leaf buffer. A larger gate drives leaf buffers in
+place of a tap. Its registers are placed by bit and not by word, so they
+spread over the whole FIFO or slot, and the gate is cloned until each copy's
+load is that of a tap. Every copy takes the gate's enable and test enable.
+The levels above are cut by the load that one clkbuf_16 drives, until at
+most three branches remain, and each of those gets a pin buffer of its own
+at the pin. Every sink of a clock therefore sees the same number of stages,
+and every stage carries distance or fan-out. The limits are given below.
 
-Each clock is built by ``flow/clock_trunk.tcl`` before the tree builder
-runs. Its sinks are grouped by k-means into register taps, which also take
-the SRAM clock pins, and clock-gate taps of their own. A buffer at the pin
-drives a trunk with repeaters at most 1,500 um apart down to a root at the
-centre of the taps, and two levels of quarter buffers reach the taps, so
-every tap sits at the same depth. The router is given met3 and met4 for
-clock nets, whose resistance is about a sixth of that of met1 and met2, to
-keep the routed tree near the tree builder's estimate. The tree builder then grows only the local
-tree below each register tap and below each clock gate. A gate therefore
-stands in place of the first level of a local tree. The taps are listed
-below.
+=====================================  =====================  ======================
+Level                                  Load limit             Other limit
+=====================================  =====================  ======================
+leaf buffer                            0.085 pF               28 pins
+clock gate driving registers           0.04 pF                28 pins
+tap buffer                             0.20 pF
+clock gate copy driving leaf buffers   0.06 pF
+branch levels 1, 2, 3 and above        0.25, 0.35, 0.45 pF
+pin buffers                            the trunk to one       at most three
+                                       top branch             branches
+=====================================  =====================  ======================
 
-=========  =============  =========
-Clock      Register taps  Gate taps
-=========  =============  =========
-core_clk   12             4
-media_clk  3              1
-host_clk   1              1
-apb_clk    1              1
-=========  =============  =========
+The loads are estimated from a rectilinear spanning tree at 0.19 fF/um, the
+mean of met3 and met4, plus the pins. The leaf limit keeps the clock pin slew
+under 150 ps at the typical corner, and the gate limit does the same for the
+weaker sdlclkp_4. The nets above the leaves (the branch nets) are routed
+alone first, on met3 and met4 only, and are held as special nets while the
+rest of the design is routed and repaired, so that no later pass of global
+routing moves them. Each sink of a branch net more than 150 um from its
+driver has a diode beside it, which meets the antenna ratio of the met3 and
+met4 runs without a later repair. The clock report states the wire of the
+branch nets on each layer and fails when one has met1 or met2 wire more than
+10 um from its pins (on route-3, 91 of 554 nets had 4,772 um of such wire,
+866 um on the core_clk root net).
 
-At the slow corner a clkbuf_16 stage takes 0.34 to 0.77 ns with the 5%
-derate, and the latest core_clk register sees ten stages, so core_clk
-arrives between 3.05 and 4.50 ns on the placement estimate and misses the
-3.5 ns cap and the 0.6 ns skew limit. After routing and extraction it
-arrives between 3.76 and 6.10 ns at the slow corner (skew 2.34 ns) and
-between 1.35 and 2.22 ns at the fast corner (run eco-3). media_clk arrives
-between 2.28 and 3.46 ns at the slow corner, over its 3.0 ns cap. The routed
-trees are slower than the estimate mainly because global routing keeps the
-clock nets on met3 and met4 only in its first pass, and its overflow and
-antenna passes move parts of the trunk nets to met1 and met2 (2.2 kohm on
-the core_clk root net). The estimate of 3.0 mm of trunk above did not count
-the root and quarter buffers that drive 3 mm of wire each, or the three
-levels of a local tree below 300 to 600 registers. The figures and the trees
-tried are given in the run records ``runs/cts_2.rst`` and
-``runs/signoff_4.rst``.
+The trees of run cts-3 are given below at the tree stage (placement
+estimate) and after global routing (clock nets alone, branch nets on met3
+and met4), at ss_100C_1v60 with the 5% late derate.
 
-10.2 Power grid
+=========  =====  ======  ====================  ====================  ===========
+Clock      Gates  Copies  Tree stage            Global route          Caps
+=========  =====  ======  ====================  ====================  ===========
+core_clk   112    316     2.84 to 3.64 ns       2.89 to 3.70 ns       3.5, 0.6 ns
+media_clk  32     192     2.52 to 2.96 ns       2.57 to 3.02 ns       3.0, 0.6 ns
+host_clk   18     66      2.31 to 2.78 ns       2.35 to 2.83 ns       3.5, 0.6 ns
+apb_clk    0      0       0.95 to 1.00 ns       0.98 to 1.04 ns       3.5, 0.6 ns
+=========  =====  ======  ====================  ====================  ===========
+
+10.2 Stage budget
+-----------------
+
+The budget of core_clk is the chain of stages to its latest and earliest
+sinks in run cts-3, each stage with its cell, the load that it drives and its
+delay at ss_100C_1v60 with the late derate. The delay of each stage includes
+the wire to the next.
+
+=====  ==============  =========  ========  ========  ==============  =========  ========
+Stage  Latest: cell    Load (pF)  Delay     Total     Earliest: cell  Load (pF)  Delay
+=====  ==============  =========  ========  ========  ==============  =========  ========
+port   clkbuf_8 drive  0.020      0.057     0.057     clkbuf_8 drive  0.020      0.057
+1      pin buffer      0.327      0.566     0.623     pin buffer      0.210      0.452
+2      branch 3        0.305      0.806     1.429     branch 3        0.338      0.734
+3      branch 2        0.211      0.645     2.074     branch 2        0.081      0.519
+4      branch 1        0.167      0.537     2.611     branch 1        0.059      0.327
+5      tap             0.176      0.514     3.125     gate copy       0.027      0.417
+6      gate (leaf)     0.036      0.514     3.639     leaf buffer     0.062      0.331
+=====  ==============  =========  ========  ========  ==============  =========  ========
+
+The latest chain sums to 3.64 ns and the earliest to 2.84 ns. The budget
+therefore misses the 3.5 ns cap by 0.14 ns with nothing left for routing,
+and the 0.6 ns skew cap by 0.20 ns. Global routing added 0.06 ns. Two causes
+stand out. The upper stages each drive 0.2 to 0.33 pF, because the sinks
+span 2,450 x 1,900 um and one clkbuf_16 carries 1 to 1.7 mm of wire, and the
+first branch stage is slowed a further 0.1 ns by the pin buffer's 0.5 ns
+slew. The loads of one level range from 0.06 to 0.34 pF where few nodes are
+left, so the early branches arrive 0.3 to 0.4 ns ahead. A shorter sink box
+(the macros moved toward the logic that they serve) is the remaining means
+to shorten the upper stages.
+
+The budget of media_clk is given in the same way.
+
+=====  ==============  =========  ========  ========  ==============  =========  ========
+Stage  Latest: cell    Load (pF)  Delay     Total     Earliest: cell  Load (pF)  Delay
+=====  ==============  =========  ========  ========  ==============  =========  ========
+port   clkbuf_8 drive  0.010      0.033     0.033     clkbuf_8 drive  0.010      0.033
+1      pin buffer      0.272      0.502     0.535     pin buffer      0.272      0.502
+2      branch 2        0.301      0.756     1.291     branch 2        0.301      0.756
+3      branch 1        0.209      0.637     1.928     branch 1        0.188      0.613
+4      gate copy       0.061      0.617     2.545     tap             0.036      0.367
+5      leaf buffer     0.075      0.412     2.957     leaf buffer     0.025      0.250
+=====  ==============  =========  ========  ========  ==============  =========  ========
+
+The latest chain sums to 2.96 ns against the 3.0 ns cap, and global routing
+brought it to 3.02 ns, so media_clk also has no margin for routing. Its skew
+of 0.44 ns meets the cap.
+
+10.3 Power grid
 ---------------
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps.
