@@ -13,3 +13,6 @@ route-3,2026-12-24,1ddffd3,detailed route (clock nets on met3 and met4),+0.074 (
 route-4,2026-12-24,1ddffd3,detailed route (branch drivers); ECO stopped by DRT-1231,+0.048 (route stage),0.00,,0,0,,,runs/signoff_4.rst
 eco-3,2026-12-24,1ddffd3,timing ECO in two passes and GDS,-0.991 (sign-off),-1.25,met,0,0,689753,45.4,runs/signoff_4.rst
 eco-4,2026-12-24,1ddffd3,timing ECO in two passes on route-4 (first pass rerun after DRT-1231),-1.132 (eco stage),-1.13,+0.056,,0 (detailed route),,,runs/eco_recovery.rst
+cts-3,2026-12-24,1ddffd3,tree stage and global route (trees cut by load; core_clk 2.84 to 3.64 ns on the estimate),+1.400 (cts stage),,+0.11,0,not routed,,,runs/cts_3.rst
+route-5,2026-12-24,1ddffd3,detailed route (branch nets held on met3 and met4),+1.321 (route stage),0.00,+0.152,0,0,,,runs/signoff_6.rst
+eco-5,2026-12-24,1ddffd3,timing ECO in two passes (first pass rerun after DRT-1231) and GDS,+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_6.rst

@@ -21,32 +21,31 @@ top. The loop (red) and the media link (blue) sit around the inside corner.
 
 The design is **not signed off**. The RTL is frozen at commit 1ddffd3. `make
 signoff` builds from a clean checkout to GDS and then runs the sign-off
-command and the project's own checks. It was run once as one command from a
-clean checkout of commit 945387a (signoff-4): 2 h 20 min, SIGNOFF OPEN with
-slack, clocks and electrical open, the clock-report own check failing and
-the other six own checks passing, every figure equal to the stage-by-stage
-run signoff-3 (`runs/signoff_4.rst`). The current flow (met3 and met4
-as the clock nets' routing layers, ECO in two passes) gave signoff-5 on route-3
-and eco-3, 33 minutes for the sign-off run and the own checks. It passes 26
-checks, DRC, LVS, antennas, static IR drop, routing, the benches on RTL and
-on both netlists, coverage, mutants, equivalence and crossings among them,
-leaves open setup slack, clock slew and port skew, and slew and load, and
-failed the record check on a stale figure. Every miss stands in
-`signoff/pending` with its figure. The clock trees miss the insertion and
-skew caps at the slow corner after six different trees (`runs/cts_2.rst`,
-`runs/signoff_4.rst`).
+command and the project's own checks. Its last whole run from a clean
+checkout was signoff-4 (commit 945387a, 2 h 20 min, `runs/signoff_4.rst`).
+The current flow builds each clock tree by hand with levels cut by load and
+cloned clock gates, and holds the nets above the leaves on met3 and met4
+through global routing (specification, section 10). Its stage-built run
+signoff-6 (route-5 and eco-5, commit d5411d4) met setup at every corner
+(+1.568 ns at ss), hold, the clock pin slew and the port-register skew, and
+ended SIGNOFF FAIL only on pending rows that had nothing left under them and
+on the stale record file, both since renewed. Slew and load stay open (190
+and 6 pins at ss), and the clock report fails: core_clk arrives between 3.05
+and 3.89 ns at ss (skew 0.84 ns) and media_clk at up to 3.31 ns
+(`runs/cts_3.rst`, `runs/signoff_6.rst`). The new flow has not run as one
+command from a clean checkout.
 
 The table gives each target against its measured figure and the run that
 made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | -0.991 ns on 3 SRAM address pins (**miss**) | signoff-5 |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.568 ns (typical-only SRAM model, an estimate on SRAM paths) | signoff-6 |
 | host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met (+2.16, +4.34, +15.63 ns at ss) | eco-3 |
-| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.035 ns at ff) | signoff-5 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | constraints pass the sdc check; port registers of core_clk 1.02 ns and media_clk 0.94 ns from their mean arrival (**miss**) | signoff-5 |
-| skew per domain | <= 0.6 ns | core_clk 2.34, media_clk 1.18 (**miss**), host_clk 0.58, apb_clk 0.03 ns at ss | clock-report on eco-3 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 6.10 (**miss**), media_clk 3.46 (**miss**), host_clk 2.76, apb_clk 1.50 ns at ss; core_clk 2.22 ns at ff | clock-report on eco-3 |
+| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-6 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-6 |
+| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals | clock-report on eco-5 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; core_clk 1.42 ns at ff | clock-report on eco-5 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-5 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
@@ -54,7 +53,7 @@ made it.
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | specification 9.1 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on eco-3 |
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-5 |
-| slew, capacitance | Liberty's and the SDC's limits | 473 slew and 15 capacitance pins over at ss (**miss**); clock pin slew 281 ps at tt (**miss**) | signoff-5 |
+| slew, capacitance | Liberty's and the SDC's limits | 190 slew and 6 capacitance pins over at ss (**miss**); clock pin slew 132 ps at tt, met | signoff-6 |
 | antennas | no violation | none | signoff-5 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail | VGND 0.39%, VPWR 0.36% (6.98 mV), fed at the met5 strap ends | signoff-5, ir-figures |
 | lines per media iteration | >= 1.9 | 1.995 | signoff-5 (bench) |
@@ -126,7 +125,7 @@ either fails.
 
 | Target | Own check |
 |---|---|
-| `make clock-report` | skew and insertion of every domain at both corners, routed database |
+| `make clock-report` | skew and insertion of every domain at both corners, and the layers of the clock branch nets, routed database |
 | `make check-routed` | floorplan rules, utilization over the L and chains on the final database |
 | `make reset-x` | four-state Icarus simulation, no control output unknown after reset |
 | `make loop-bound` | core cycles from the last readback beat to the next PROGRAM, at most 6 |
@@ -138,39 +137,32 @@ either fails.
 
 ## Open items
 
-- Setup at ss misses by 0.991 ns on three SRAM address pins. The launching
-  registers' clock arrives about 2 ns after the SRAMs', and a repeater
-  that the ECO's second pass placed on the long lb1 address net drives
-  182 fF with a 1.5 ns slew after its antenna diodes (runs/signoff_4.rst).
-- Slew and load: 473 and 15 pins over after two ECO passes. repair_design
-  buffers long nets on estimated wires, and the rerouting of each pass
-  makes some of them longer.
-- Clock trees: core_clk and media_clk miss the insertion and skew caps at
-  the slow corner, and 82 clock pins near lb0 exceed 150 ps of slew at
-  typical. The routed trees are about 1.5 ns slower than the tree builder's
-  estimate because their trunk nets still run partly on met1 and met2.
-  Global routing keeps clock nets on met3 and met4 in its first pass, but
-  its overflow and antenna passes move parts of them back. Six trees were
-  tried (runs/cts_2.rst, runs/signoff_4.rst). A core_clk pin at the head of
-  the ptr1 to ptr2 channel would save one stage, but the pin plan is the
-  specification's.
-- The port registers of core_clk and media_clk sit 1.02 and 0.94 ns from
-  their domain's mean arrival, a result of the same skew.
-- The record check of signoff-5 failed because `runs/signoff.csv` still
-  held signoff-3's count of excepted endpoints (5,938 against 5,900). The
-  file now holds signoff-5's figures, and the next whole run checks it.
-- The ECO's detailed route can stop on a pin without an access point
-  (DRT-1231), as it did on route-4, and the stage does not yet recover
-  from it. Routing again in the same session after destroying that pin's
-  net did not converge (runs/signoff_4.rst).
-- The route stage's own figures disagree with extraction by up to 0.5 ns
-  (runs/route_1.rst). The ECO reads extracted parasitics, which agree with
-  the sign-off's.
-- The bench checks LINES = 2 only. The loop bound has no margin (every
-  PROGRAM at cycle 5), and the release of apb_rst_n takes 17 APB cycles to
-  the first access, which no limit binds.
-- Found by reading: the core halves of the media FIFOs reset through an AND
-  of the raw media_rst_n pin and the core region reset ahead of their
-  synchronizer. The crossings check passes it and no run fails from it.
+- Clock trees: core_clk misses the 3.5 ns insertion and 0.6 ns skew caps
+  at ss (3.89 and 0.84 ns), and media_clk the 3.0 ns cap (3.31 ns). The
+  stage budget misses on the estimate already (3.64 ns), because the upper
+  stages each carry 1 to 1.7 mm of wire across a sink box of 2,450 x
+  1,900 um. The skew with the early derate on the earliest sink is larger
+  (design review C1). Moving the macros toward their logic, the third
+  approach, has not been tried (`runs/cts_3.rst`).
+- 45 branch nets keep up to 49 um of met1 and met2 beside their pins after
+  detailed routing, which the clock report fails. The diodes on branch nets
+  are placed by distance, not by each sink's gate area (design review C2).
+- Slew and load: 190 and 6 pins at ss, most on long nets that the ECO
+  leaves (`runs/electrical_causes.rst`). The flow's wire RC runs 13% below
+  the extraction in capacitance and 30% in resistance
+  (`runs/rc_correlation.rst`), and its values have not been changed.
+- The ECO recovers from DRT-1231 by routing again from the database written
+  before the stopped route (`runs/eco_recovery.rst`); the cause was not
+  found.
+- LINES = 3 reaches 2.738 lines per iteration against its floor of 2.85
+  (`runs/lines_range.rst`), and the stress run at LINES = 1 misses its quiet
+  point outside CI. Both are listed in `signoff/pending`.
+- The loop bound has no margin (every PROGRAM at cycle 5), and the release
+  of apb_rst_n takes 17 APB cycles to the first access, which no limit
+  binds.
+- The committed hand-off views match the stage-built database of commit
+  d5411d4; a clean-checkout run must rebuild them equal. No shift-mode or
+  typical-corner view is built yet.
 - The duplicates tool shows repeated port lists between the benches and a
-  repeated centre computation in flow/clock_trunk.tcl, not factored out.
+  shared bench-build part of `scripts/lines_range.py` and
+  `scripts/loop_bound.py`, not factored out.
