@@ -133,7 +133,7 @@ the slow corner, with a median net ratio of 0.924, and the clock estimate's
 is 8% low. The resistance per um of either is 3.4 to 11 times below the
 slow extraction, because the mean leaves out vias and met1 and met2 access
 wiring, and for clock nets assumes met3 and met4 only. On route-5, 54% of the clock
-wire (393 mm in all) is on met1 and met2, mostly in the leaf nets.
+wire (393 mm in all) is on met1 and met2.
 
 6. Proposed values
 ==================
