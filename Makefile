@@ -71,7 +71,7 @@ place:     $(BUILD_DIR)/place.odb
 # Clock tree, routing, finish and views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts grt route eco finish gds views clock-report
+.PHONY: cts grt route eco finish gds views update-views clock-report
 
 export HOLD_MARGIN_NS       ?= 0.12
 export ROUTE_SETUP_FLOOR_NS ?= -0.10
@@ -145,7 +145,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc 
              $(foreach c,slow fast,$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c).spef)
 
 $(VIEW_FILES) &: $(STAMPS)/hand.sha $(BUILD_DIR)/final.odb
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS) $(LOG_DIR)
 	$(RUN_TIME) env VIEW_STEP=abstract $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
 	for corner in slow fast; do \
 	    env VIEW_STEP=timing VIEW_CORNER=$$corner $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log; \
@@ -159,6 +159,14 @@ route:  $(BUILD_DIR)/route.odb
 finish: $(BUILD_DIR)/final.odb
 gds:    $(BUILD_DIR)/final.gds
 views:  $(VIEW_FILES)
+
+# The LEF, SDC and Liberty are committed under views/, and the sign-off
+# compares them with the ones just built.
+HANDOFF = $(DESIGN).lef $(DESIGN).sdc $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+
+update-views: $(VIEW_FILES)
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(HANDOFF)) views/
 
 # Skew and insertion of every domain at each corner, and the layers of the
 # clock branch nets, from the routed database
