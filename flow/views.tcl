@@ -30,14 +30,15 @@ proc add_banner {path description} {
     close $handle
 }
 
+# The views are of the func mode that the sign-off times, so scan_en and
+# scan_mode keep their case analysis, which the layout flow leaves out.
+unset ::sdc_scan_free
+
 # ------------------------------------------------------------------------------
 # Abstract, netlist and constraints
 # ------------------------------------------------------------------------------
 
 if {$step eq "abstract"} {
-    # The constraints view is the func mode that the sign-off times, so
-    # scan_en and scan_mode keep their case analysis here.
-    unset ::sdc_scan_free
     load_stage $build/final.odb
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
