@@ -16,6 +16,23 @@ odb   = "build/pvce/$stage.odb"
 gds   = "build/pvce/final.gds"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Committed by make update-views, and rebuilt from the final database by make views
+[[rebuilt]]
+committed = "views/pvce.lef"
+built     = "build/pvce/views/pvce.lef"
+
+[[rebuilt]]
+committed = "views/pvce.sdc"
+built     = "build/pvce/views/pvce.sdc"
+
+[[rebuilt]]
+committed = "views/pvce_*.lib"
+built     = "build/pvce/views/pvce_*.lib"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
