@@ -827,7 +827,16 @@ load is that of a tap. Every copy takes the gate's enable and test enable.
 The levels above are cut by the load that one clkbuf_16 drives, until at
 most three branches remain, and each of those gets a pin buffer of its own
 at the pin. Every sink of a clock therefore sees the same number of stages,
-and every stage carries distance or fan-out. The limits are given below.
+and every stage carries distance or fan-out.
+
+The pin buffers and the branch levels next below them are clkinv_16
+inverters, in an even number of levels so that every sink keeps the sense of
+the pin. These levels carry the longest wires, and a clkbuf_16 spends 0.17 to
+0.26 ns at ss in its own two stages where a clkinv_16 spends 0.03 to 0.10 ns.
+core_clk has four inverting levels (the pin level and branch levels 3 to 1),
+media_clk and host_clk two (the pin level and their top branch level), and
+apb_clk none. A clock gate therefore always sees the pin's sense at its CLK
+pin. The limits are given below.
 
 =====================================  =====================  ======================
 Level                                  Load limit             Other limit
@@ -853,6 +862,21 @@ met4 runs without a later repair. The clock report states the wire of the
 branch nets on each layer and fails when one has met1 or met2 wire more than
 10 um from its pins (on route-3, 91 of 554 nets had 4,772 um of such wire,
 866 um on the core_clk root net).
+
+Once the tree is built and placed, its early branches are slowed toward the
+clock's latest arrival on the placement estimate at ss. At the second, third
+and fourth levels above the registers, every driver whose registers are all
+reached at least 50 ps before the latest arrival is stepped down to the next
+weaker cell of its kind (clkbuf_16, 8, 4, 2, clkinv_16, 8, 4, 2, and
+sdlclkp_4, 2, 1). A step is kept while the driver's registers stay at least
+20 ps ahead of the latest arrival and its output slew stays under 0.5 ns.
+All drivers of one level are stepped at once and the estimate is made again,
+and a step that is undone loads its parent again, so the others are checked
+again until none is undone. The leaf buffers and the gates that drive
+registers keep their size, which the clock pin slew needs. The step never
+raises the latest arrival. It can lower it by a few tens of ps, since a
+weaker cell loads its parent less, and a stepped driver can then lie on the
+new latest path.
 
 The trees of run cts-3 are given below at the tree stage (placement
 estimate) and after global routing (clock nets alone, branch nets on met3

@@ -14,6 +14,7 @@
 # stages, and every stage carries distance or fan-out.
 
 set tree_buffer    sky130_fd_sc_hd__clkbuf_16
+set tree_inverter  sky130_fd_sc_hd__clkinv_16
 set tree_diode     sky130_fd_sc_hd__diode_2
 set tree_keepout   12
 
@@ -332,8 +333,38 @@ proc build_clock_tree {clock} {
         [lindex $branch 3] connect $output
         incr index
     }
-    puts [format "tree: %-9s %d pin buffers, %d buffer levels from pin to register, %d gates in %d copies" \
-        $clock [llength $nodes] [expr {$level + 2}] [llength $gates] [expr {$copies + [llength $gates]}]]
+    # Inverters in place of the buffers of the top levels, an even number of
+    # them so that every sink keeps the pin's sense. A clkbuf_16 spends
+    # 0.17 to 0.26 ns at ss in its own two stages, and these levels carry the
+    # longest wires.
+    set inverted [expr {$level / 2 * 2}]
+    set names {}
+    if {$inverted > 0} {
+        set names [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${clock}_pin_buffer_*]
+    }
+    for {set branch [expr {$level - 1}]} {$branch > $level - $inverted} {incr branch -1} {
+        lappend names {*}[lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${clock}_branch${branch}_*]
+    }
+    foreach name $names {
+        tree_invert [$block findInst $name]
+    }
+    puts [format "tree: %-9s %d pin buffers, %d buffer levels from pin to register, %d inverted, %d gates in %d copies" \
+        $clock [llength $nodes] [expr {$level + 2}] $inverted [llength $gates] [expr {$copies + [llength $gates]}]]
+}
+
+# A clkinv_16 in place of a tree buffer, at its place and on its nets
+proc tree_invert {inst} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_inverter] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
 }
 
 # ------------------------------------------------------------------------------
@@ -398,7 +429,7 @@ proc clock_branch_nets {} {
             if {[string match *diode* $master]} {
                 continue
             }
-            if {[string match *clkbuf* $master] || [string match *dlclkp* $master]} {
+            if {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *dlclkp* $master]} {
                 incr sinks
             } else {
                 set branch 0
@@ -447,4 +478,110 @@ proc tree_diodes {} {
         }
     }
     puts "tree: $count diodes on branch nets"
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# Tree cells below a clock net, each with its height above the sinks and the
+# sink pins that it reaches
+proc tree_cells_below {net} {
+    set cells {}
+    set sinks {}
+    set height 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *diode* $master]} {
+            continue
+        }
+        if {[regexp {clkbuf|clkinv|dlclkp} $master]} {
+            set output [[lindex [lsearch -all -inline -not [lmap i [$inst getITerms] {expr {[$i getIoType] eq "OUTPUT" ? $i : ""}}] {}] 0] getNet]
+            lassign [tree_cells_below $output] below below_sinks below_height
+            lappend cells {*}$below [list $inst [expr {$below_height + 1}] $below_sinks]
+            lappend sinks {*}$below_sinks
+            set height [expr {max($height, $below_height + 1)}]
+        } else {
+            lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return [list $cells $sinks $height]
+}
+
+proc tree_latest {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# Early branches are slowed by weaker copies of their driver at the first
+# levels above the leaves, each down to the latest arrival of the clock at
+# most. The leaf buffers keep their size, which the clock pin slew needs. A
+# swap drops the estimate of the nets on the cell, so every node of a level
+# is tried at once and the estimate made again.
+proc tree_balance {clock} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set weaker {
+        sky130_fd_sc_hd__clkbuf_16  sky130_fd_sc_hd__clkbuf_8
+        sky130_fd_sc_hd__clkbuf_8   sky130_fd_sc_hd__clkbuf_4
+        sky130_fd_sc_hd__clkbuf_4   sky130_fd_sc_hd__clkbuf_2
+        sky130_fd_sc_hd__clkinv_16  sky130_fd_sc_hd__clkinv_8
+        sky130_fd_sc_hd__clkinv_8   sky130_fd_sc_hd__clkinv_4
+        sky130_fd_sc_hd__clkinv_4   sky130_fd_sc_hd__clkinv_2
+        sky130_fd_sc_hd__sdlclkp_4  sky130_fd_sc_hd__sdlclkp_2
+        sky130_fd_sc_hd__sdlclkp_2  sky130_fd_sc_hd__sdlclkp_1
+    }
+    lassign [tree_cells_below [[$block findBTerm $clock] getNet]] cells sinks
+    set latest [tree_latest $sinks]
+    set swaps 0
+    foreach height {4 3 2} {
+        set nodes {}
+        foreach cell $cells {
+            lassign $cell inst cell_height pins
+            if {$cell_height == $height && [dict exists $weaker [[$inst getMaster] getName]] &&
+                [tree_latest $pins] < $latest - 0.05} {
+                lappend nodes [list $inst $pins]
+            }
+        }
+        while {[llength $nodes] > 0} {
+            set tried {}
+            foreach node $nodes {
+                set inst [lindex $node 0]
+                set master [[$inst getMaster] getName]
+                if {[dict exists $weaker $master]} {
+                    $inst swapMaster [$db findMaster [dict get $weaker $master]]
+                    lappend tried [list {*}$node $master]
+                }
+            }
+            # A node put back loads its parent again, so the others are
+            # checked again until none is put back.
+            set undone 1
+            while {$undone > 0} {
+                estimate_parasitics -placement
+                set undone 0
+                set kept {}
+                foreach node $tried {
+                    lassign $node inst pins master
+                    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
+                    if {[tree_latest $pins] > $latest - 0.02 || [get_property $output slew_max] > 0.5} {
+                        $inst swapMaster [$db findMaster $master]
+                        incr undone
+                    } else {
+                        lappend kept $node
+                    }
+                }
+                set tried $kept
+            }
+            set nodes [lmap node $tried {lrange $node 0 1}]
+            incr swaps [llength $nodes]
+        }
+    }
+    puts [format "tree: %-9s %d steps to weaker drivers, latest arrival %.3f ns" $clock $swaps $latest]
 }

@@ -35,6 +35,13 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 tree_report cts
 
+foreach clock {core_clk media_clk host_clk} {
+    tree_balance $clock
+}
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+tree_report balanced
+
 # ------------------------------------------------------------------------------
 # Repair against the built tree
 # ------------------------------------------------------------------------------
