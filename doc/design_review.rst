@@ -19,6 +19,9 @@ found by reading the frozen RTL and needed no change (section 2). C1 to C6
 come from the review of the changed clock plan (hand-built trees with cloned
 clock gates, branch nets held on met3 and met4, core_clk pin moved to the
 ptr1 to ptr2 gap), made in the same way by a reviewer who had no part in it.
+D1 to D4 come from the review, made in the same way, of the next change of
+the clock plan (inverters at the top levels and the balance of early
+branches, specification section 10.1).
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -275,6 +278,48 @@ ptr1 to ptr2 gap), made in the same way by a reviewer who had no part in it.
        0.19 fF/um), and the 0.061 pF is the placement estimate after
        legalization moved the cells.
      - tree stage of cts-3
+   * - D1
+     - With the early derate on the earliest sink, the skew of the trial
+       tree is 3.019 - 2.456 x 0.95 / 1.05 - 0.098 = 0.70 ns, over the
+       0.6 ns cap, where the late spread gave 0.56 ns.
+     - high
+     - Open, with C1. On cts-4 the latest and earliest chains share the
+       port, the pin inverter and branch 3 (1.04 ns), and the spread with
+       the early derate on the earliest chain's own part is 0.57 ns on the
+       estimate. The clock report still gives the late spread only.
+     - not yet covered. Specification section 10.2 gives the figure of
+       cts-4 on the estimate.
+   * - D2
+     - The balance leaves stepped-down cells on the latest path. In the
+       trial, branch 1 (clkinv_8) and the gate copy (sdlclkp_2) of the
+       latest chain were stepped down, and putting them back would make
+       that path 0.20 ns earlier at ss. The statement that the step never
+       moves the latest arrival was wrong, because a weaker cell loads its
+       parent less.
+     - medium
+     - The specification now says that the step never raises the latest
+       arrival, can lower it, and can leave a stepped driver on the new
+       latest path. Taking the latest again after each pass and restoring
+       the cells on the final latest path is open.
+     - tree stage of cts-4 (latest chain in specification section 10.2)
+   * - D3
+     - The branch load limits were derived for clkbuf_16 inputs (7.5 fF).
+       A clkinv_16 input takes 38.3 fF, so in the trial branch 3 drove
+       0.451 pF against 0.45 pF and branch 2 0.393 pF against 0.35 pF, and
+       the port stage rose from 0.057 to 0.193 ns. The output slews stay
+       under 0.75 ns (0.475 and 0.437 ns).
+     - low
+     - Open. The builder still cuts the levels with the buffer's input
+       load and turns the top levels into inverters afterwards.
+     - tree stage of cts-4
+   * - D4
+     - Sections 10.1 and 10.2 still gave the figures and budget of the
+       buffer-only tree of cts-3, and section 8 sized the media input hold
+       repair from an insertion of 1.2 to 3.0 ns.
+     - low
+     - Sections 10.1 and 10.2 carry the figures and chains of cts-4, and
+       section 8 the media_clk insertion of cts-4.
+     - specification sections 8, 10.1 and 10.2
 
 2. Reset of the media FIFO halves
 =================================

@@ -693,8 +693,9 @@ SRAM read to register       6.0 - 0.55 - 0.36 = 5.1 ns, for wire only
 Every output comes straight from a register. Media outputs sit near the notch
 edges and host ports are registered next to the west edge.
 
-The media input hold repair is sized from the insertion, which is 1.2 to
-3.0 ns over the corners. The 67 media inputs (media_cmd_ready,
+The media input hold repair is sized from the insertion, which is at most
+the 3.0 ns cap at ss (2.08 to 2.46 ns on the estimate of run cts-4) and less
+at the fast corner. The 67 media inputs (media_cmd_ready,
 media_wr_ready, media_rd_valid and media_rd_data) are budgeted at about
 300 delay cells. This repair and the 3.0 ns media_clk cap pull against each
 other, since a later clock needs more input delay.
@@ -878,66 +879,72 @@ raises the latest arrival. It can lower it by a few tens of ps, since a
 weaker cell loads its parent less, and a stepped driver can then lie on the
 new latest path.
 
-The trees of run cts-3 are given below at the tree stage (placement
-estimate) and after global routing (clock nets alone, branch nets on met3
-and met4), at ss_100C_1v60 with the 5% late derate.
+The trees of run cts-4 are given below at the tree stage (placement
+estimate, after the balance) and with every net of the trees routed alone on
+met3 and met4 by the global router, at ss_100C_1v60 with the 5% late derate.
+The figures of cts-3, with buffers only and no balance, are given beside
+them.
 
-=========  =====  ======  ====================  ====================  ===========
-Clock      Gates  Copies  Tree stage            Global route          Caps
-=========  =====  ======  ====================  ====================  ===========
-core_clk   112    316     2.84 to 3.64 ns       2.89 to 3.70 ns       3.5, 0.6 ns
-media_clk  32     192     2.52 to 2.96 ns       2.57 to 3.02 ns       3.0, 0.6 ns
-host_clk   18     66      2.31 to 2.78 ns       2.35 to 2.83 ns       3.5, 0.6 ns
-apb_clk    0      0       0.95 to 1.00 ns       0.98 to 1.04 ns       3.5, 0.6 ns
-=========  =====  ======  ====================  ====================  ===========
+=========  =====  ======  ================  ================  ================  ===========
+Clock      Gates  Copies  cts-3 tree stage  cts-4 tree stage  cts-4 routed       Caps
+                                                              globally
+=========  =====  ======  ================  ================  ================  ===========
+core_clk   112    316     2.84 to 3.64 ns   2.58 to 3.02 ns   2.65 to 3.26 ns   3.5, 0.6 ns
+media_clk  32     192     2.52 to 2.96 ns   2.08 to 2.46 ns   2.16 to 2.56 ns   3.0, 0.6 ns
+host_clk   18     66      2.31 to 2.78 ns   1.95 to 2.30 ns   2.03 to 2.40 ns   3.5, 0.6 ns
+apb_clk    0      0       0.95 to 1.00 ns   0.95 to 1.00 ns   0.98 to 1.04 ns   3.5, 0.6 ns
+=========  =====  ======  ================  ================  ================  ===========
 
 10.2 Stage budget
 -----------------
 
 The budget of core_clk is the chain of stages to its latest and earliest
-sinks in run cts-3, each stage with its cell, the load that it drives and its
-delay at ss_100C_1v60 with the late derate. The delay of each stage includes
-the wire to the next.
+sinks in run cts-4, each stage with its cell, the load that it drives and its
+delay at ss_100C_1v60 with the late derate on the placement estimate. The
+delay of each stage includes the wire to the next, and the port stage is the
+driving cell of the constraints.
 
 =====  ==============  =========  ========  ========  ==============  =========  ========
 Stage  Latest: cell    Load (pF)  Delay     Total     Earliest: cell  Load (pF)  Delay
 =====  ==============  =========  ========  ========  ==============  =========  ========
-port   clkbuf_8 drive  0.020      0.057     0.057     clkbuf_8 drive  0.020      0.057
-1      pin buffer      0.327      0.566     0.623     pin buffer      0.210      0.452
-2      branch 3        0.305      0.806     1.429     branch 3        0.338      0.734
-3      branch 2        0.211      0.645     2.074     branch 2        0.081      0.519
-4      branch 1        0.167      0.537     2.611     branch 1        0.059      0.327
-5      tap             0.176      0.514     3.125     gate copy       0.027      0.417
-6      gate (leaf)     0.036      0.514     3.639     leaf buffer     0.062      0.331
+port   clkbuf_8 drive  0.077      0.193     0.193     clkbuf_8 drive  0.077      0.193
+1      clkinv_16 pin   0.240      0.355     0.549     clkinv_16 pin   0.240      0.355
+2      clkinv_16 br 3  0.435      0.497     1.046     clkinv_16 br 3  0.435      0.490
+3      clkinv_16 br 2  0.268      0.458     1.504     clkinv_16 br 2  0.348      0.521
+4      clkinv_2 br 1   0.061      0.434     1.938     clkinv_16 br 1  0.150      0.327
+5      sdlclkp_1 copy  0.026      0.630     2.568     sdlclkp_1 copy  0.010      0.384
+6      clkbuf_16 leaf  0.060      0.450     3.018     clkbuf_16 leaf  0.038      0.313
 =====  ==============  =========  ========  ========  ==============  =========  ========
 
-The latest chain sums to 3.64 ns and the earliest to 2.84 ns. The budget
-therefore misses the 3.5 ns cap by 0.14 ns with nothing left for routing,
-and the 0.6 ns skew cap by 0.20 ns. Global routing added 0.06 ns. Two causes
-stand out. The upper stages each drive 0.2 to 0.33 pF, because the sinks
-span 2,450 x 1,900 um and one clkbuf_16 carries 1 to 1.7 mm of wire, and the
-first branch stage is slowed a further 0.1 ns by the pin buffer's 0.5 ns
-slew. The loads of one level range from 0.06 to 0.34 pF where few nodes are
-left, so the early branches arrive 0.3 to 0.4 ns ahead. A shorter sink box
-(the macros moved toward the logic that they serve) is the remaining means
-to shorten the upper stages.
+The latest chain sums to 3.02 ns and the earliest to 2.58 ns, which leaves
+0.48 ns to the insertion cap and 0.16 ns to the skew cap on the estimate.
+With every net of the tree routed globally on met3 and met4 the latest
+arrival rises to 3.26 ns and the spread to 0.61 ns, so the insertion keeps
+0.24 ns for detailed routing and the skew misses its cap by 0.01 ns. Both
+chains share the port, the pin inverter and branch 3, 1.04 ns in all. With
+the early derate on the earliest chain's own part, the spread on the
+estimate is 1.972 - 1.545 x 0.95 / 1.05 = 0.57 ns. The inverters took
+0.60 ns off the latest arrival of cts-3, and the balance raised the
+earliest by 0.28 ns. Branch 1 of the latest chain and both gate copies were
+stepped down by the balance, and the weak cells are the ones whose delay
+grows most from the estimate to the routed wire.
 
 The budget of media_clk is given in the same way.
 
 =====  ==============  =========  ========  ========  ==============  =========  ========
 Stage  Latest: cell    Load (pF)  Delay     Total     Earliest: cell  Load (pF)  Delay
 =====  ==============  =========  ========  ========  ==============  =========  ========
-port   clkbuf_8 drive  0.010      0.033     0.033     clkbuf_8 drive  0.010      0.033
-1      pin buffer      0.272      0.502     0.535     pin buffer      0.272      0.502
-2      branch 2        0.301      0.756     1.291     branch 2        0.301      0.756
-3      branch 1        0.209      0.637     1.928     branch 1        0.188      0.613
-4      gate copy       0.061      0.617     2.545     tap             0.036      0.367
-5      leaf buffer     0.075      0.412     2.957     leaf buffer     0.025      0.250
+port   clkbuf_8 drive  0.038      0.107     0.107     clkbuf_8 drive  0.038      0.107
+1      clkinv_16 pin   0.299      0.364     0.471     clkinv_16 pin   0.299      0.364
+2      clkinv_16 br 2  0.286      0.409     0.880     clkinv_16 br 2  0.286      0.409
+3      clkbuf_16 br 1  0.149      0.510     1.390     clkbuf_16 br 1  0.149      0.510
+4      sdlclkp_2 copy  0.045      0.634     2.023     sdlclkp_1 copy  0.008      0.392
+5      clkbuf_16 leaf  0.064      0.438     2.461     clkbuf_16 leaf  0.036      0.302
 =====  ==============  =========  ========  ========  ==============  =========  ========
 
-The latest chain sums to 2.96 ns against the 3.0 ns cap, and global routing
-brought it to 3.02 ns, so media_clk also has no margin for routing. Its skew
-of 0.44 ns meets the cap.
+The latest chain sums to 2.46 ns against the 3.0 ns cap, and 2.56 ns with
+the tree routed globally. Its spread of 0.38 ns (0.40 ns routed globally)
+meets the skew cap.
 
 10.3 Power grid
 ---------------

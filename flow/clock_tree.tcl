@@ -512,6 +512,24 @@ proc tree_cells_below {net} {
     return [list $cells $sinks $height]
 }
 
+# Every net of the trees, from the clock pins to the registers
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach clock {core_clk media_clk host_clk apb_clk} {
+        set net [[$block findBTerm $clock] getNet]
+        lappend nets $net
+        foreach cell [lindex [tree_cells_below $net] 0] {
+            foreach iterm [[lindex $cell 0] getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
 proc tree_latest {pins} {
     set latest -1e9
     foreach pin $pins {
@@ -525,7 +543,7 @@ proc tree_latest {pins} {
 # most. The leaf buffers keep their size, which the clock pin slew needs. A
 # swap drops the estimate of the nets on the cell, so every node of a level
 # is tried at once and the estimate made again.
-proc tree_balance {clock} {
+proc tree_balance {clock {estimate placement}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set weaker {
@@ -564,7 +582,7 @@ proc tree_balance {clock} {
             # checked again until none is put back.
             set undone 1
             while {$undone > 0} {
-                estimate_parasitics -placement
+                estimate_parasitics -$estimate
                 set undone 0
                 set kept {}
                 foreach node $tried {

@@ -35,9 +35,36 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 tree_report cts
 
-foreach clock {core_clk media_clk host_clk} {
-    tree_balance $clock
+# The balance is made on the global route of the trees' nets alone, on met3
+# and met4. On the placement estimate it chose weak cells whose delay then
+# grew most with the routed wire (cts-4: spread 0.44 ns on the estimate,
+# 0.61 ns routed globally).
+set tree_nets [dict create]
+foreach net [clock_tree_nets] {
+    dict set tree_nets [$net getName] 1
 }
+set others {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $tree_nets [$net getName]]} {
+        $net setSpecial
+        lappend others $net
+    }
+}
+set_routing_layers -signal met3-$::env(MAX_SIGNAL_LAYER) -clock met3-$::env(MAX_SIGNAL_LAYER)
+global_route -congestion_iterations 50
+foreach net $others {
+    $net clearSpecial
+}
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
+    -clock met3-$::env(MAX_SIGNAL_LAYER)
+estimate_parasitics -global_routing
+tree_report routed
+
+foreach clock {core_clk media_clk host_clk} {
+    tree_balance $clock global_routing
+}
+estimate_parasitics -global_routing
+tree_report balanced_routed
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 tree_report balanced
