@@ -864,8 +864,9 @@ branch nets on each layer and fails when one has met1 or met2 wire more than
 10 um from its pins (on route-3, 91 of 554 nets had 4,772 um of such wire,
 866 um on the core_clk root net).
 
-Once the tree is built and placed, its early branches are slowed toward the
-clock's latest arrival on the placement estimate at ss. At the second, third
+Once the tree is built and placed, the trees' nets alone are routed
+globally on met3 and met4, and the early branches are slowed toward the
+clock's latest arrival on that route's parasitics at ss. At the second, third
 and fourth levels above the registers, every driver whose registers are all
 reached at least 50 ps before the latest arrival is stepped down to the next
 weaker cell of its kind (clkbuf_16, 8, 4, 2, clkinv_16, 8, 4, 2, and
@@ -928,6 +929,16 @@ estimate is 1.972 - 1.545 x 0.95 / 1.05 = 0.57 ns. The inverters took
 earliest by 0.28 ns. Branch 1 of the latest chain and both gate copies were
 stepped down by the balance, and the weak cells are the ones whose delay
 grows most from the estimate to the routed wire.
+
+Run route-6 routed cts-4 in detail. The clock report on its extraction
+gives core_clk 2.60 to 3.56 ns at ss (skew 0.96 ns), media_clk 2.28 to
+2.78 ns and host_clk 1.91 to 2.35 ns. The latest core_clk sink is reached
+through a tap that the balance stepped down to clkbuf_8 on the placement
+estimate, and which drives 0.239 pF of routed load in 0.84 ns. The balance
+was therefore moved onto the global route of the trees' nets. On the same
+placement (run cts-5) it gives core_clk 2.67 to 3.09 ns (skew 0.42 ns) on
+that route and 2.59 to 3.01 ns on the placement estimate, media_clk 2.16 to
+2.55 ns and host_clk 2.02 to 2.36 ns.
 
 The budget of media_clk is given in the same way.
 

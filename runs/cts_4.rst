@@ -78,22 +78,78 @@ from the same step with only its branch nets routed. The weak cells chosen
 by the balance (clkinv_2, sdlclkp_1) are the ones whose delay grows most
 with the routed wire.
 
-4. Balance on the global route
-==============================
+4. Detailed route of cts-4 (route-6)
+====================================
 
-A balance on the global route's parasitics was tried on the database of
-cts-4 with every cell put back to its built size. With only the nets of
-sig type CLOCK routed, the gate outputs had no wire, the balance chose weak
-gates, and the placement estimate then gave core_clk 2.59 to 3.42 ns. That
-trial was dropped.
+cts-4 was routed (route-6, 3,925 s at 8 threads, beside other runs) with
+0 routing violations, 70 nets over the antenna rule before any ECO, and a
+functional setup slack of +1.366 ns at ss. The clock report on its
+extraction gives the figures below (``scripts/clock_report.tcl`` with
+``--odb route.odb --spef route``), beside route-5's on its ECO database.
 
-5. What failed or was not checked
+=========  ==================  ==================  ==================
+Clock      route-5 (eco-5) ss  route-6 ss          route-6 ff
+=========  ==================  ==================  ==================
+core_clk   3.05 to 3.89        2.60 to 3.56        0.99 to 1.31
+           (0.84)              (0.96)              (0.32)
+media_clk  2.79 to 3.31        2.28 to 2.78        0.85 to 1.01
+           (0.52)              (0.50)              (0.16)
+host_clk   2.25 to 2.66        1.91 to 2.35        0.73 to 0.86
+           (0.41)              (0.44)              (0.13)
+apb_clk    0.95 to 1.00        0.94 to 1.00        0.36 to 0.39
+=========  ==================  ==================  ==================
+
+media_clk now meets its 3.0 ns cap with 0.22 ns to spare, and host_clk and
+apb_clk stay inside theirs. core_clk misses the insertion cap by 0.06 ns and
+the skew cap by 0.36 ns. Its latest sink (``ptr1.p1_rdata[15]``) is reached
+through a tap that the balance stepped down to clkbuf_8, which drives
+0.239 pF of routed load in 0.843 ns::
+
+    clkinv_16 core_clk_pin_buffer_1   load 0.2957  delay 0.401  total 0.587
+    clkinv_16 core_clk_branch3_1      load 0.4812  delay 0.574  total 1.161
+    clkinv_16 core_clk_branch2_3      load 0.3142  delay 0.525  total 1.687
+    clkinv_4  core_clk_branch1_15     load 0.1231  delay 0.481  total 2.168
+    clkbuf_8  core_clk_tap_26         load 0.2389  delay 0.843  total 3.010
+    clkbuf_16 core_clk_leaf_123       load 0.0656  delay 0.549  total 3.559
+
+The earliest sink (``ptr0.u_macro/clk0``, 2.60 ns) hangs on a clkbuf_2 tap
+with 8 fF. The balance on the placement estimate therefore both made the
+latest path slower and left the spread to the routed wire. Global routing
+alone had shown the same direction (0.61 ns), and 38 branch nets keep 342 um
+of met1 and met2 beyond their pins (route-5: 45 nets, 386 um).
+
+5. Balance on the global route (cts-5)
+======================================
+
+The balance was then moved onto the global route of the trees' nets alone,
+on met3 and met4 (``flow/cts.tcl``). A first trial routed only the nets of
+sig type CLOCK, so the gate outputs had no wire, the balance chose weak
+gates, and the placement estimate then gave core_clk 2.59 to 3.42 ns. It
+was dropped. With every net of the trees routed, cts-5 (on the same
+placement) gave the figures below at ss.
+
+=========  ====================  ====================  ====================
+Clock      Global route, before  Global route, after   Placement estimate,
+           the balance           the balance           after the balance
+=========  ====================  ====================  ====================
+core_clk   2.37 to 3.11 (0.74)   2.67 to 3.09 (0.42)   2.59 to 3.01 (0.42)
+media_clk  2.12 to 2.57 (0.45)   2.16 to 2.55 (0.39)   2.08 to 2.48 (0.40)
+host_clk   1.90 to 2.38 (0.49)   2.02 to 2.36 (0.34)   1.95 to 2.29 (0.34)
+=========  ====================  ====================  ====================
+
+The global route and the placement estimate now agree within 0.08 ns, where
+cts-4 differed by 0.24 ns at the latest sink. The stage took 984 s.
+
+6. What failed or was not checked
 =================================
 
-- The skew on the global route misses the 0.6 ns cap by 0.01 ns, and the
-  clock report still gives the late spread only (design review C1 and D1).
-- The balance is made on the placement estimate at ss alone. The fast
-  corner was checked only by the design review's hand calculation
-  (design review D1 to D4).
+- route-6 misses the core_clk caps (3.56 ns insertion, 0.96 ns skew). cts-5
+  has been judged on the global route only, and its detailed route had not
+  ended when this record was written.
+- The clock report still gives the late spread only (design review C1 and
+  D1). The ECO and sign-off were not run on route-6.
+- The balance is made at ss alone. The fast corner was checked by the
+  design review's hand calculation on the trial tree and by the clock
+  report of route-6 (core_clk skew 0.32 ns at ff), not on cts-5.
 - The branch load limits were not derived again for inverter inputs
   (design review D3).
