@@ -87,25 +87,32 @@ if {$step eq "timing"} {
     }
     read_db $build/final.odb
 
-    # The model would count the clock ports' driving cell into every arc, so
-    # the constraints are read here without it.
-    rename set_driving_cell sdc_set_driving_cell
-    proc set_driving_cell {args} {
-        foreach port [lindex $args end] {
-            if {[get_full_name $port] in {core_clk host_clk media_clk apb_clk}} {
-                puts "views: no driving cell on the clock ports"
-                return
-            }
-        }
-        sdc_set_driving_cell {*}$args
-    }
+    # A driving cell would count into every arc of the model, on top of the
+    # driver that the top level gives the port, so the constraints are read
+    # without any. The SDC written from the session is checked for one.
+    rename set_driving_cell {}
+    proc set_driving_cell {args} {}
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
+    file mkdir $views/model_sdc
+    set model_sdc $views/model_sdc/${design}_$corner.sdc
+    write_sdc -no_timestamp $model_sdc
+    set handle [open $model_sdc]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line {^\s*set_driv} $text]} {
+        error "views: $model_sdc sets a driving cell"
+    }
 
     define_process_corner -ext_model_index 0 rcx
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$bound.calibre
-    write_spef $views/${design}_$corner.spef
-    read_spef -corner $corner $views/${design}_$corner.spef
+
+    # write_spef only warns when nothing was extracted, which would leave an
+    # earlier run's file in place to be read.
+    set spef $views/${design}_$corner.spef
+    file delete $spef
+    write_spef $spef
+    read_spef -corner $corner $spef
 
     report_worst_slack -max
     report_worst_slack -min
