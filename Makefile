@@ -84,7 +84,7 @@ SOURCES_route  = flow/route.tcl
 SOURCES_eco    = flow/eco.tcl flow/figures.tcl
 SOURCES_finish = flow/finish.tcl
 SOURCES_gds    = flow/gds.py
-SOURCES_hand   = flow/views.tcl
+SOURCES_hand   = flow/views.tcl flow/common.tcl flow/settings.mk constraints/*.sdc constraints/*.tcl
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha $(BUILD_DIR)/place.odb
 	$(RUN_TIME) $(OR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -139,17 +139,30 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha $(BUILD_DIR)/final.def
 	    -rd gds="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)" \
 	    -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt 2>&1 | tee $(LOG_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
-# One session for each corner, so that each view holds only its own delays.
-VIEWS = $(BUILD_DIR)/views
-VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc \
-             $(foreach c,slow fast,$(VIEWS)/$(DESIGN)_$(c).lib $(VIEWS)/$(DESIGN)_$(c).spef)
+# One session for each mode's constraints, each corner's parasitics and each
+# timing model, so that each view holds only its own mode and corner.
+VIEWS        = $(BUILD_DIR)/views
+VIEW_MODES   = func shift
+VIEW_CORNERS = slow fast typical
+VIEW_MODELS  = $(foreach c,$(VIEW_CORNERS),$(DESIGN)_$(c).lib $(DESIGN)_shift_$(c).lib)
+VIEW_FILES   = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_shift.sdc \
+               $(addprefix $(VIEWS)/,$(VIEW_MODELS)) $(foreach c,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(c).spef)
 
 $(VIEW_FILES) &: $(STAMPS)/hand.sha $(BUILD_DIR)/final.odb
 	mkdir -p $(VIEWS) $(LOG_DIR)
 	$(RUN_TIME) env VIEW_STEP=abstract $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log; test $${PIPESTATUS[0]} -eq 0
-	for corner in slow fast; do \
-	    env VIEW_STEP=timing VIEW_CORNER=$$corner $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$corner.log; \
+	for mode in $(VIEW_MODES); do \
+	    env VIEW_STEP=constraints VIEW_MODE=$$mode $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$$mode.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    env VIEW_STEP=parasitics VIEW_CORNER=$$corner $(OR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$${corner}_rc.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    for mode in $(VIEW_MODES); do \
+	        env VIEW_STEP=timing VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OR_RUN) flow/views.tcl 2>&1 \
+	            | tee $(LOG_DIR)/views_$${mode}_$$corner.log; \
+	        test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    done; \
 	done
 
 eco:    $(BUILD_DIR)/eco.odb
@@ -162,7 +175,7 @@ views:  $(VIEW_FILES)
 
 # The LEF, SDC and Liberty are committed under views/, and the sign-off
 # compares them with the ones just built.
-HANDOFF = $(DESIGN).lef $(DESIGN).sdc $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+HANDOFF = $(DESIGN).lef $(DESIGN).sdc $(DESIGN)_shift.sdc $(VIEW_MODELS)
 
 update-views: $(VIEW_FILES)
 	mkdir -p views

@@ -26,6 +26,7 @@ export RTL_FILES
 
 export SLOW_LIB      ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB      ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB   ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export FLOW_SDC      ?= constraints/func.sdc
 export SHIFT_SDC     ?= constraints/shift.sdc
 
