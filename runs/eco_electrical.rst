@@ -105,7 +105,7 @@ database and slow extraction. The slack figures are the stage's own
 ==========================================  ===============  ===============  ===============
 Figure                                      route of the     eco of the       eco-6
                                             release run      release run,     first pass
-                                                                             first pass
+                                                             first pass
 ==========================================  ===============  ===============  ===============
 slew pins over 0.75 ns (nets)               1,211 (247)      259 (84)         290 (85)
 slew pins on long nets                      896              192              236
