@@ -15,8 +15,8 @@ SRAM views were copied into a separate build folder, and the passes were
 run with ``make -o build/pvce/route.odb build/pvce/eco.odb THREADS=4
 ROUTE_THREADS=4``. The release run's own ECO started from the same files
 with the previous script and ten routing threads, and it is called the eco
-of the release run below. Its stage figures at the input match those of
-route-5 (functional setup +1.321 ns at ss).
+of the release run below. Its route stage gives the functional setup of
+route-5 (+1.321 ns at ss).
 
 Slew and load misses are counted as in the run record "slew and load
 misses of eco-3 and eco-5", section 1, on each database with its own slow
@@ -158,5 +158,12 @@ of the fix is judged after it.
 - The detours of the router were not studied. net22706 runs from
   x = 791 to 1,609 um and up to y = 2,043 um, above ptr1, while its pins lie
   between x = 1,251 and 1,561 um and y = 1,356 and 1,448 um.
+- The second pass of eco-6 had repaired (225 slew and 15 capacitance
+  violations found, 131 cells resized, 27 buffers inserted, 325 nets routed
+  again), finished its ECO route and was routing its first antenna round
+  when this record was written. Its result was not measured, and neither
+  was the second pass of the release run, so no final figures are given.
 - Only the func mode at ss_100C_1v60 was counted, on the flow's own
   extraction. The sign-off was not run on eco-6.
+- The small buffers of the walk were not kept out of the ECO. Whether the
+  second pass sizes them enough is open.
