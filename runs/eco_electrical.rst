@@ -10,7 +10,9 @@ Run record: eco-6, slew and load repair of the ECO
 ======
 
 eco-6 is the two-pass timing ECO of commit 19f1eba on the routed database
-of the release run. That database, its slow and fast extraction and the
+of the release run. That commit stays on its own branch and is not part of
+the flow, because its first pass left more misses than the flow's ECO
+(section 4). That database, its slow and fast extraction and the
 SRAM views were copied into a separate build folder, and the passes were
 run with ``make -o build/pvce/route.odb build/pvce/eco.odb THREADS=4
 ROUTE_THREADS=4``. The release run's own ECO started from the same files
