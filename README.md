@@ -137,32 +137,38 @@ either fails.
 
 ## Open items
 
-- Clock trees: core_clk misses the 3.5 ns insertion and 0.6 ns skew caps
-  at ss (3.89 and 0.84 ns), and media_clk the 3.0 ns cap (3.31 ns). The
-  stage budget misses on the estimate already (3.64 ns), because the upper
-  stages each carry 1 to 1.7 mm of wire across a sink box of 2,450 x
-  1,900 um. The skew with the early derate on the earliest sink is larger
-  (design review C1). Moving the macros toward their logic, the third
-  approach, has not been tried (`runs/cts_3.rst`).
-- 45 branch nets keep up to 49 um of met1 and met2 beside their pins after
-  detailed routing, which the clock report fails. The diodes on branch nets
-  are placed by distance, not by each sink's gate area (design review C2).
-- Slew and load: 190 and 6 pins at ss, most on long nets that the ECO
-  leaves (`runs/electrical_causes.rst`). The flow's wire RC runs 13% below
-  the extraction in capacitance and 30% in resistance
-  (`runs/rc_correlation.rst`), and its values have not been changed.
+- Clock trees: core_clk misses the 3.5 ns insertion and 0.6 ns skew caps.
+  Three approaches have been routed and recorded: the flow's tree builder
+  under a hand-built trunk (route-3, up to 6.10 ns), the hand-built tree cut
+  by load (route-5 and the release run, up to 3.89 ns, skew 0.84 ns), and
+  inverting top levels with a balance of early branches (route-6, 2.60 to
+  3.56 ns, skew 0.96 ns; media_clk 2.78 ns, inside its cap). The balance of
+  route-6 was made on the placement estimate and stepped a tap down that
+  then drove 0.239 pF of routed wire. The current flow balances on the global
+  route of the trees (cts-5, core_clk 2.67 to 3.09 ns, skew 0.42 ns routed
+  globally), which has not yet been routed in detail (`runs/cts_4.rst`).
+  The clock report gives the spread of late arrivals, not the skew with the
+  early derate on the earliest sink (design review C1 and D1).
+- 38 branch nets keep up to 45 um each of met1 and met2 beside their pins on
+  route-6, which the clock report fails (design review C2).
+- Slew and load: the ECO repairs on the extraction but places its buffers on
+  Steiner trees priced by the flow's wire RC, while the router gives long
+  nets 2.2 times their pins' half perimeter, so detoured long nets are only
+  sized. Pricing them with the extraction's RC buffered more of them but left
+  more misses behind the new small buffers, and was not kept
+  (`runs/eco_electrical.rst`, `runs/electrical_causes.rst`).
 - The ECO recovers from DRT-1231 by routing again from the database written
   before the stopped route (`runs/eco_recovery.rst`); the cause was not
-  found.
+  found. The release run needed it on its first pass (1,591 s lost).
 - LINES = 3 reaches 2.738 lines per iteration against its floor of 2.85
   (`runs/lines_range.rst`), and the stress run at LINES = 1 misses its quiet
   point outside CI. Both are listed in `signoff/pending`.
 - The loop bound has no margin (every PROGRAM at cycle 5), and the release
   of apb_rst_n takes 17 APB cycles to the first access, which no limit
   binds.
-- The committed hand-off views match the stage-built database of commit
-  d5411d4; a clean-checkout run must rebuild them equal. No shift-mode or
-  typical-corner view is built yet.
+- The committed hand-off views are those of the release run's database.
+  A flow change after the release (the clock trees of cts-5) changes the
+  database, so the views are to be built again by the next whole run.
 - The duplicates tool shows repeated port lists between the benches and a
   shared bench-build part of `scripts/lines_range.py` and
   `scripts/loop_bound.py`, not factored out.
