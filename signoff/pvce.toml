@@ -29,8 +29,34 @@ committed = "views/pvce.sdc"
 built     = "build/pvce/views/pvce.sdc"
 
 [[rebuilt]]
-committed = "views/pvce_*.lib"
-built     = "build/pvce/views/pvce_*.lib"
+committed = "views/pvce_shift.sdc"
+built     = "build/pvce/views/pvce_shift.sdc"
+
+# Timing models of the func and shift modes, each listed so that a model
+# missing on both sides is not passed over
+[[rebuilt]]
+committed = "views/pvce_slow.lib"
+built     = "build/pvce/views/pvce_slow.lib"
+
+[[rebuilt]]
+committed = "views/pvce_fast.lib"
+built     = "build/pvce/views/pvce_fast.lib"
+
+[[rebuilt]]
+committed = "views/pvce_typical.lib"
+built     = "build/pvce/views/pvce_typical.lib"
+
+[[rebuilt]]
+committed = "views/pvce_shift_slow.lib"
+built     = "build/pvce/views/pvce_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pvce_shift_fast.lib"
+built     = "build/pvce/views/pvce_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/pvce_shift_typical.lib"
+built     = "build/pvce/views/pvce_shift_typical.lib"
 
 # ------------------------------------------------------------------------------
 # Modes
