@@ -18,9 +18,9 @@ and APB pin on the north edge. It has four asynchronous clocks (core_clk
 for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
-The block is not signed off. The figures below come from the routed database
-eco-3 and its sign-off run signoff-5, and each names its run. They will be
-replaced by those of the final run.
+The block is not signed off. The figures below come from the release run
+signoff-7 (a clean-checkout ``make signoff`` of commit 490d028) where they
+name it, and otherwise from the earlier runs that they name.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -47,7 +47,7 @@ LEF                          CLASS BLOCK, SIZE 2946 BY 2104
 
 Pins sit just inside the die edge, 1.2 um long, on met3 on the west and
 east-facing edges and on met2 on the north and south-facing edges. The
-positions below are pin centres read from the final DEF of eco-3. Every bus
+positions below are pin centres read from the final DEF of signoff-7. Every bus
 runs bit 0 first, from south to north or from west to east.
 
 =================================  ===================  =====  ======================
@@ -60,7 +60,7 @@ host_rsp_addr[31:0]                west                 met3   y 1,237.9 to 1,44
 host_rsp_ready, _status, _valid    west                 met3   y 1,456.2 to 1,476.6
 host_clk, host_rst_n               north, y = 2,104     met2   x 40.7, 48.5
 scan_en, scan_mode                 north                met2   x 700.8, 703.1
-core_clk, core_rst_n               north                met2   x 803.4, 812.6
+core_clk, core_rst_n               north                met2   x 1,545.4, 1,552.7
 apb_p* (81 pins), apb_irq          north                met2   x 1,561.5 to 1,828.3
 apb_clk, apb_rst_n                 north                met2   x 1,850.4, 1,858.6
 media_clk, media_rst_n             north                met2   x 1,880.7, 1,888.5
@@ -92,22 +92,27 @@ Each clock enters at one north pin and drives its own tree, built by the
 block's flow. The specification caps the insertion at 3.5 ns (3.0 ns for
 media_clk) and the skew at 0.6 ns (PVCE specification, section 6.1). The
 table gives the earliest and latest arrival at a register or SRAM clock pin,
-with the skew, from ``make clock-report`` on eco-3 (run with signoff-5), and
-the mean arrival at the port registers from signoff-5. Figures in bold miss
-the caps.
+with the skew, from the clock report on the ECO database of the release run
+signoff-7. Figures in bold miss the caps.
 
-=========  =====  ===================  ===================  ===================
-Clock      Sinks  ss_100C_1v60 (ns),   ff_n40C_1v95 (ns),   Port registers,
-                  earliest to latest   earliest to latest   mean (ns), ss /
-                  (skew)               (skew)               tt / ff
-=========  =====  ===================  ===================  ===================
-core_clk   7,805  3.76 to **6.10**     1.35 to 2.22         4.74 / 2.64 / 1.72
-                  (**2.34**)           (**0.86**)
-host_clk   1,157  2.17 to 2.76 (0.58)  0.82 to 1.02 (0.20)  2.52 / 1.39 / 0.93
-media_clk  2,355  2.28 to **3.46**     0.84 to 1.25 (0.41)  3.10 / 1.73 / 1.13
-                  (**1.18**)
-apb_clk       91  1.47 to 1.50 (0.03)  0.56 to 0.58 (0.01)  1.41 / 0.80 / 0.54
-=========  =====  ===================  ===================  ===================
+=========  =====  ======================  ======================
+Clock      Sinks  ss_100C_1v60 (ns),      ff_n40C_1v95 (ns),
+                  earliest to latest      earliest to latest
+                  (skew)                  (skew)
+=========  =====  ======================  ======================
+core_clk   7,805  3.05 to **3.89**        1.09 to 1.42 (0.33)
+                  (**0.84**)
+host_clk   1,157  2.25 to 2.66 (0.41)     0.83 to 0.96 (0.13)
+media_clk  2,355  2.79 to **3.31**        1.00 to 1.18 (0.18)
+                  (0.52)
+apb_clk       91  0.95 to 1.00 (0.06)     0.36 to 0.39 (0.03)
+=========  =====  ======================  ======================
+
+The flow after the release builds the trees with inverting top levels and a
+balance of early branches (PVCE specification, section 10.1). Its routed run
+route-6, not yet signed off, gave core_clk 2.60 to 3.56 ns (skew 0.96 ns),
+media_clk 2.28 to 2.78 ns and host_clk 1.91 to 2.35 ns at ss, and the
+figures above will change with it.
 
 The clock report covers the slow and fast corners only, so the insertion and
 skew at tt_025C_1v80 were not measured. The chip tree takes each clock pin as
@@ -294,29 +299,36 @@ The following figures are estimates, for the reasons given.
 =================
 
 The constraints of both modes, ``constraints/func.sdc`` and
-``constraints/shift.sdc``, are committed. They source the sign-off
+``constraints/shift.sdc``, are the flow's own. They source the sign-off
 installation's ``sdc.tcl`` for the mean-arrival references and cannot be
-read without it. Every other view is built only, from the final database
-into ``build/pvce``, and those of eco-3 were built with signoff-5. The built
-views are listed below with their targets.
+read without it. ``make views`` builds the views below from the final
+database into ``build/pvce/views``, and ``make update-views`` copies the
+LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
+check compares them with the ones just built. The committed views are those
+of the release run signoff-7 (commit 490d028), built with the views code of
+the commit that holds them.
 
-* ``make views``, ``views/pvce.lef``. The abstract, with its obstructions cut
-  to the L, signal pins on met2 and met3 and supply pins on the met5 strap
-  ends.
-* ``make views``, ``views/pvce.v``. The netlist without fill, tap and end cap
-  cells.
-* ``make views``, ``views/pvce.sdc``. The func constraints with propagated
-  clocks, written after the tree. Its port delays name port-register clock
-  pins as reference pins, so it is read with the netlist.
-* ``make views``, ``views/pvce_slow.lib``, ``pvce_fast.lib``,
-  ``pvce_slow.spef`` and ``pvce_fast.spef``. The func-mode timing models at
-  ss_100C_1v60 and ff_n40C_1v95, each written in a session with its own
-  corner alone, and the parasitics at max and min RC.
+* ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
+  pins on met2 and met3 and supply pins on the met5 strap ends.
+* ``pvce.v``. The netlist without fill, tap and end cap cells (built only).
+* ``pvce.sdc`` and ``pvce_shift.sdc``. The func and shift constraints with
+  propagated clocks, written after the tree. Their port delays name
+  port-register clock pins as reference pins, so they are read with the
+  netlist.
+* ``pvce_slow.lib``, ``pvce_fast.lib`` and ``pvce_typical.lib``. The
+  func-mode timing models at ss_100C_1v60 (max RC), ff_n40C_1v95 (min RC)
+  and tt_025C_1v80 (nominal RC), and ``pvce_shift_slow.lib``,
+  ``pvce_shift_fast.lib`` and ``pvce_shift_typical.lib`` those of the shift
+  mode. Each is written in a session with its own corner alone and from
+  constraints without any driving cell, so that no arc holds another
+  corner's delays or a driver's delay.
+* ``pvce_slow.spef``, ``pvce_fast.spef`` and ``pvce_typical.spef``. The
+  parasitics at each corner (built only).
 * ``make gds``, ``final.gds``. The layout with the cell and SRAM layouts
-  merged.
+  merged (built only).
 
-``make views`` does not yet build a shift-mode SDC, Liberty of the shift
-mode, or any view at tt_025C_1v80.
+Arcs through the SRAMs rest on their typical model at every corner and are
+estimates.
 
 10. Releases
 ============
@@ -337,28 +349,24 @@ Release  Content                          Commit        Proof                   
          constraints                                    constrained, sdc and taps in
                                                         both modes (run record
                                                         "place-1", section 2)
-3        routed design, both modes        not reached   signoff-5 on eco-3, func setup    none
-         closed at both corners                         -0.991 ns at ss_100C_1v60 and
-                                                        the clock and electrical misses
-4        sign-off, release 1.0            not reached   signoff-5 ends SIGNOFF FAIL on    none
-                                                        its record check, with slack,
-                                                        clocks and electrical open
+3        routed design, both modes        490d028       signoff-7, clean-checkout         views/ of
+         closed at both corners                         ``make signoff``: slack and       490d028
+                                                        corners pass in func and shift
+                                                        at ss, tt and ff
+4        sign-off, release 1.0            not reached   signoff-7 ends SIGNOFF OPEN       none
+                                                        with electrical open, and the
+                                                        clock report fails
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
-then. The views of eco-3 were built with signoff-5 but go with no release.
-Release 2's proof was made on the RTL of commit f67ca16, before the bench of
-release 1 passed. Its sdc, constrained, exceptions and placement checks
-passed again on the frozen RTL in the whole runs signoff-1, signoff-3 and
-signoff-5.
+then. Release 2's proof was made on the RTL of commit f67ca16, before the
+bench of release 1 passed. Its sdc, constrained, exceptions and placement
+checks passed again on the frozen RTL in every whole run since.
 
-Releases 3 and 4 are not reached, and the design is not closed. Four misses
-stand in the pending list after signoff-5. Setup misses by 0.991 ns at
-ss_100C_1v60 on 3 SRAM address pins (worst lb1 addr1[4]). 473 pins are over
-the 0.75 ns slew limit and 15 over their capacitance at ss_100C_1v60. Clock
-pin slew reaches 281 ps at tt_025C_1v80 on 82 pins near lb0, and the port
-registers of core_clk and media_clk sit 1.02 and 0.94 ns from their mean
-arrival at ss_100C_1v60. core_clk and media_clk exceed the insertion and
-skew caps of section 3 in the clock report. The record check of signoff-5
-failed on a stale count of excepted endpoints in the run table, which now
-holds signoff-5's figures and has not been checked by a whole run since.
+Release 3 went with the LEF, the func SDC and the func Liberty at slow and
+fast of commit 490d028, which signoff-7 rebuilt equal. The shift-mode and
+typical-corner views of the same database were added by a later commit.
+Release 4 is not reached. ``signoff run --release`` cannot pass while
+electrical (190 slew and 6 capacitance pins at ss), clock_report (core_clk
+3.89 ns and skew 0.84 ns, media_clk 3.31 ns on signoff-7), lines_range and
+lines_stress stand in the pending list.

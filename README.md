@@ -10,9 +10,9 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of run eco-3, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of the release run signoff-7, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows run eco-3: the L-shaped core (2,946 x 2,104 um less the
+The picture shows the release run signoff-7: the L-shaped core (2,946 x 2,104 um less the
 1,031 x 842 um southeast notch where the PHY sits), the line buffer macros at
 the bottom, the parity store in the middle and the pointer table along the
 top. The loop (red) and the media link (blue) sit around the inside corner.
@@ -20,47 +20,52 @@ top. The loop (red) and the media link (blue) sit around the inside corner.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 1ddffd3. `make
-signoff` builds from a clean checkout to GDS and then runs the sign-off
-command and the project's own checks. Its last whole run from a clean
-checkout was signoff-4 (commit 945387a, 2 h 20 min, `runs/signoff_4.rst`).
-The current flow builds each clock tree by hand with levels cut by load and
-cloned clock gates, and holds the nets above the leaves on met3 and met4
-through global routing (specification, section 10). Its stage-built run
-signoff-6 (route-5 and eco-5, commit d5411d4) met setup at every corner
-(+1.568 ns at ss), hold, the clock pin slew and the port-register skew, and
-ended SIGNOFF FAIL only on pending rows that had nothing left under them and
-on the stale record file, both since renewed. Slew and load stay open (190
-and 6 pins at ss), and the clock report fails: core_clk arrives between 3.05
-and 3.89 ns at ss (skew 0.84 ns) and media_clk at up to 3.31 ns
-(`runs/cts_3.rst`, `runs/signoff_6.rst`). The new flow has not run as one
-command from a clean checkout.
+signoff` builds from a clean checkout to GDS and views, then runs the
+sign-off command and the project's own checks. Its last whole run, the
+release run signoff-7, was made from a clean checkout of commit 490d028 and
+took 5 h 30 min (`runs/signoff_7.rst`). It ended SIGNOFF OPEN, with 29
+checks passed and electrical open, and every own check but the clock report
+passed. Setup and hold
+are met in both modes at every corner (+1.566 ns setup at ss, +0.057 ns hold
+at ff after the ECO), and DRC, LVS, antennas, IR drop, the benches on RTL and
+netlists, coverage, mutants, equivalence and crossings pass. Slew and load
+stay open, and the clock report fails on core_clk (3.89 ns, skew 0.84 ns)
+and media_clk (3.31 ns).
+
+The flow has changed since the release. The clock trees now have inverting
+top levels and a balance of early branches on the global route of the trees
+(specification, section 10.1). Its routed run route-6 brought media_clk
+inside its cap (2.78 ns) and core_clk to 3.56 ns, and its latest tree, cts-5,
+gives core_clk 2.67 to 3.09 ns (skew 0.42 ns) on the global route but has
+not been routed in detail (`runs/cts_4.rst`). No whole run of the current
+flow has been made.
 
 The table gives each target against its measured figure and the run that
 made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.568 ns (typical-only SRAM model, an estimate on SRAM paths) | signoff-6 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met (+2.16, +4.34, +15.63 ns at ss) | eco-3 |
-| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-6 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-6 |
-| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals | clock-report on eco-5 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; core_clk 1.42 ns at ff | clock-report on eco-5 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-5 |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.568 ns (typical-only SRAM model, an estimate on SRAM paths) | signoff-7 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff (worst func slack of all clocks +1.568 ns at ss) | signoff-7 |
+| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-7 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-7 |
+| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals; current flow: core_clk 0.96 (**miss**) on route-6, 0.42 on cts-5's global route | clock-report on signoff-7; runs/cts_4.rst |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; current flow: core_clk 3.56 (**miss**), media_clk 2.78 on route-6 | clock-report on signoff-7; runs/cts_4.rst |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-7 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
-| utilization over the L | 45% | 45.4% | check-routed on eco-3 |
+| utilization over the L | 45% | 45.3% | check-routed on signoff-7 |
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | specification 9.1 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on eco-3 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-5 |
-| slew, capacitance | Liberty's and the SDC's limits | 190 slew and 6 capacitance pins over at ss (**miss**); clock pin slew 132 ps at tt, met | signoff-6 |
-| antennas | no violation | none | signoff-5 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail | VGND 0.39%, VPWR 0.36% (6.98 mV), fed at the met5 strap ends | signoff-5, ir-figures |
-| lines per media iteration | >= 1.9 | 1.995 | signoff-5 (bench) |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-7 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-7 |
+| slew, capacitance | Liberty's and the SDC's limits | 190 slew and 6 capacitance pins over at ss (**miss**); clock pin slew 132 ps at tt, met | signoff-7 |
+| antennas | no violation | none | signoff-7 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail | 0.39% worst rail (6.94 mV), fed at the met5 strap ends; the block's share is 1% | signoff-7, ir-figures |
+| lines per media iteration | >= 1.9 | 1.995 | signoff-7 (bench) |
 | scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,548 core, 1,157 host, 2,355 media, 91 apb, flushed | scan-shift on final.v |
 | no control output unknown after reset | none | 0 of 4,621 samples | reset-x |
-| coverage | 90% lines and branches | 99.63% and 99.39% | signoff-5 |
-| cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-5; runs/lines_choice.rst |
+| coverage | 90% lines and branches | 99.63% and 99.39% | signoff-7 |
+| cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-7; runs/lines_choice.rst |
 
 ## Releases
 
@@ -72,16 +77,16 @@ power and views of the block are given in the PVCE integration notes.
 |---|---|---|---|---|
 | 1 | RTL, reference model and a passing testbench | 1ddffd3 | `signoff run --only lock,design,bench`, nine runs pass, lines_per_iteration 1.995 (run record "bench and mutants", section 1) | none |
 | 2 | floorplan, clock and reset plan, func and shift constraints | 4e0fce6 | place-1, `signoff run --early` passes lock, exceptions, constrained, sdc and taps in both modes (run record "place-1", section 2) | none |
-| 3 | routed design, both modes closed at both corners | not reached | signoff-5 on eco-3, func setup -0.991 ns at ss_100C_1v60 and the clock and electrical misses | none |
-| 4 | sign-off, release 1.0 | not reached | signoff-5 ends SIGNOFF FAIL on its record check, with slack, clocks and electrical open | none |
+| 3 | routed design, both modes closed at both corners | 490d028 | signoff-7, a clean-checkout `make signoff`: slack and corners pass in func and shift at ss, tt and ff (setup +1.568 ns, hold +0.057 ns), with slew and load open and the clock caps missed (`runs/signoff_7.rst`) | `views/` of 490d028 (LEF, func SDC, func Liberty at slow and fast), equal to the rebuilt ones; shift and typical views of the same database added later |
+| 4 | sign-off, release 1.0 | not reached | signoff-7 ends SIGNOFF OPEN, with electrical open, and the clock report fails; `signoff run --release` cannot pass while electrical, clock_report, lines_range and lines_stress stand in the pending list | none |
 
 No views went with releases 1 and 2, because the view step did not exist
-then. The views of eco-3 were built with signoff-5 but go with no release.
-Release 2's proof was made on the RTL of commit f67ca16, before the bench of
-release 1 passed. Its sdc, constrained, exceptions and placement checks
-passed again on the frozen RTL in the whole runs signoff-1, signoff-3 and
-signoff-5. Releases 3 and 4 wait on the misses of the pending list
-and under "Open items" below.
+then. Release 2's proof was made on the RTL of commit f67ca16, before the
+bench of release 1 passed. Its sdc, constrained, exceptions and placement
+checks passed again on the frozen RTL in every whole run since. Release 3
+closes timing in both modes at every corner, but not the electrical limits
+or the clock caps, which stay listed. Release 4 waits on the misses of the
+pending list and under "Open items" below.
 
 ## Layout of the repository
 
