@@ -938,7 +938,10 @@ estimate, and which drives 0.239 pF of routed load in 0.84 ns. The balance
 was therefore moved onto the global route of the trees' nets. On the same
 placement (run cts-5) it gives core_clk 2.67 to 3.09 ns (skew 0.42 ns) on
 that route and 2.59 to 3.01 ns on the placement estimate, media_clk 2.16 to
-2.55 ns and host_clk 2.02 to 2.36 ns.
+2.55 ns and host_clk 2.02 to 2.36 ns. Routed in detail (run route-8), cts-5 gives
+core_clk 2.60 to 3.38 ns at ss (skew 0.78 ns), media_clk 2.28 to 2.78 ns and
+host_clk 1.90 to 2.33 ns, so core_clk meets the insertion cap and misses the
+skew cap by 0.18 ns.
 
 The budget of media_clk is given in the same way.
 

@@ -140,14 +140,26 @@ host_clk   1.90 to 2.38 (0.49)   2.02 to 2.36 (0.34)   1.95 to 2.29 (0.34)
 The global route and the placement estimate now agree within 0.08 ns, where
 cts-4 differed by 0.24 ns at the latest sink. The stage took 984 s.
 
+cts-5 was routed in detail (route-8, 6,245 s at 4 threads) with 0 routing
+violations, 76 nets over the antenna rule before any ECO and +1.330 ns of
+functional setup at ss. The clock report on its extraction gives core_clk
+2.60 to 3.38 ns at ss (skew 0.78 ns) and 0.99 to 1.27 ns at ff, media_clk
+2.28 to 2.78 ns, host_clk 1.90 to 2.33 ns and apb_clk 0.95 to 1.01 ns.
+core_clk meets its insertion cap with 0.12 ns to spare, the first routed
+tree to do so, and misses the skew cap by 0.18 ns. Detailed routing still
+added 0.29 ns to the latest sink and took 0.07 ns from the earliest against
+the global route. 37 branch nets keep 313 um of met1 and met2 beside their
+pins.
+
 6. What failed or was not checked
 =================================
 
-- route-6 misses the core_clk caps (3.56 ns insertion, 0.96 ns skew). cts-5
-  has been judged on the global route only, and its detailed route had not
-  ended when this record was written.
+- route-6 misses the core_clk caps (3.56 ns insertion, 0.96 ns skew), and
+  route-8 the skew cap (0.78 ns). The latest and earliest chains of route-8
+  were not read, and neither route-6 nor route-8 went through the ECO or
+  the sign-off.
 - The clock report still gives the late spread only (design review C1 and
-  D1). The ECO and sign-off were not run on route-6.
+  D1).
 - The balance is made at ss alone. The fast corner was checked by the
   design review's hand calculation on the trial tree and by the clock
   report of route-6 (core_clk skew 0.32 ns at ff), not on cts-5.

@@ -19,4 +19,5 @@ eco-5,2026-12-24,1ddffd3,timing ECO in two passes (first pass rerun after DRT-12
 cts-4,2026-12-24,1ddffd3,tree stage and global route (inverting top levels, balance on the placement estimate; core_clk 2.58 to 3.02 ns on the estimate),+1.403 (cts stage),,+0.12,0,not routed,,,runs/cts_4.rst
 route-6,2026-12-24,1ddffd3,detailed route of cts-4 (core_clk 2.60 to 3.56 ns at ss; no ECO),+1.366 (route stage),0.00,+0.152,0,0,,,runs/cts_4.rst
 cts-5,2026-12-24,1ddffd3,tree stage and global route (balance on the global route of the tree nets; core_clk 2.67 to 3.09 ns),+1.403 (cts stage),,,0,not routed,,,runs/cts_4.rst
+route-8,2026-12-24,1ddffd3,detailed route of cts-5 (core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns; no ECO),+1.330 (route stage),0.00,,0,0,,,runs/cts_4.rst
 signoff-7,2026-12-24,1ddffd3,make signoff from a clean checkout of 490d028 (release run),+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_7.rst

@@ -35,10 +35,10 @@ and media_clk (3.31 ns).
 The flow has changed since the release. The clock trees now have inverting
 top levels and a balance of early branches on the global route of the trees
 (specification, section 10.1). Its routed run route-6 brought media_clk
-inside its cap (2.78 ns) and core_clk to 3.56 ns, and its latest tree, cts-5,
-gives core_clk 2.67 to 3.09 ns (skew 0.42 ns) on the global route but has
-not been routed in detail (`runs/cts_4.rst`). No whole run of the current
-flow has been made.
+inside its cap (2.78 ns) and core_clk to 3.56 ns. Its latest tree, cts-5,
+routed in detail as route-8, brings core_clk inside its insertion cap
+(2.60 to 3.38 ns at ss) but not its skew cap (0.78 ns), before any ECO
+(`runs/cts_4.rst`). No whole run of the current flow has been made.
 
 The table gives each target against its measured figure and the run that
 made it.
@@ -49,8 +49,8 @@ made it.
 | host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff (worst func slack of all clocks +1.568 ns at ss) | signoff-7 |
 | hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-7 |
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-7 |
-| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals; current flow: core_clk 0.96 (**miss**) on route-6, 0.42 on cts-5's global route | clock-report on signoff-7; runs/cts_4.rst |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; current flow: core_clk 3.56 (**miss**), media_clk 2.78 on route-6 | clock-report on signoff-7; runs/cts_4.rst |
+| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals; current flow: core_clk 0.78 (**miss**), media_clk 0.51 on route-8 | clock-report on signoff-7 and on route-8 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; current flow: core_clk 3.38, media_clk 2.78, host_clk 2.33 on route-8 | clock-report on signoff-7 and on route-8 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-7 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
@@ -150,8 +150,9 @@ either fails.
   3.56 ns, skew 0.96 ns; media_clk 2.78 ns, inside its cap). The balance of
   route-6 was made on the placement estimate and stepped a tap down that
   then drove 0.239 pF of routed wire. The current flow balances on the global
-  route of the trees (cts-5, core_clk 2.67 to 3.09 ns, skew 0.42 ns routed
-  globally), which has not yet been routed in detail (`runs/cts_4.rst`).
+  route of the trees (cts-5), and its detailed route route-8 gives core_clk
+  2.60 to 3.38 ns with 0.78 ns of skew, so only the skew cap is missed
+  (`runs/cts_4.rst`).
   The clock report gives the spread of late arrivals, not the skew with the
   early derate on the earliest sink (design review C1 and D1).
 - 38 branch nets keep up to 45 um each of met1 and met2 beside their pins on
