@@ -11,9 +11,6 @@ Ends with LINES-RANGE PASS or LINES-RANGE FAIL (exit 1).
 
 import argparse
 import concurrent.futures
-import glob
-import hashlib
-import json
 import pathlib
 import re
 import shutil
@@ -21,11 +18,11 @@ import subprocess
 import sys
 import time
 
+import bench_build
+
 WRAPPER = "tb/pvce_lines_tb.sv"
-MODELS = "tb/pvce_sim_models.sv"
 TOP = "pvce_lines_tb"
 RUN_TIME_LIMIT_S = 120
-BUILD_TIME_LIMIT_S = 900
 
 # The specification's floor at LINES = 2 is 1.9, that is 95% of LINES.
 FLOOR_PCT = 95
@@ -38,72 +35,6 @@ COUNT_LINE = re.compile(r"^note [\d.]+ ns: (\d+) READs in (\d+) runs between", r
 def stop(message):
     print(f"LINES-RANGE FAIL: {message}")
     sys.exit(1)
-
-
-def bench_files():
-    design = json.loads(pathlib.Path("design.json").read_text())
-    files = []
-    for pattern in design["files"]:
-        matches = sorted(glob.glob(pattern))
-        if not matches:
-            stop(f"design.json names {pattern}, which matches no file")
-        files.extend(matches)
-    bench = design["bench"]
-    files = [MODELS] + files + bench["files"] + [WRAPPER]
-    for name in files:
-        if not pathlib.Path(name).is_file():
-            stop(f"{name} is missing")
-    return files, bench["plusargs"], bench.get("timescale", "1ns/1ps"), design["clocks"][0]["period_ns"]
-
-
-def build(out, files, timescale, defines, threads):
-    """Build the wrapper with Verilator, unless the sources and flags are unchanged.
-
-    Returns the binary, or None and a reason."""
-    obj = out / "obj"
-    binary = obj / "bench"
-    command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               *[f"-D{d}" for d in defines], "--top-module", TOP, "-j", str(threads),
-               "--Mdir", str(obj), "-o", "bench", *files]
-    version = subprocess.run(["verilator", "--version"], stdout=subprocess.PIPE, text=True).stdout
-    digest = hashlib.sha256((version + " ".join(command)).encode())
-    for name in files:
-        digest.update(pathlib.Path(name).read_bytes())
-    stamp = out / "build.sha"
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
-        return binary, "up to date"
-    if obj.exists():
-        shutil.rmtree(obj)
-    out.mkdir(parents=True, exist_ok=True)
-    if stamp.exists():
-        stamp.unlink()
-    log = out / "build.log"
-    start = time.monotonic()
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=BUILD_TIME_LIMIT_S)
-    except subprocess.TimeoutExpired:
-        return None, f"the Verilator build did not finish in {BUILD_TIME_LIMIT_S} s"
-    log.write_text(" ".join(command) + "\n" + result.stdout)
-    if result.returncode != 0 or not binary.is_file():
-        return None, f"the Verilator build failed, see {log}"
-    stamp.write_text(digest.hexdigest())
-    return binary, f"built in {time.monotonic() - start:.0f} s"
-
-
-def select_runs(plusargs, tests):
-    """The bench's own plusargs of the named tests, in the order of design.json."""
-    chosen = []
-    for entry in plusargs:
-        match = re.search(r"\+test=(\w+)", entry)
-        if match and match.group(1) in tests:
-            chosen.append(entry)
-    found = {re.search(r"\+test=(\w+)", e).group(1) for e in chosen}
-    missing = [t for t in tests if t not in found]
-    if missing:
-        stop(f"design.json has no bench run of {', '.join(missing)}")
-    return chosen
 
 
 def run_one(binary, entry, period, out):
@@ -181,16 +112,20 @@ def main():
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    files, plusargs, timescale, period = bench_files()
-    entries = select_runs(plusargs, args.tests.split())
+    try:
+        files, plusargs, timescale, period = bench_build.bench_files(WRAPPER)
+        entries = bench_build.select_runs(plusargs, args.tests.split())
+    except bench_build.BenchError as error:
+        stop(error)
 
     # Builds side by side, sharing the thread budget
     workers = max(1, min(len(args.lines), args.threads))
     per_build = max(1, args.threads // workers)
     builds = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
-        jobs = {lines: pool.submit(build, out / f"lines_{lines}", files, timescale,
-                                   [f"BENCH_LINES={lines}", f"LINES_FLOOR_PCT={args.floor_pct}"], per_build)
+        jobs = {lines: pool.submit(bench_build.build, out / f"lines_{lines}", files, timescale,
+                                   [f"BENCH_LINES={lines}", f"LINES_FLOOR_PCT={args.floor_pct}"], per_build,
+                                   TOP, "bench")
                 for lines in args.lines}
         for lines, job in jobs.items():
             builds[lines] = job.result()

@@ -11,20 +11,16 @@ Ends with LOOP-BOUND PASS or FAIL, and RESUME PASS or FAIL (exit 1 on any FAIL).
 """
 
 import argparse
-import glob
-import hashlib
-import json
 import pathlib
 import re
-import shutil
 import subprocess
 import sys
 
+import bench_build
+
 WRAPPER = "tb/pvce_measure_tb.sv"
-MODELS = "tb/pvce_sim_models.sv"
 TOP = "pvce_measure_tb"
 RUN_TIME_LIMIT_S = 120
-BUILD_TIME_LIMIT_S = 900
 
 RESUME_LINE = re.compile(r"^measure resume (\w+) (clock restart|reset release): (\d+) measured, worst (\d+), "
                          r"(\d+) without pending work, (\d+) with another domain stopped or in reset, "
@@ -43,72 +39,6 @@ class Verdicts:
 def stop(message):
     print(f"MEASURE FAIL: {message}")
     sys.exit(1)
-
-
-def bench_files():
-    design = json.loads(pathlib.Path("design.json").read_text())
-    files = []
-    for pattern in design["files"]:
-        matches = sorted(glob.glob(pattern))
-        if not matches:
-            stop(f"design.json names {pattern}, which matches no file")
-        files.extend(matches)
-    bench = design["bench"]
-    files = [MODELS] + files + bench["files"] + [WRAPPER]
-    for name in files:
-        if not pathlib.Path(name).is_file():
-            stop(f"{name} is missing")
-    return files, bench["plusargs"], bench.get("timescale", "1ns/1ps"), design["clocks"][0]["period_ns"]
-
-
-def build(out, files, timescale, defines, threads):
-    """Build the wrapper with Verilator, unless the sources and flags are unchanged."""
-    if shutil.which("verilator") is None:
-        stop("verilator not found")
-    obj = out / "obj"
-    binary = obj / "measure"
-    command = ["verilator", "--binary", "--timing", "--timescale", timescale, "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               *[f"-D{d}" for d in defines], "--top-module", TOP, "-j", str(threads),
-               "--Mdir", str(obj), "-o", "measure", *files]
-    version = subprocess.run(["verilator", "--version"], stdout=subprocess.PIPE, text=True).stdout
-    digest = hashlib.sha256((version + " ".join(command)).encode())
-    for name in files:
-        digest.update(pathlib.Path(name).read_bytes())
-    stamp = out / "build.sha"
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
-        print(f"bench build is up to date ({binary})")
-        return binary
-    if obj.exists():
-        shutil.rmtree(obj)
-    out.mkdir(parents=True, exist_ok=True)
-    log = out / "build.log"
-    print(f"building {binary}")
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=BUILD_TIME_LIMIT_S)
-    except subprocess.TimeoutExpired:
-        stop(f"the Verilator build did not finish in {BUILD_TIME_LIMIT_S} s")
-    log.write_text(" ".join(command) + "\n" + result.stdout)
-    if result.returncode != 0 or not binary.is_file():
-        print("\n".join(result.stdout.splitlines()[-15:]))
-        stop(f"the Verilator build failed, see {log}")
-    stamp.write_text(digest.hexdigest())
-    return binary
-
-
-def select_runs(plusargs, tests):
-    """The bench's own plusargs of the named tests, in the order of design.json."""
-    chosen = []
-    for entry in plusargs:
-        match = re.search(r"\+test=(\w+)", entry)
-        if match and match.group(1) in tests:
-            chosen.append(entry)
-    found = {re.search(r"\+test=(\w+)", e).group(1) for e in chosen}
-    missing = [t for t in tests if t not in found]
-    if missing:
-        stop(f"design.json has no bench run of {', '.join(missing)}")
-    return chosen
 
 
 def run_one(binary, entry, period, out):
@@ -205,14 +135,24 @@ def main():
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    files, plusargs, timescale, period = bench_files()
-    binary = build(out, files, timescale, args.define, args.threads)
+    try:
+        files, plusargs, timescale, period = bench_build.bench_files(WRAPPER)
+    except bench_build.BenchError as error:
+        stop(error)
+    binary, reason = bench_build.build(out, files, timescale, args.define, args.threads, TOP, "measure",
+                                       verbose=True)
+    if binary is None:
+        stop(reason)
 
     verdicts = Verdicts()
     for check in args.check:
         tests = (args.loop_runs if check == "loop" else args.resume_runs).split()
+        try:
+            entries = bench_build.select_runs(plusargs, tests)
+        except bench_build.BenchError as error:
+            stop(error)
         results = []
-        for entry in select_runs(plusargs, tests):
+        for entry in entries:
             name, figures, resume = run_one(binary, entry, period, out)
             print(f"run {name}: BENCH PASS")
             results.append((name, figures, resume))
