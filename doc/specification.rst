@@ -244,9 +244,20 @@ pointer row is loaded.
 -------------------------------
 
 With several slots the commands of one iteration go out as PROGRAM a,
-PROGRAM b, READ a, READ b. PROGRAMs take priority, lowest slot first, and a
-slot posts its verify READ only when no other active slot still has a PROGRAM
-to post, so the READs of an iteration leave as one batch.
+PROGRAM b, READ a, READ b. PROGRAMs take priority, lowest slot first. A slot
+that starts to wait for its READ notes the other slots that are busy, that is
+in verify or waiting to push a PROGRAM. It posts its READ once each of them
+has pushed its PROGRAM or gone on to retire, so the READs of an iteration
+leave as one batch at the decision of the last slot.
+
+A slot also posts its READ when the last command pushed was a READ, because no
+PROGRAM can then come between it and the batch before it. This matters for a
+line admitted at a retire. When the last decision of an iteration retires its
+line, the batch leaves at that decision. The next line is admitted one cycle
+after the retire and can post its READ five cycles later, while the other
+slots are still in verify, so its READ follows the batch. Without this rule it
+would wait for those slots and leave with part of the next batch, and their
+PROGRAMs would split that iteration into two runs of READs.
 
 A READ is posted only when the readback FIFO has room for its ten beats and
 for the beats still owed to READs already posted. The loop keeps a credit of
@@ -278,7 +289,10 @@ while READ b still returns for 200 ns.
 The testbench measures ``lines_per_iteration``, the number of READ commands
 divided by the number of maximal runs of consecutive READ commands, over the
 steady part of the sustained workload. The figure of the design is ``LINES``.
-At ``LINES`` = 2 it must be at least 1.9.
+At ``LINES`` = 2 it must be at least 1.9. Note that a run ends only at a
+PROGRAM, so the measured figure can exceed ``LINES``. When lines of a batch
+retire before any PROGRAM is pushed, the first READs of the lines admitted in
+their place extend the same run.
 
 3.6 Loop bound
 --------------
@@ -1091,7 +1105,9 @@ because each slot has at most one READ posted, and it is kept as a guard.
 
 The media link model reached 15,885,128 states in 120 s and the loop model
 67,081 states in 1 s, both on two threads, with no error. Every invariant was
-shown to fail once on a variant with its rule removed.
+shown to fail once on a variant with its rule removed. The loop model was
+later given the READ release of section 3.5 in place of a READ held only by
+PROGRAMs still to post, and reached 59,337 states in 2 s with no error.
 
 13.3 Testbench runs
 -------------------
@@ -1121,7 +1137,8 @@ minreset           each reset at its minimum length, alone and together, from a
 remap              remap with pointers into beats 0, 8 and 9, the retire rule,
                    failures with syndromes at degree 0 and 591, budget 0 and
                    limits 0 and 15
-order              same-row ordering, bank miss and pointer load, register map
+order              same-row ordering, bank miss and pointer load, register map,
+                   READ release of two lines (section 3.5)
 review_media       media reset in every cycle of PROGRAM 8 and of the remap
                    pulse (R1)
 review_core        core reset in every cycle of a PROGRAM burst and a READ

@@ -263,6 +263,7 @@ module pvce_loop #(
     logic [SW-1:0] cmd_slot;
     logic          cmd_push;
     logic [5:0]    credit;
+    logic          read_open;
 
     always_comb begin
         prog_grant = '0;
@@ -306,6 +307,15 @@ module pvce_loop #(
         end
     end
 
+    // last command pushed was a READ
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_open <= 1'b0;
+        end else if (cmd_push) begin
+            read_open <= ~any_prog;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Slots
     // ------------------------------------------------------------------------
@@ -336,6 +346,7 @@ module pvce_loop #(
             .prog_pushed         (slot_prog_pushed[i]),
             .read_pushed         (slot_read_pushed[i]),
             .busy_all            (slot_busy),
+            .read_open           (read_open),
             .verify_done         (slot_verify_done[i]),
             .verify_count        (verify_count),
             .verify_in_budget    (verify_in_budget),

@@ -23,6 +23,7 @@ module pvce_loop_slot #(
     input  logic              prog_pushed,
     input  logic              read_pushed,
     input  logic [LINES-1:0]  busy_all,
+    input  logic              read_open,
 
     // end of verify
     input  logic              verify_done,
@@ -104,8 +105,13 @@ module pvce_loop_slot #(
     assign active     = (state != IDLE);
     assign busy       = (state == VERIFY) | (state == PROG_WAIT);
     assign prog_req   = (state == PROG_WAIT);
-    assign read_req   = (state == READ_WAIT) & pointer_ready & ~|(wait_mask & busy_all);
     assign retire_req = (state == RETIRE);
+
+    // A READ may also follow the last command at once when that was a READ.
+    // A line admitted just after a batch has left then joins that batch.
+    assign read_req = (state == READ_WAIT)
+                    & pointer_ready
+                    & (~|(wait_mask & busy_all) | read_open);
 
     // ------------------------------------------------------------------------
     // Decision after a verify

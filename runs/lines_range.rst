@@ -212,7 +212,7 @@ about 45 s to CI.
 * No gate-level simulation, coverage, mutant draw or synthesis was run at
   ``LINES`` = 1 or 3.
 
-8. Listed miss in CI
+9. Listed miss in CI
 ====================
 
 CI runs ``make lines-range`` on every landing. A size whose only miss is its
@@ -222,3 +222,186 @@ today). Any other miss, or a floor miss at a size that the row does not
 name, fails the target. Both outcomes were seen on this tree: with the row in
 place the run ended ``LINES-RANGE OPEN: a floor miss is listed in
 signoff/pending``, and with the row renamed it ended ``LINES-RANGE FAIL``.
+
+10. Change of the READ release
+==============================
+
+10.1 Change
+-----------
+
+The failing ``lines_range`` test is the reason for this RTL change after the
+freeze. The loop now keeps one register, ``read_open``, that is set when the
+command pushed into the command FIFO is a READ and cleared when it is a
+PROGRAM. A slot in READ_WAIT posts its READ when the slots it waits for have
+left VERIFY and PROG_WAIT, as before, or when ``read_open`` is set. The
+change adds one flip-flop in ``pvce_loop`` and one OR term, fed by that
+flip-flop, to ``read_req`` in ``pvce_loop_slot``. The PVCE specification,
+section 3.5, gives the rule.
+
+A READ that follows a READ cannot start a new run, so the rule can only
+extend the current run. The other rules are untouched, as listed below.
+
+============================  ===============================================
+Rule                          Why it still holds
+============================  ===============================================
+admission, same-row hold,     admission logic not changed
+bank miss
+loop bound                    PROGRAMs keep their priority over every READ,
+                              so a READ never delays a PROGRAM push
+READ credit                   ``read_allowed`` still needs the credit, and
+                              each slot still posts one READ at a time
+command FIFO depth            each slot still has at most one PROGRAM and one
+                              READ in flight
+media-reset replay            every busy slot returns to READ_WAIT with an
+                              empty wait mask, and no slot is busy again
+                              before a READ push has set ``read_open``, so
+                              the register needs no clear on link_up
+============================  ===============================================
+
+The case traced in section 4 was worked through by hand. Row 0x057 enters
+slot 0 at 111138, while slots 1 and 2 are in VERIFY and READ 0x001 was the
+last command. With the change it posts its READ five cycles later behind that
+batch, before PROGRAM 0x00d. Slot 1 pushes PROGRAM 0x00d and waits for slots
+0 and 2, and slot 2 then retires. Row 0x09d, admitted after that PROGRAM,
+waits for slot 0 as well, and all three READs leave after slot 0's PROGRAM.
+The run after the change takes other timing. The excerpt below (core edges
+in ns) shows three retirements in a row, where each new line reads at once
+and the next iteration leaves as one batch of three.
+
+::
+
+    67206  slot 0 retires
+    67218  row 0x041 admitted
+    67278  READ 0x041
+    67458  slot 1 retires
+    67470  row 0x0b4 admitted
+    67530  READ 0x0b4
+    67662  slot 2 retires
+    67674  row 0x0e5 admitted
+    67734  READ 0x0e5
+    67926  PROGRAM 0x041
+    68214  PROGRAM 0x0b4
+    68466  PROGRAM 0x0e5
+    68478  READ 0x041
+    68490  READ 0x0b4
+    68502  READ 0x0e5
+
+10.2 Result
+-----------
+
+``make lines-range LINES_RANGE_SIZES="1 2 3"`` was run in a clean build
+folder before and after the change. Every size passes after it. The figures
+of the workload are given below.
+
+=====  ======  ================  ================  ======
+LINES  Floor   Before            After             Result
+=====  ======  ================  ================  ======
+1      0.950   1.329 (408/307)   1.329 (408/307)   pass
+2      1.900   1.995 (409/205)   2.649 (408/154)   pass
+3      2.850   2.738 (408/149)   3.961 (408/103)   pass
+=====  ======  ================  ================  ======
+
+::
+
+        3  test=workload,seed=1          2.850   3.961    408   103     3     3s  pass
+    LINES-RANGE PASS
+
+All 110 lines were answered at each size, with 770 commands (440 READ,
+330 PROGRAM) as before. At ``LINES`` = 1 the wait mask is always empty, so
+nothing changes there.
+
+The figures after the change lie above ``LINES``, because a run ends only at
+a PROGRAM. When lines of a batch retire before any PROGRAM, the first READs
+of the lines admitted in their place extend the same run, which gives runs of
+four at ``LINES`` = 2 and of six at ``LINES`` = 3. A temporary monitor, not
+part of the project, therefore also counted a run as ended when two READs
+reach the PHY more than 300 ns apart (one READ holds the PHY for 200 ns).
+That count shows the READs of each iteration leaving together after the
+change. The steady window of the workload is also shorter.
+
+=====  ==================  ==================  ====================
+LINES  300 ns runs before  300 ns runs after   Window before, after
+=====  ==================  ==================  ====================
+2      1.604               1.990               225.4 us, 199.2 us
+3      2.615               3.000 (all of 3)    189.9 us, 174.4 us
+=====  ==================  ==================  ====================
+
+10.3 Other checks
+-----------------
+
+The checks below were run on the change. The figures before it come from a
+scratch copy of the parent commit, run in the same way.
+
+==============================================  ======================================
+Check                                           Result
+==============================================  ======================================
+``make bench`` (lock, design, bench, mutants,   lock N/A (no lock file), the other
+coverage)                                       four pass, 14 min, SIGNOFF PARTIAL
+bench_lines_per_iteration                       1.995 before, 2.649 after
+coverage, lines                                 99.631% (1079 of 1083) before,
+                                                99.632% (1084 of 1088) after
+coverage, branches                              99.389% (488 of 491) before,
+                                                99.393% (491 of 494) after
+mutants, all modules                            26 of 30 before and after
+mutants, control logic                          17 of 20 before and after
+``make loop-bound``                             worst 6 cycles over 368 pulses,
+                                                before and after
+``make resume``                                 worst 12 cycles over 68 events,
+                                                before and after
+``make model``                                  no error, loop model 59,337 states
+                                                (67,081 before), link model
+                                                15,885,128 states
+``make model-test``                             16 passed
+all eleven bench runs at ``LINES`` 1, 2, 3      all pass but stress at ``LINES`` = 1
+==============================================  ======================================
+
+The mutant draws were the same before and after, and so were the seven
+survivors (pvce_remap.sv:158, pvce_async_fifo.sv:134, pvce_loop_queue.sv:44,
+pvce_reset_sync.sv:27, and in control logic the spare-value update of
+pvce_loop_slot.sv, pvce_ptr_port.sv:49 and pvce_fetch.sv:183). A first
+version of the change let only a line's first READ join
+(``(pulses == 0) & ~remapped``), and two mutants of that term survived its
+draw. At ``LINES`` = 2 the term makes no difference, because a slot that has
+pushed a PROGRAM sees a later READ push only after the slots it waits for
+have left VERIFY and PROG_WAIT. The workload at ``LINES`` = 3 gave the same
+figures without it, so the smaller rule was kept.
+
+The order run gained a READ release check. Two lines that take one PROGRAM
+each are sent with every READ held by the PHY for about 2 us, the second
+line once the first one's READ has been accepted. The media commands must be
+READ a, READ b, PROGRAM a, PROGRAM b, READ a, READ b (with one slot READ a,
+PROGRAM a, READ a, READ b, PROGRAM b, READ b). It was seen to fail on four
+faulty copies of the RTL, as listed below.
+
+=========================================  ===================================
+Fault                                      Result
+=========================================  ===================================
+``read_open`` term removed (the RTL        order fails at command 1 (PROGRAM a
+before the change)                         for READ b), workload passes 1.995
+``read_open`` term stuck at 1              order fails at command 3, workload
+                                           fails at 1.329
+``read_open`` loaded on every cycle        order fails at command 3, workload
+                                           fails at 1.329
+``read_open`` loaded inverted              order fails at command 1, workload
+                                           fails at 1.332
+=========================================  ===================================
+
+The Murphi loop model now holds a READ as the RTL does, with the busy slots
+noted when the wait starts and the ``read_open`` release, in place of a READ
+held only by PROGRAMs still to post. A variant that stops on a READ released
+ahead of a busy slot reached that state, so the new release is explored.
+
+The stress run at ``LINES`` = 1 fails as in section 5, at the same times
+(119830.4 ns and 257110.4 ns), and stays listed as ``lines_stress``. The row
+``lines_range`` of ``signoff/pending`` has no miss left under it and is not
+removed in this change.
+
+10.4 Not checked
+----------------
+
+* No synthesis or static timing was run on the change. The new term of
+  ``read_req`` is an OR with one flip-flop output beside the wait-mask term,
+  ahead of the same arbitration into the command FIFO's push.
+* No gate-level simulation was run.
+* The 300 ns count and the traces come from the temporary monitor. The bench
+  figure itself is unchanged in definition.

@@ -883,14 +883,15 @@ module pvce_tb;
   bit          read_started;
   logic [31:0] read_started_row;
 
-  // Command log for the iteration figure
-  int       log_op[$];
-  realtime  log_t[$];
-  int       commands_total;
-  int       programs_total;
-  int       reads_total;
-  realtime  last_command_t;
-  realtime  last_progress_t;
+  // Command log for the iteration figure and the READ release check
+  int          log_op[$];
+  logic [31:0] log_row[$];
+  realtime     log_t[$];
+  int          commands_total;
+  int          programs_total;
+  int          reads_total;
+  realtime     last_command_t;
+  realtime     last_progress_t;
 
   function automatic bit phy_program_queued();
     foreach (phy_queue[i])
@@ -985,6 +986,7 @@ module pvce_tb;
       row_program_accepts[row] = row_program_accepts.exists(row) ? row_program_accepts[row] + 1 : 1;
     end
     log_op.push_back(op);
+    log_row.push_back(row);
     log_t.push_back($realtime);
     phy_queue.push_back(c);
   endfunction
@@ -3307,6 +3309,72 @@ module pvce_tb;
       set_reset(1, 1'b1);
       set_reset(0, 1'b1);
       after_core_reset();
+      settle_and_check(100000.0);
+
+      read_release();
+    endtask
+
+    // Two lines that take one PROGRAM each, with every READ held by the PHY
+    // for about 2 us. The second line is admitted while the first one's READ
+    // is out, so its READ must follow at once, and then each line's second
+    // READ must wait until both PROGRAMs have gone.
+    task read_release();
+      logic [31:0] rows[2];
+      int ids[2];
+      int first;
+      int shortest;
+      int longest;
+      int want_op[6];
+      int want_line[6];
+      string seen;
+      string wanted;
+      realtime start;
+      shortest = read_delay_min;
+      longest = read_delay_max;
+      read_delay(100, 110);
+      for (int i = 0; i < 2; i++) begin
+        fresh_row(rows[i], 1);
+        uniform_row(rows[i], 1);
+      end
+
+      first = log_op.size();
+      ids[0] = new_line(rows[0], DONE);
+      send_line(ids[0]);
+      start = $realtime;
+      while (log_op.size() == first) begin
+        @(posedge media_clk);
+        if ($realtime - start > 20000.0) begin
+          fail("no media command for the first line of the READ release check");
+          break;
+        end
+      end
+      ids[1] = new_line(rows[1], DONE);
+      send_line(ids[1]);
+      foreach (ids[i])
+        wait_answered(ids[i], 60000.0);
+      read_delay(shortest, longest);
+
+      // One slot keeps the lines apart.
+      if (LINES == 1) begin
+        want_op   = '{OP_READ, OP_PROGRAM, OP_READ, OP_READ, OP_PROGRAM, OP_READ};
+        want_line = '{0, 0, 0, 1, 1, 1};
+      end else begin
+        want_op   = '{OP_READ, OP_READ, OP_PROGRAM, OP_PROGRAM, OP_READ, OP_READ};
+        want_line = '{0, 1, 0, 1, 0, 1};
+      end
+      if (log_op.size() - first != 6) begin
+        fail($sformatf("READ release check: %0d media commands for two lines, 6 expected", log_op.size() - first));
+      end else begin
+        for (int n = 0; n < 6; n++) begin
+          if (log_op[first + n] != want_op[n] || log_row[first + n] != rows[want_line[n]]) begin
+            seen = log_op[first + n] == OP_READ ? "READ" : "PROGRAM";
+            wanted = want_op[n] == OP_READ ? "READ" : "PROGRAM";
+            fail($sformatf("READ release check: command %0d is %s row 0x%08x, expected %s row 0x%08x", n,
+                           seen, log_row[first + n], wanted, rows[want_line[n]]));
+            break;
+          end
+        end
+      end
       settle_and_check(100000.0);
     endtask
 

@@ -34,6 +34,7 @@ type
     pulses : 0..PULSES;
     timer  : 0..PIPE_CYCLES;
     beats  : 0..BEATS;
+    waits  : array [slot_t] of boolean;         -- slots busy when the READ began to wait
   end;
 
   command_t : record
@@ -54,6 +55,7 @@ var
   slot         : array [slot_t] of slot_rec;
   read_order   : array [0..LINES-1] of slot_t;
   read_posted  : 0..LINES;
+  read_open    : boolean;                         -- last command posted was a READ
   credits      : 0..READ_DEPTH;
   bank         : bank_t;
   bank_miss    : boolean;
@@ -89,6 +91,9 @@ begin
   undefine slot[s].pulses;
   undefine slot[s].timer;
   undefine slot[s].beats;
+  for o: slot_t do
+    slot[s].waits[o] := false;
+  endfor;
 end;
 
 function row_in_loop(r: row_t): boolean;
@@ -111,6 +116,12 @@ begin
   return true;
 end;
 
+-- Between its READ and its PROGRAM a slot is busy.
+function busy(s: slot_t): boolean;
+begin
+  return slot[s].phase = WAIT_READ | slot[s].phase = PIPE | slot[s].phase = POST_PROGRAM;
+end;
+
 -- A slot's READ waits while another slot still has its PROGRAM to post.
 function program_to_post(s: slot_t): boolean;
 begin
@@ -120,6 +131,24 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- It also waits for every slot that was busy when it began to wait, unless
+-- the last command posted was a READ.
+function read_released(s: slot_t): boolean;
+begin
+  if program_to_post(s) then
+    return false;
+  endif;
+  if read_open then
+    return true;
+  endif;
+  for o: slot_t do
+    if slot[s].waits[o] & busy(o) then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 function reads_in_flight(): 0..BEATS*(CMD_DEPTH+1);
@@ -147,6 +176,7 @@ begin
   endfor;
   undefine read_order;
   read_posted := 0;
+  read_open := false;
   credits := READ_DEPTH;
   bank := 0;
   bank_miss := false;
@@ -282,9 +312,16 @@ ruleset pulse0: boolean; pulse1: boolean do
         if slot[s].timer = 0 then
           next[s].phase := POST_READ;
           undefine next[s].timer;
+          for o: slot_t do
+            next[s].waits[o] := (o != s) & busy(o);
+          endfor;
         else
           next[s].timer := slot[s].timer - 1;
         endif;
+      elsif slot[s].phase = POST_READ then
+        for o: slot_t do
+          next[s].waits[o] := slot[s].waits[o] & busy(o);
+        endfor;
       elsif slot[s].phase = PIPE then
         if slot[s].timer = 0 then
           choice := (s = 0 & pulse0) | (s = 1 & pulse1);
@@ -331,22 +368,30 @@ ruleset pulse0: boolean; pulse1: boolean do
         cmd_fifo[cmd_count].op := PROGRAM;
         cmd_fifo[cmd_count].slot := s;
         cmd_count := cmd_count + 1;
+        read_open := false;
         next[s].pulses := slot[s].pulses + 1;
         next[s].phase := POST_READ;
+        for o: slot_t do
+          next[s].waits[o] := (o != s) & busy(o);
+        endfor;
       endif;
     endfor;
     for s: slot_t do
       if !posted & slot[s].phase = POST_READ & cmd_count < CMD_DEPTH
-         & credits >= BEATS & !program_to_post(s) then
+         & credits >= BEATS & read_released(s) then
         posted := true;
         cmd_fifo[cmd_count].op := READ;
         cmd_fifo[cmd_count].slot := s;
         cmd_count := cmd_count + 1;
+        read_open := true;
         credits := credits - BEATS;
         read_order[read_posted] := s;
         read_posted := read_posted + 1;
         next[s].phase := WAIT_READ;
         next[s].beats := 0;
+        for o: slot_t do
+          next[s].waits[o] := false;
+        endfor;
       endif;
     endfor;
 
