@@ -1107,7 +1107,7 @@ The media link model reached 15,885,128 states in 120 s and the loop model
 67,081 states in 1 s, both on two threads, with no error. Every invariant was
 shown to fail once on a variant with its rule removed. The loop model was
 later given the READ release of section 3.5 in place of a READ held only by
-PROGRAMs still to post, and reached 59,337 states in 2 s with no error.
+PROGRAMs still to post, and reached 59,337 states in under 2 s with no error.
 
 13.3 Testbench runs
 -------------------

@@ -336,7 +336,7 @@ scratch copy of the parent commit, run in the same way.
 Check                                           Result
 ==============================================  ======================================
 ``make bench`` (lock, design, bench, mutants,   lock N/A (no lock file), the other
-coverage)                                       four pass, 14 min, SIGNOFF PARTIAL
+coverage)                                       four pass, 15 min, SIGNOFF PARTIAL
 bench_lines_per_iteration                       1.995 before, 2.649 after
 coverage, lines                                 99.631% (1079 of 1083) before,
                                                 99.632% (1084 of 1088) after
