@@ -48,7 +48,7 @@ def is_branch(net):
         master = iterm.getInst().getMaster().getName()
         if "diode" in master:
             continue
-        if "clkbuf" in master or "dlclkp" in master:
+        if any(kind in master for kind in ("clkbuf", "clkdlybuf", "clkinv", "dlclkp")):
             sinks += 1
         else:
             return False
