@@ -81,7 +81,7 @@ ROUTE_THREADS              ?= 10
 SOURCES_cts    = flow/cts.tcl flow/clock_tree.tcl flow/figures.tcl
 SOURCES_grt    = flow/route.tcl flow/clock_tree.tcl flow/figures.tcl
 SOURCES_route  = flow/route.tcl
-SOURCES_eco    = flow/eco.tcl flow/figures.tcl
+SOURCES_eco    = flow/eco.tcl flow/figures.tcl flow/clock_tree.tcl
 SOURCES_finish = flow/finish.tcl
 SOURCES_gds    = flow/gds.py
 SOURCES_hand   = flow/views.tcl flow/common.tcl flow/settings.mk constraints/*.sdc constraints/*.tcl
@@ -101,6 +101,13 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/grt.odb
 # repair on extracted parasitics, with the new and resized cells routed again.
 export ECO_SETUP_MARGIN_NS ?= 0.10
 export ECO_HOLD_MARGIN_NS  ?= 0.05
+
+# Early clock leaves are delayed to within the window of their clock's
+# latest sink, which is the skew cap less 0.12 ns for the wire of the leaf
+# nets routed again. A delayed leaf stays the guard short of the latest.
+export ECO_CLOCK_WINDOW_NS ?= 0.48
+export ECO_CLOCK_GUARD_NS  ?= 0.08
+export ECO_CLOCK_SLEW_NS   ?= 0.15
 ECO_ROUTE_RETRIES          ?= 3
 
 # A pass whose detailed route stops on DRT-1231 (a pin without access point)

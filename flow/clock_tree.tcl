@@ -429,7 +429,7 @@ proc clock_branch_nets {} {
             if {[string match *diode* $master]} {
                 continue
             }
-            if {[string match *clkbuf* $master] || [string match *clkinv* $master] || [string match *dlclkp* $master]} {
+            if {[regexp {clkbuf|clkdlybuf|clkinv|dlclkp} $master]} {
                 incr sinks
             } else {
                 set branch 0
@@ -499,7 +499,7 @@ proc tree_cells_below {net} {
         if {[string match *diode* $master]} {
             continue
         }
-        if {[regexp {clkbuf|clkinv|dlclkp} $master]} {
+        if {[regexp {clkbuf|clkdlybuf|clkinv|dlclkp} $master]} {
             set output [[lindex [lsearch -all -inline -not [lmap i [$inst getITerms] {expr {[$i getIoType] eq "OUTPUT" ? $i : ""}}] {}] 0] getNet]
             lassign [tree_cells_below $output] below below_sinks below_height
             lappend cells {*}$below [list $inst [expr {$below_height + 1}] $below_sinks]
@@ -602,4 +602,119 @@ proc tree_balance {clock {estimate placement}} {
         }
     }
     puts [format "tree: %-9s %d steps to weaker drivers, latest arrival %.3f ns" $clock $swaps $latest]
+}
+
+# ------------------------------------------------------------------------------
+# Delay cells after early leaves
+# ------------------------------------------------------------------------------
+
+# Clock delay cells by delay, each with two inputs' worth of drive. An inserted
+# cell is named after its leaf with _delay, so a later pass steps it along
+# this list instead of inserting another.
+set tree_delay_cells {
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+proc tree_output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc tree_spread {pins} {
+    set first 1e9
+    set last -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set first [expr {min($first, $arrival)}]
+        set last  [expr {max($last, $arrival)}]
+    }
+    return [list $first $last]
+}
+
+# A delay cell between a leaf driver and its sinks, at the driver's place.
+# The driver's input net and its wires stay as they are.
+proc tree_insert_delay {driver master} {
+    set block [ord::get_db_block]
+    set output [tree_output_iterm $driver]
+    set net [$output getNet]
+    set name [$driver getName]_delay
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [$driver getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block ${name}_in]
+    $feed setSigType CLOCK
+    $output disconnect
+    $output connect $feed
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    return $cell
+}
+
+# Leaves whose sinks arrive more than the window ahead of the clock's latest
+# sink get a delay cell, or a later one in the list if they have one
+# already. The cell chosen is the shortest that brings the leaf's earliest
+# sink inside the window without its latest coming closer than the guard to
+# the clock's latest, with an output slew within the limit. Arrivals are
+# those of the parasitics loaded, so a new cell's net counts without wire
+# until it is extracted again.
+proc tree_delay_leaves {clock window guard max_slew} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    lassign [tree_cells_below [[$block findBTerm $clock] getNet]] cells sinks
+    set latest [tree_latest $sinks]
+    set changed 0
+    foreach cell $cells {
+        lassign $cell inst height pins
+        if {$height != 1 || [lindex [tree_spread $pins] 0] >= $latest - $window} {
+            continue
+        }
+        set name [$inst getName]
+        set delay $inst
+        if {![regexp {_delay$} $name]} {
+            set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
+        }
+        set original [[$delay getMaster] getName]
+        set output [get_pins [$delay getName]/X]
+        set chosen ""
+        set best ""
+        foreach master $::tree_delay_cells {
+            $delay swapMaster [$db findMaster $master]
+            lassign [tree_spread $pins] first last
+            if {$last > $latest - $guard || [get_property $output slew_max] > $max_slew} {
+                continue
+            }
+            if {$first >= $latest - $window} {
+                set chosen $master
+                break
+            }
+            if {$best eq "" || $first > [lindex $best 1]} {
+                set best [list $master $first]
+            }
+        }
+        if {$chosen eq "" && $best ne ""} {
+            set chosen [lindex $best 0]
+        }
+        if {$chosen eq ""} {
+            set chosen $original
+        }
+        $delay swapMaster [$db findMaster $chosen]
+        lassign [tree_spread $pins] first last
+        if {$chosen ne $original || $delay ne $inst} {
+            incr changed
+        }
+        puts [format "tree: %-9s %s %s, sinks %.3f to %.3f ns" $clock [$delay getName] \
+            [string map {sky130_fd_sc_hd__ ""} $chosen] $first $last]
+    }
+    lassign [tree_spread $sinks] first last
+    puts [format "tree: %-9s %d delay cells set, sinks %.3f to %.3f ns, skew %.3f ns" $clock $changed \
+        $first $last [expr {$last - $first}]]
 }

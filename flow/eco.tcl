@@ -122,6 +122,17 @@ if {$attempt == 0} {
     # does not give (RSZ-0074).
     global_route -start_incremental
 
+    # Leaves that the routed tree clocks early get a delay cell after them,
+    # from this pass's extraction. The tree stage balances on the global
+    # route, and detailed routing then added 0.29 ns to core_clk's latest
+    # sink only (route-8: 2.60 to 3.38 ns, skew 0.78 ns).
+    source [file dirname [info script]]/clock_tree.tcl
+    tree_report ${output}_in
+    foreach clock {core_clk media_clk host_clk} {
+        tree_delay_leaves $clock $::env(ECO_CLOCK_WINDOW_NS) $::env(ECO_CLOCK_GUARD_NS) $::env(ECO_CLOCK_SLEW_NS)
+    }
+    tree_report ${output}_delayed
+
     # Extracted wires load some drivers far more than the placement estimate
     # did (1,467 pins over the slew limit on route-2), so slew and load are
     # repaired first.
