@@ -107,7 +107,7 @@ export ECO_HOLD_MARGIN_NS  ?= 0.05
 # nets routed again. A delayed leaf stays the guard short of the latest.
 export ECO_CLOCK_WINDOW_NS ?= 0.48
 export ECO_CLOCK_GUARD_NS  ?= 0.08
-export ECO_CLOCK_SLEW_NS   ?= 0.15
+export ECO_CLOCK_SLEW_NS   ?= 0.18
 ECO_ROUTE_RETRIES          ?= 3
 
 # A pass whose detailed route stops on DRT-1231 (a pin without access point)

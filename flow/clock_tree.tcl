@@ -608,11 +608,13 @@ proc tree_balance {clock {estimate placement}} {
 # Delay cells after early leaves
 # ------------------------------------------------------------------------------
 
-# Clock delay cells by delay, each with two inputs' worth of drive. An inserted
-# cell is named after its leaf with _delay, so a later pass steps it along
-# this list instead of inserting another.
+# Cells that may follow a leaf, from the least delay to the most. A cell
+# after a leaf is named after it with _delay, and a later pass chooses its
+# cell from this list again instead of inserting another.
 set tree_delay_cells {
-    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -639,6 +641,10 @@ proc tree_spread {pins} {
     return [list $first $last]
 }
 
+proc tree_pin {inst direction} {
+    return [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==$direction"] 0]
+}
+
 # A delay cell between a leaf driver and its sinks, at the driver's place.
 # The driver's input net and its wires stay as they are.
 proc tree_insert_delay {driver master} {
@@ -659,62 +665,106 @@ proc tree_insert_delay {driver master} {
     return $cell
 }
 
-# Leaves whose sinks arrive more than the window ahead of the clock's latest
-# sink get a delay cell, or a later one in the list if they have one
-# already. The cell chosen is the shortest that brings the leaf's earliest
-# sink inside the window without its latest coming closer than the guard to
-# the clock's latest, with an output slew within the limit. Arrivals are
-# those of the parasitics loaded, so a new cell's net counts without wire
-# until it is extracted again.
+# Arrivals of a leaf's sinks and its output slew with each cell of the list
+# driving the leaf net, each less the arrival at the driving cell's input
+proc tree_trial {inst pins} {
+    set db [ord::get_db]
+    set original [$inst getMaster]
+    set trials {}
+    foreach master $::tree_delay_cells {
+        $inst swapMaster [$db findMaster $master]
+        set start [get_property [tree_pin $inst input] arrival_max_rise]
+        lassign [tree_spread $pins] first last
+        lappend trials [list $master [expr {$first - $start}] [expr {$last - $start}] \
+            [get_property [tree_pin $inst output] slew_max]]
+    }
+    $inst swapMaster $original
+    return $trials
+}
+
+# The first cell of the trials that brings the leaf's earliest sink to the
+# window's start, its latest no closer than the guard to the target and its
+# slew within the limit; else the latest-arriving cell that keeps the guard
+# and the slew; else the first cell.
+proc tree_choose {trials start target window guard max_slew} {
+    set best ""
+    foreach trial $trials {
+        lassign $trial master first last slew
+        if {$start + $last > $target - $guard || $slew > $max_slew} {
+            continue
+        }
+        if {$start + $first >= $target - $window} {
+            return $master
+        }
+        set best $master
+    }
+    if {$best eq ""} {
+        return [lindex $::tree_delay_cells 0]
+    }
+    return $best
+}
+
+# Early leaves get a delay cell after them, and a delay cell whose sinks lie
+# outside the window, or too close to the target, gets another cell of the
+# list. The target is the latest arrival of the sinks that no delay cell
+# drives. An early leaf's cells are tried in its own place, on its own net's
+# parasitics, and the leaf's delay into the new cell is added. The trial
+# sees the slower input slew of the branch net, so it errs late by about
+# 0.1 ns, and the next pass corrects that on the new extraction.
 proc tree_delay_leaves {clock window guard max_slew} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     lassign [tree_cells_below [[$block findBTerm $clock] getNet]] cells sinks
-    set latest [tree_latest $sinks]
+    set target -1e9
+    foreach cell $cells {
+        lassign $cell inst height pins
+        if {$height == 1 && ![regexp {_delay$} [$inst getName]]} {
+            set target [expr {max($target, [lindex [tree_spread $pins] 1])}]
+        }
+    }
     set changed 0
     foreach cell $cells {
         lassign $cell inst height pins
-        if {$height != 1 || [lindex [tree_spread $pins] 0] >= $latest - $window} {
+        if {$height != 1} {
             continue
         }
-        set name [$inst getName]
-        set delay $inst
-        if {![regexp {_delay$} $name]} {
-            set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
-        }
-        set original [[$delay getMaster] getName]
-        set output [get_pins [$delay getName]/X]
-        set chosen ""
-        set best ""
-        foreach master $::tree_delay_cells {
-            $delay swapMaster [$db findMaster $master]
-            lassign [tree_spread $pins] first last
-            if {$last > $latest - $guard || [get_property $output slew_max] > $max_slew} {
+        lassign [tree_spread $pins] first last
+        set delayed [regexp {_delay$} [$inst getName]]
+        if {$delayed} {
+            if {$first >= $target - $window && $last <= $target - $guard &&
+                [get_property [tree_pin $inst output] slew_max] <= $max_slew} {
                 continue
             }
-            if {$first >= $latest - $window} {
-                set chosen $master
-                break
+            set start [get_property [tree_pin $inst input] arrival_max_rise]
+            set chosen [tree_choose [tree_trial $inst $pins] $start $target $window $guard $max_slew]
+            if {$chosen eq [[$inst getMaster] getName]} {
+                continue
             }
-            if {$best eq "" || $first > [lindex $best 1]} {
-                set best [list $master $first]
+            $inst swapMaster [$db findMaster $chosen]
+            set delay $inst
+        } else {
+            if {$first >= $target - $window} {
+                continue
             }
+            if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+                # A gate cannot take a buffer's place, so its cells are
+                # tried after it without the net's wire.
+                set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
+                set trials [tree_trial $delay $pins]
+                set start [get_property [tree_pin $delay input] arrival_max_rise]
+            } else {
+                set trials [tree_trial $inst $pins]
+                set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
+                set start [get_property [tree_pin $delay input] arrival_max_rise]
+            }
+            $delay swapMaster [$db findMaster [tree_choose $trials $start $target $window $guard $max_slew]]
         }
-        if {$chosen eq "" && $best ne ""} {
-            set chosen [lindex $best 0]
-        }
-        if {$chosen eq ""} {
-            set chosen $original
-        }
-        $delay swapMaster [$db findMaster $chosen]
+        incr changed
         lassign [tree_spread $pins] first last
-        if {$chosen ne $original || $delay ne $inst} {
-            incr changed
-        }
         puts [format "tree: %-9s %s %s, sinks %.3f to %.3f ns" $clock [$delay getName] \
-            [string map {sky130_fd_sc_hd__ ""} $chosen] $first $last]
+            [string map {sky130_fd_sc_hd__ ""} [[$delay getMaster] getName]] $first $last]
     }
     lassign [tree_spread $sinks] first last
-    puts [format "tree: %-9s %d delay cells set, sinks %.3f to %.3f ns, skew %.3f ns" $clock $changed \
-        $first $last [expr {$last - $first}]]
+    puts [format "tree: %-9s %d delay cells set, target %.3f ns, sinks %.3f to %.3f ns, skew %.3f ns" \
+        $clock $changed $target $first $last [expr {$last - $first}]]
 }
