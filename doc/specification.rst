@@ -957,6 +957,29 @@ core_clk 2.60 to 3.38 ns at ss (skew 0.78 ns), media_clk 2.28 to 2.78 ns and
 host_clk 1.90 to 2.33 ns, so core_clk meets the insertion cap and misses the
 skew cap by 0.18 ns.
 
+The last step of the balance is therefore made in the ECO, on the routed
+tree and its extraction. In each pass, every leaf whose sinks arrive more
+than 0.48 ns ahead of the clock's latest sink gets a delay cell between it
+and its sinks, at its own place, so that the branch net above it and its
+wires stay as they are. The window is the skew cap less 0.12 ns for the
+leaf nets that are routed again. The latest sink that no delay cell drives
+is the target, and a delayed leaf must stay 0.08 ns short of it. The cell
+is the first of clkbuf_16, clkbuf_8, clkbuf_4 and clkdlybuf4s15, s18, s25
+and s50 (each of drive 2) that brings the leaf inside the window with an
+output slew of at most 0.18 ns at ss, which keeps the clock pin slew under
+the 150 ps limit at the typical corner. The cells are tried in the leaf's
+own place on its net's parasitics, and the leaf's delay into the new cell is
+added. The second pass chooses the cell of every delay cell again when its
+sinks lie outside the window, from the first pass's extraction. Run eco-8
+made both passes on route-8. Its first pass used an earlier form of the
+step, which priced a new cell without the leaf net's wire and allowed
+clkbuf_2, and its second pass used the step above, which set 56 of the 63
+delay cells again. It gives core_clk 2.90 to 3.36 ns at ss (skew 0.47 ns),
+media_clk 2.30 to 2.77 ns (0.47 ns) and host_clk 1.90 to 2.33 ns
+(0.43 ns), so both caps are met in every domain. The ECO's detailed route moved
+two core_clk branch nets partly onto met1 and met2 (section 10.1), which
+the clock report lists.
+
 The budget of media_clk is given in the same way.
 
 =====  ==============  =========  ========  ========  ==============  =========  ========

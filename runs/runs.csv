@@ -21,3 +21,4 @@ route-6,2026-12-24,1ddffd3,detailed route of cts-4 (core_clk 2.60 to 3.56 ns at 
 cts-5,2026-12-24,1ddffd3,tree stage and global route (balance on the global route of the tree nets; core_clk 2.67 to 3.09 ns),+1.403 (cts stage),,,0,not routed,,,runs/cts_4.rst
 route-8,2026-12-24,1ddffd3,detailed route of cts-5 (core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns; no ECO),+1.330 (route stage),0.00,,0,0,,,runs/cts_4.rst
 signoff-7,2026-12-24,1ddffd3,make signoff from a clean checkout of 490d028 (release run),+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_7.rst
+eco-8,2026-12-25,1ddffd3,two-pass ECO of route-8 with clock delay cells (core_clk 2.90 to 3.36 ns at ss, skew 0.47 ns; clock report pass; layer check 43 nets),+1.239 (ECO stage),0.00,+0.054,0,0,,,runs/eco_clock.rst
