@@ -22,3 +22,4 @@ cts-5,2026-12-24,1ddffd3,tree stage and global route (balance on the global rout
 route-8,2026-12-24,1ddffd3,detailed route of cts-5 (core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns; no ECO),+1.330 (route stage),0.00,,0,0,,,runs/cts_4.rst
 signoff-7,2026-12-24,1ddffd3,make signoff from a clean checkout of 490d028 (release run),+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_7.rst
 eco-8,2026-12-25,1ddffd3,two-pass ECO of route-8 with clock delay cells (core_clk 2.90 to 3.36 ns at ss, skew 0.47 ns; clock report pass; layer check 43 nets),+1.239 (ECO stage),0.00,+0.054,0,0,,,runs/eco_clock.rst
+eco-7,2026-12-25,1ddffd3,first pass of the ECO with wire priced at routed length (release run's route; stopped in its first antenna round; 101 slew pins before it against 259),not measured,,not measured,,,,,runs/eco_slew.rst
