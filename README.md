@@ -19,7 +19,9 @@ top. The loop (red) and the media link (blue) sit around the inside corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 1ddffd3. `make
+The design is **not signed off**. The RTL was frozen at commit 1ddffd3 and
+changed once since, at commit 6ccf872, in the loop's READ release, because
+the bench run at `LINES` = 3 missed its floor (`runs/lines_range.rst`). `make
 signoff` builds from a clean checkout to GDS and views, then runs the
 sign-off command and the project's own checks. Its last whole run, the
 release run signoff-7, was made from a clean checkout of commit 490d028 and
@@ -34,11 +36,13 @@ and media_clk (3.31 ns).
 
 The flow has changed since the release. The clock trees now have inverting
 top levels and a balance of early branches on the global route of the trees
-(specification, section 10.1). Its routed run route-6 brought media_clk
-inside its cap (2.78 ns) and core_clk to 3.56 ns. Its latest tree, cts-5,
-routed in detail as route-8, brings core_clk inside its insertion cap
-(2.60 to 3.38 ns at ss) but not its skew cap (0.78 ns), before any ECO
-(`runs/cts_4.rst`). No whole run of the current flow has been made.
+(specification, section 10.1), and the ECO ends the balance on the routed
+tree with delay cells after early leaves (section 10.2). On the routed
+database of cts-5 (route-8: core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns)
+the ECO run eco-8 gives core_clk 2.90 to 3.36 ns (skew 0.47 ns) and
+media_clk 2.30 to 2.77 ns, so the clock report passes in every domain
+(`runs/eco_clock.rst`). Its layer check still fails. No whole run of the
+current flow or RTL has been made.
 
 The table gives each target against its measured figure and the run that
 made it.
@@ -61,7 +65,7 @@ made it.
 | slew, capacitance | Liberty's and the SDC's limits | 190 slew and 6 capacitance pins over at ss (**miss**); clock pin slew 132 ps at tt, met | signoff-7 |
 | antennas | no violation | none | signoff-7 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail | 0.39% worst rail (6.94 mV), fed at the met5 strap ends; the block's share is 1% | signoff-7, ir-figures |
-| lines per media iteration | >= 1.9 | 1.995 | signoff-7 (bench) |
+| lines per media iteration | >= 1.9 | 1.995 on the RTL of 1ddffd3; 2.649 since the READ release change (`make bench`, not yet a whole run) | signoff-7 (bench); runs/lines_range.rst |
 | scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,548 core, 1,157 host, 2,355 media, 91 apb, flushed | scan-shift on final.v |
 | no control output unknown after reset | none | 0 of 4,621 samples | reset-x |
 | coverage | 90% lines and branches | 99.63% and 99.39% | signoff-7 |
@@ -78,7 +82,7 @@ power and views of the block are given in the PVCE integration notes.
 | 1 | RTL, reference model and a passing testbench | 1ddffd3 | `signoff run --only lock,design,bench`, nine runs pass, lines_per_iteration 1.995 (run record "bench and mutants", section 1) | none |
 | 2 | floorplan, clock and reset plan, func and shift constraints | 4e0fce6 | place-1, `signoff run --early` passes lock, exceptions, constrained, sdc and taps in both modes (run record "place-1", section 2) | none |
 | 3 | routed design, both modes closed at both corners | 490d028 | signoff-7, a clean-checkout `make signoff`: slack and corners pass in func and shift at ss, tt and ff (setup +1.568 ns, hold +0.057 ns), with slew and load open and the clock caps missed (`runs/signoff_7.rst`) | `views/` of 490d028 (LEF, func SDC, func Liberty at slow and fast), equal to the rebuilt ones; shift and typical views of the same database added later |
-| 4 | sign-off, release 1.0 | not reached | signoff-7 ends SIGNOFF OPEN, with electrical open, and the clock report fails; `signoff run --release` cannot pass while electrical, clock_report, lines_range and lines_stress stand in the pending list | none |
+| 4 | sign-off, release 1.0 | not reached | signoff-7 ends SIGNOFF OPEN, with electrical open, and the clock report fails; `signoff run --release` cannot pass while electrical, clock_report and lines_stress stand in the pending list | none |
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
@@ -142,39 +146,40 @@ either fails.
 
 ## Open items
 
-- Clock trees: core_clk misses the 3.5 ns insertion and 0.6 ns skew caps.
-  Three approaches have been routed and recorded: the flow's tree builder
-  under a hand-built trunk (route-3, up to 6.10 ns), the hand-built tree cut
-  by load (route-5 and the release run, up to 3.89 ns, skew 0.84 ns), and
-  inverting top levels with a balance of early branches (route-6, 2.60 to
-  3.56 ns, skew 0.96 ns; media_clk 2.78 ns, inside its cap). The balance of
-  route-6 was made on the placement estimate and stepped a tap down that
-  then drove 0.239 pF of routed wire. The current flow balances on the global
-  route of the trees (cts-5), and its detailed route route-8 gives core_clk
-  2.60 to 3.38 ns with 0.78 ns of skew, so only the skew cap is missed
-  (`runs/cts_4.rst`).
-  The clock report gives the spread of late arrivals, not the skew with the
-  early derate on the earliest sink (design review C1 and D1).
-- 38 branch nets keep up to 45 um each of met1 and met2 beside their pins on
-  route-6, which the clock report fails (design review C2).
+- Clock trees: skew and insertion pass on eco-8, the ECO of route-8 with
+  delay cells after early leaves, but not yet in a whole run. Three earlier
+  approaches missed core_clk's caps: the flow's tree builder under a
+  hand-built trunk (route-3, up to 6.10 ns), the hand-built tree cut by load
+  (route-5 and the release run, up to 3.89 ns, skew 0.84 ns), and inverting
+  top levels with a balance of early branches, which met the insertion cap
+  but left 0.78 ns of skew after detailed routing (route-8,
+  `runs/cts_4.rst`). The first pass of eco-8 ran an earlier form of the
+  delay step. The clock report gives the spread of late arrivals, not the
+  skew with the early derate on the earliest sink (design review C1 and
+  D1).
+- Clock branch nets: 43 keep 700 um of met1 and met2 beyond their pins on
+  eco-8, which the clock report fails. The ECO's detailed route moved two
+  core_clk branch nets off met3 and met4 (`runs/eco_clock.rst`).
 - Slew and load: the ECO repairs on the extraction but places its buffers on
   Steiner trees priced by the flow's wire RC, while the router gives long
   nets 2.2 times their pins' half perimeter, so detoured long nets are only
-  sized. Pricing them with the extraction's RC buffered more of them but left
-  more misses behind the new small buffers, and was not kept
-  (`runs/eco_electrical.rst`, `runs/electrical_causes.rst`).
+  sized. Pricing with the extraction's RC (eco-6) left more misses behind
+  new small buffers. Pricing each net at its routed length with no drive-1
+  or drive-2 buffer (eco-7) buffered 182 of 183 long nets and every SRAM
+  output and left 101 slew pins before its first antenna round, against
+  259, but its pass did not finish and is not measured. Neither change is
+  in the flow (`runs/eco_electrical.rst`, `runs/eco_slew.rst`).
 - The ECO recovers from DRT-1231 by routing again from the database written
   before the stopped route (`runs/eco_recovery.rst`); the cause was not
   found. The release run needed it on its first pass (1,591 s lost).
-- LINES = 3 reaches 2.738 lines per iteration against its floor of 2.85
-  (`runs/lines_range.rst`), and the stress run at LINES = 1 misses its quiet
-  point outside CI. Both are listed in `signoff/pending`.
+- The stress run at LINES = 1 misses its quiet point outside CI, and is
+  listed in `signoff/pending`. LINES = 1, 2 and 3 reach their floors in
+  the workload since the READ release change (1.329, 2.649 and 3.961).
 - The loop bound has no margin (every PROGRAM at cycle 5), and the release
   of apb_rst_n takes 17 APB cycles to the first access, which no limit
   binds.
 - The committed hand-off views are those of the release run's database.
   A flow change after the release (the clock trees of cts-5) changes the
   database, so the views are to be built again by the next whole run.
-- The duplicates tool shows repeated port lists between the benches and a
-  shared bench-build part of `scripts/lines_range.py` and
-  `scripts/loop_bound.py`, not factored out.
+- The duplicates tool shows repeated port lists between the benches. The
+  bench build of the check scripts is now shared (`scripts/bench_build.py`).
