@@ -38,7 +38,9 @@ registers are given in the PVCE interface and register map.
 The RTL is frozen at commit 1ddffd3. The first whole sign-off run and the
 gate-level simulations called for no RTL change. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and the
-benches' coverage is checked on every landing.
+benches' coverage is checked on every landing. The one change since is the
+READ release of section 3 (commit 6ccf872), whose reason is the bench run
+at ``LINES`` = 3 that missed its floor of 2.85 lines per iteration.
 
 2. Code and row format
 ======================
