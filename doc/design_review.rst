@@ -21,7 +21,9 @@ clock gates, branch nets held on met3 and met4, core_clk pin moved to the
 ptr1 to ptr2 gap), made in the same way by a reviewer who had no part in it.
 D1 to D4 come from the review, made in the same way, of the next change of
 the clock plan (inverters at the top levels and the balance of early
-branches, specification section 10.1).
+branches, specification section 10.1). E1 to E5 come from the review, made
+in the same way, of the delay cells that the ECO puts after early clock
+leaves (specification section 10.2).
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -320,6 +322,55 @@ branches, specification section 10.1).
      - Sections 10.1 and 10.2 carry the figures and chains of cts-4, and
        section 8 the media_clk insertion of cts-4.
      - specification sections 8, 10.1 and 10.2
+   * - E1
+     - The 0.48 ns window is measured with the late derate on every sink.
+       With the early derate on the own part of the earliest chain of
+       eco-8 (sharing 1.04 ns with the latest), the earliest sink moves to
+       2.72 ns and the skew is 0.64 ns, and 0.605 ns on media_clk.
+     - high
+     - Open, with C1 and D1. A window measured with the early derate and
+       the common path removed would be about 0.30 ns. The clock report
+       gives the late spread only.
+     - not yet covered
+   * - E2
+     - At 0.18 ns of slew at ss, a fully loaded leaf (0.085 pF) takes only
+       clkbuf_16 after it, which raises it by about 0.20 ns. An early leaf
+       that far ahead stays outside the window.
+     - medium
+     - The specification now states that such a leaf takes the cell that
+       raises it most within the slew limit and can stay early, which the
+       clock report then shows. Splitting heavy early leaves is open. On
+       eco-8 every leaf reached the window.
+     - clock report on eco-8
+   * - E3
+     - The second pass was described as choosing again only the cells whose
+       sinks lie outside the window, which would keep a first-pass clkbuf_2
+       over the slew limit. eco-8's first pass ran an earlier form of the
+       step, so no run has made both passes with the step as written.
+     - medium
+     - The step chooses again every delay cell over the slew limit or
+       within the guard of the target, as the specification now says (the
+       code did so). On eco-8 the worst clock pin slew at tt is 75.7 ps.
+       Both passes with the current step from route-8 are open.
+     - eco-8 (``runs/eco_clock.rst``)
+   * - E4
+     - A raised leaf loses hold slack at ff (s18 raises a 0.02 pF leaf by
+       0.39 ns at ss and 0.16 ns at ff), and no hold check after the step
+       was stated.
+     - medium
+     - The step runs before the ECO's repairs in each pass, so setup and
+       hold (func and shift) are repaired against it, as the specification
+       now says. eco-8 ends with +1.239 ns setup at ss and +0.054 ns hold
+       at ff.
+     - eco-8 stage figures
+   * - E5
+     - If rerouting lowers the latest sink that no delay cell drives, a
+       delayed leaf can become the latest.
+     - low
+     - The step chooses again a delay cell whose sinks come within the
+       guard of the target, so the next pass lowers it. After the last pass
+       nothing moves it, and the clock report measures every sink.
+     - clock report on eco-8
 
 2. Reset of the media FIFO halves
 =================================

@@ -971,8 +971,13 @@ and s50 (each of drive 2) that brings the leaf inside the window with an
 output slew of at most 0.18 ns at ss, which keeps the clock pin slew under
 the 150 ps limit at the typical corner. The cells are tried in the leaf's
 own place on its net's parasitics, and the leaf's delay into the new cell is
-added. The second pass chooses the cell of every delay cell again when its
-sinks lie outside the window, from the first pass's extraction. Run eco-8
+added. Where no cell brings a leaf inside the window, the leaf takes the
+cell that raises it most within the guard and the slew limit, and can stay
+early. The second pass chooses the cell of every delay cell again, from the
+first pass's extraction, when its sinks lie outside the window or within
+the guard of the target, or its slew is over the limit. The step runs
+before each pass's repairs, so setup and hold in both modes are repaired
+against the delayed leaves. Run eco-8
 made both passes on route-8. Its first pass used an earlier form of the
 step, which priced a new cell without the leaf net's wire and allowed
 clkbuf_2, and its second pass used the step above, which set 56 of the 63
