@@ -63,21 +63,25 @@ branch net), against 0.00 to 0.42 ns early for the earlier form.
 ==========
 
 eco-8 is the two-pass ECO of the flow on a copy of route-8's database and
-extraction, at four threads. The table gives the clock report (``make
-clock-report``, on the ECO's database with its own extraction) at
-ss_100C_1v60 with the 5% late derate, beside route-8.
+extraction, at four threads. The whole run signoff-8, from a clean
+checkout of the commit before the delay cells, routed the same placement
+and tree to the same figures as route-8 and ran the ECO without delay
+cells, which makes it the comparison. The table gives the clock report
+(``scripts/clock_report.tcl``, on each ECO's database with its own
+extraction) at ss_100C_1v60 with the 5% late derate, beside route-8.
 
-==========  ====================  ====================  ===========
-Clock       route-8               eco-8                 Caps
-==========  ====================  ====================  ===========
-core_clk    2.599 to 3.379        2.898 to 3.364        3.5, 0.6 ns
-            (skew 0.780, FAIL)    (skew 0.466, PASS)
-media_clk   2.278 to 2.783        2.302 to 2.773        3.0, 0.6 ns
-            (0.505)               (0.471)
-host_clk    1.903 to 2.328        1.904 to 2.331        3.5, 0.6 ns
-            (0.425)               (0.427)
-apb_clk     0.952 to 1.009        0.951 to 1.008        3.5, 0.6 ns
-==========  ====================  ====================  ===========
+==========  ====================  ====================  ====================  ===========
+Clock       route-8               signoff-8 ECO         eco-8                 Caps
+                                  (no delay cells)
+==========  ====================  ====================  ====================  ===========
+core_clk    2.599 to 3.379        2.584 to 3.373        2.898 to 3.364        3.5, 0.6 ns
+            (skew 0.780, FAIL)    (skew 0.789, FAIL)    (skew 0.466, PASS)
+media_clk   2.278 to 2.783        2.276 to 2.774        2.302 to 2.773        3.0, 0.6 ns
+            (0.505)               (0.498)               (0.471)
+host_clk    1.903 to 2.328        1.904 to 2.331        1.904 to 2.331        3.5, 0.6 ns
+            (0.425)               (0.427)               (0.427)
+apb_clk     0.952 to 1.009        0.953 to 1.010        0.951 to 1.008        3.5, 0.6 ns
+==========  ====================  ====================  ====================  ===========
 
 ::
 
@@ -86,20 +90,22 @@ apb_clk     0.952 to 1.009        0.951 to 1.008        3.5, 0.6 ns
 
 The other figures of the stage are given below.
 
-==========================================  ===============  ===============
-Figure                                      route-8          eco-8
-==========================================  ===============  ===============
-functional setup at ss                      +1.330 ns        +1.239 ns
-worst hold at ff (core_clk)                 +0.062 ns        +0.054 ns
-delay cells after the second pass                            63
-new or resized cells, first and second                       744, 155
+==========================================  ===============  ===============  ===============
+Figure                                      route-8          signoff-8 ECO    eco-8
+==========================================  ===============  ===============  ===============
+functional setup at ss                      +1.330 ns        +1.322 ns        +1.239 ns
+worst hold at ff (core_clk)                 +0.062 ns        +0.053 ns        +0.054 ns
+delay cells after the second pass                                             63
+new or resized cells, first and second                       681, 103         744, 155
 pass
-worst clock pin slew at tt (own extraction  75.7 ps          75.7 ps
+worst clock pin slew at tt (own extraction  75.7 ps          not measured     75.7 ps
 with the nominal rules)
-branch nets with met1/met2 wire beyond      39, 327 um       43, 700 um
+branch nets with met1/met2 wire beyond      39, 327 um       40, 324 um       43, 700 um
 10 um of their pins (layer check)
-pass times at four threads                                   7,800 s, 3,717 s
-==========================================  ===============  ===============
+pass times                                                   5,545 s,         7,800 s,
+                                                             4,953 s (ten     3,717 s (four
+                                                             threads)         threads)
+==========================================  ===============  ===============  ===============
 
 4. Open
 =======
@@ -107,9 +113,9 @@ pass times at four threads                                   7,800 s, 3,717 s
 The layer check fails on eco-8 as it did on route-8, and by more. The
 ECO's detailed route moved two core_clk branch nets partly onto met1 and
 met2 (core_clk_branch1_14_net 216 um, core_clk_tap_24_net 158 um), although
-no cell on either net changed. The first pass of the release run's flow on
-the same route, without delay cells, left 40 nets and 324 um, so the
-reroute follows the delay cells. Holding the branch nets through the ECO's
+no cell on either net changed. The ECO of signoff-8 on the same route,
+without delay cells, left 40 nets and 324 um, so the reroute follows the
+delay cells. Holding the branch nets through the ECO's
 routing was not tried.
 
 Not run on eco-8: the sign-off command (its electrical, clock and port
