@@ -232,3 +232,7 @@ split them, but it was not run.
   nets under 100 um of routed wire keep the extraction's value.
 - Only the func mode at ss_100C_1v60 was counted, on the flow's own
   extraction. The sign-off was not run on eco-7.
+
+After the stop, the first antenna round's detailed route was started again
+from the database written before it, in a separate session. It had not
+finished when the work was landed, so nothing of it is reported here.

@@ -42,7 +42,12 @@ database of cts-5 (route-8: core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns)
 the ECO run eco-8 gives core_clk 2.90 to 3.36 ns (skew 0.47 ns) and
 media_clk 2.30 to 2.77 ns, so the clock report passes in every domain
 (`runs/eco_clock.rst`). Its layer check still fails. No whole run of the
-current flow or RTL has been made.
+current flow or RTL has been made. The whole run signoff-8, of commit
+b2e3359 (the cts-5 flow without delay cells), reached the sign-off run,
+where every check that reported passed but electrical (147 slew and 8
+capacitance pins at ss) and rebuilt (the committed views are signoff-7's).
+Its lvs, drc and own checks had not reported when it was stopped for the
+landing (`runs/signoff_8.rst`).
 
 The table gives each target against its measured figure and the run that
 made it.
