@@ -58,8 +58,8 @@ made it.
 | host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff (worst func slack of all clocks +1.568 ns at ss) | signoff-7 |
 | hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-7 |
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-7 |
-| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals; current flow: core_clk 0.78 (**miss**), media_clk 0.51 on route-8 | clock-report on signoff-7 and on route-8 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; current flow: core_clk 3.38, media_clk 2.78, host_clk 2.33 on route-8 | clock-report on signoff-7 and on route-8 |
+| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals; signoff-8 (no delay cells): core_clk 0.79 (**miss**); current flow: core_clk 0.47, media_clk 0.47, host_clk 0.43 on eco-8 (late spread, not yet a whole run; with the early derate about 0.64, design review E1) | clock-report on signoff-7, signoff-8 and eco-8 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; current flow: core_clk 3.36, media_clk 2.77, host_clk 2.33 on eco-8 (not yet a whole run) | clock-report on signoff-7 and eco-8 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-7 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
