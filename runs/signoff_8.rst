@@ -32,7 +32,7 @@ route                  3,639  equal to route-8: +1.330 ns functional setup at ss
 eco, first pass        5,545  no DRT-1231, 681 new or resized cells
 eco, second pass       4,953  +1.322 ns setup at ss, +0.053 ns hold at ff
 finish, gds, views      ~420
-signoff run            >1,700  started at 05:20; lvs, drc and record had not
+signoff run            >2,100  started at 05:20; drc and record had not
                               reported when the session's landing stopped it
 ==================  ========  ===================================================
 
@@ -90,9 +90,9 @@ exceptions,    PASS                       clocks 28 of 28, port skew and
 constrained,                              clock pin slew included
 clocks, sdc,
 mutants,
-routing, rtl
-lvs, drc,      not reported
-record
+routing, rtl,
+lvs
+drc, record    not reported
 =============  =========================  ==================================
 
 The electrical lines at ss give 147 slew pins over the 0.75 ns limit (worst
@@ -114,10 +114,10 @@ that the next whole run will build.
 4. Not run
 ==========
 
-- lvs, drc and record of the sign-off command, and every own check
+- drc and record of the sign-off command, and every own check
   (clock-report, check-routed, reset-x, loop-bound, resume, scan-shift,
   ir-figures) of the make target. The run was stopped by the landing
-  after 5 h 28 min. The clock report above was run beside it on the
+  after about 5 h 40 min. The clock report above was run beside it on the
   ECO's database.
 - The verdict line of the sign-off command, so this run signs nothing off
   and does not renew ``runs/signoff.csv``.

@@ -46,7 +46,7 @@ current flow or RTL has been made. The whole run signoff-8, of commit
 b2e3359 (the cts-5 flow without delay cells), reached the sign-off run,
 where every check that reported passed but electrical (147 slew and 8
 capacitance pins at ss) and rebuilt (the committed views are signoff-7's).
-Its lvs, drc and own checks had not reported when it was stopped for the
+LVS passed. Its drc and own checks had not reported when it was stopped for the
 landing (`runs/signoff_8.rst`).
 
 The table gives each target against its measured figure and the run that
