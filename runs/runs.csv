@@ -23,4 +23,4 @@ route-8,2026-12-24,1ddffd3,detailed route of cts-5 (core_clk 2.60 to 3.38 ns at 
 signoff-7,2026-12-24,1ddffd3,make signoff from a clean checkout of 490d028 (release run),+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_7.rst
 eco-8,2026-12-25,1ddffd3,two-pass ECO of route-8 with clock delay cells (core_clk 2.90 to 3.36 ns at ss, skew 0.47 ns; clock report pass; layer check 43 nets),+1.239 (ECO stage),0.00,+0.054,0,0,,,runs/eco_clock.rst
 eco-7,2026-12-25,1ddffd3,first pass of the ECO with wire priced at routed length (release run's route; stopped in its first antenna round; 101 slew pins before it against 259),not measured,,not measured,,,,,runs/eco_slew.rst
-signoff-8,2026-12-25,1ddffd3,make signoff from a clean checkout of b2e3359; stopped in the sign-off run (lvs passed; drc not reported) by the landing; core_clk 2.584 to 3.373 ns after the ECO,+1.322 (ECO stage),0.00,+0.053,0,0,,,runs/signoff_8.rst
+signoff-8,2026-12-25,1ddffd3,make signoff from a clean checkout of b2e3359; SIGNOFF FAIL (27 passed; rebuilt and record failed; electrical open); own checks stopped by the landing; core_clk 2.584 to 3.373 ns after the ECO,+1.322 (ECO stage),0.00,+0.053,0,0,,,runs/signoff_8.rst

@@ -32,8 +32,8 @@ route                  3,639  equal to route-8: +1.330 ns functional setup at ss
 eco, first pass        5,545  no DRT-1231, 681 new or resized cells
 eco, second pass       4,953  +1.322 ns setup at ss, +0.053 ns hold at ff
 finish, gds, views      ~420
-signoff run            >2,100  started at 05:20; drc and record had not
-                              reported when the session's landing stopped it
+signoff run            ~3,000  SIGNOFF FAIL (27 passed, rebuilt and record
+                              failed, electrical open); drc 2,871 s
 ==================  ========  ===================================================
 
 2. Clock trees
@@ -61,8 +61,12 @@ were made on the same route and were not part of this commit.
 3. Sign-off run
 ===============
 
-The sign-off command reported the checks below before the run was stopped
-for the landing. The own checks did not run.
+The sign-off command ended with the line below. The own checks had only
+started when the run was stopped for the landing::
+
+    SIGNOFF FAIL pvce (not signed off): 27 passed; failed: rebuilt, record; open: electrical; not applicable: lock, frozen, levels, faults
+
+The table gives each check.
 
 =============  =========================  ==================================
 Check          Result                     Note
@@ -91,8 +95,12 @@ constrained,                              clock pin slew included
 clocks, sdc,
 mutants,
 routing, rtl,
-lvs
-drc, record    not reported
+lvs, drc
+record         FAIL, 14 of 16             setup slack 1.322 ns against
+                                          1.568 ns recorded from signoff-7
+                                          (within 0.24 ns), and 5,942
+                                          excepted endpoints against 5,936
+                                          (within 2%)
 =============  =========================  ==================================
 
 The electrical lines at ss give 147 slew pins over the 0.75 ns limit (worst
@@ -114,10 +122,13 @@ that the next whole run will build.
 4. Not run
 ==========
 
-- drc and record of the sign-off command, and every own check
+- Every own check
   (clock-report, check-routed, reset-x, loop-bound, resume, scan-shift,
   ir-figures) of the make target. The run was stopped by the landing
   after about 5 h 40 min. The clock report above was run beside it on the
   ECO's database.
-- The verdict line of the sign-off command, so this run signs nothing off
-  and does not renew ``runs/signoff.csv``.
+- ``runs/signoff.csv`` was not renewed. The record fails because the
+  setup slack of this flow (+1.322 ns) is lower than signoff-7's by more
+  than the 0.24 ns tolerance, and the excepted endpoints differ by six.
+  The next whole run of main, with the new RTL and the delay cells, is to
+  renew it with ``--record``.

@@ -43,11 +43,11 @@ the ECO run eco-8 gives core_clk 2.90 to 3.36 ns (skew 0.47 ns) and
 media_clk 2.30 to 2.77 ns, so the clock report passes in every domain
 (`runs/eco_clock.rst`). Its layer check still fails. No whole run of the
 current flow or RTL has been made. The whole run signoff-8, of commit
-b2e3359 (the cts-5 flow without delay cells), reached the sign-off run,
-where every check that reported passed but electrical (147 slew and 8
-capacitance pins at ss) and rebuilt (the committed views are signoff-7's).
-LVS passed. Its drc and own checks had not reported when it was stopped for the
-landing (`runs/signoff_8.rst`).
+b2e3359 (the cts-5 flow without delay cells), ended SIGNOFF FAIL: 27 checks passed (DRC and LVS
+among them), electrical is open (147 slew and 8 capacitance pins at ss),
+rebuilt fails on the committed views, which are signoff-7's, and record
+fails on setup slack (+1.322 ns against +1.568 ns recorded). Its own checks
+were stopped by the landing (`runs/signoff_8.rst`).
 
 The table gives each target against its measured figure and the run that
 made it.
