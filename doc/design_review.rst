@@ -328,10 +328,14 @@ leaves (specification section 10.2).
        eco-8 (sharing 1.04 ns with the latest), the earliest sink moves to
        2.72 ns and the skew is 0.64 ns, and 0.605 ns on media_clk.
      - high
-     - Open, with C1 and D1. A window measured with the early derate and
-       the common path removed would be about 0.30 ns. The clock report
-       gives the late spread only.
-     - not yet covered
+     - The clock report now judges the skew as the late arrival of one
+       sink less the early arrival of another, less the derate difference
+       on their common path, and prints the late spread beside it. On
+       eco-8 that reads 0.742 ns on core_clk, whose extreme sinks share
+       only the port, and the report fails. The window that would meet
+       the cap is 0.31 ns (specification section 10.2). Open, with C1
+       and D1.
+     - clock report on eco-8 (``runs/eco_clock.rst``)
    * - E2
      - At 0.18 ns of slew at ss, a fully loaded leaf (0.085 pF) takes only
        clkbuf_16 after it, which raises it by about 0.20 ns. An early leaf

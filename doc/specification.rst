@@ -987,6 +987,20 @@ media_clk 2.30 to 2.77 ns (0.47 ns) and host_clk 1.90 to 2.33 ns
 two core_clk branch nets partly onto met1 and met2 (section 10.1), which
 the clock report lists.
 
+The skew cap holds with the OCV derates, as every target at ss does. The
+clock report therefore takes the late arrival of one sink less the early
+arrival of another, less the late and early difference on their common
+path, and gives the spread of the late arrivals beside it. The window above
+was set on the late spread only. On eco-8 the latest and earliest core_clk
+sinks hang under different pin inverters, so they share only the port and
+nothing is removed. core_clk then reads 3.364 - 2.898 x 0.95 / 1.05 =
+0.742 ns and misses the cap, media_clk reads 0.595 ns and host_clk
+0.535 ns. With no common path the earliest sink must arrive no sooner than
+(3.364 - 0.6) x 1.05 / 0.95 = 3.055 ns, a window of 0.31 ns on the late
+arrivals. Tried on eco-8's extraction with a window of 0.30 ns, the step
+sets 276 core_clk delay cells and leaves 16 heavy leaves short, the
+earliest at 2.962 ns, which still reads 0.68 ns.
+
 The budget of media_clk is given in the same way.
 
 =====  ==============  =========  ========  ========  ==============  =========  ========
@@ -1205,9 +1219,10 @@ checks cover what that command does not measure. Each is a make target, and
 =================  ============================================================
 Target             Check
 =================  ============================================================
-clock-report       skew and insertion of every domain at both corners on the
-                   routed database, against 0.6 ns, 3.5 ns and 3.0 ns for
-                   media_clk
+clock-report       skew (late less early arrival, common path removed) and
+                   insertion of every domain at both corners on the routed
+                   database, against 0.6 ns, 3.5 ns and 3.0 ns for
+                   media_clk, and the layers of the clock branch nets
 check-routed       floorplan rules on the final database: utilization over
                    the L, keep-outs, pin sides, macro orientation, chains,
                    routing layers

@@ -123,3 +123,30 @@ checks included), finish, GDS and views. The clock pin slew at tt is the
 project's own reading on a nominal extraction, not the sign-off's. The
 step itself, as committed, has made only the second pass of a run. A whole
 run of the flow with it from the route stage on has not been made.
+
+5. Skew with the OCV derates
+============================
+
+The clock report was extended after eco-8 to judge the skew with the early
+derate on the earliest sink and the common path removed (design review
+E1). Run on eco-8's database and extraction, it gives the lines below
+(spread is the late spread of the table above, skew the new figure)::
+
+    clock      corner  sinks   earliest  insertion   spread     skew     limits  result
+    core_clk   slow    7805      2.898      3.364    0.466    0.742 0.60/3.50  FAIL
+               skew from u_loop.g_slot[1].u_slot.g_word[5].word[41]$_DFF_P_/CLK (late) to u_intake.free_map[51]$_DFF_PN1_/CLK (early), common path to none, 0.000 ns removed
+    host_clk   slow    1157      1.904      2.331    0.427    0.535 0.60/3.50  PASS
+    media_clk  slow    2355      2.302      2.773    0.471    0.595 0.60/3.00  PASS
+    apb_clk    slow      91      0.951      1.008    0.057    0.086 0.60/3.50  PASS
+    CLOCK REPORT FAIL (1 misses)
+
+Every domain passes at the fast corner (core_clk 0.267 ns). The two
+core_clk sinks come from different pin inverters (core_clk_pin_buffer_0 and
+_1), so only the port is common. The delay step of the ECO was then run
+alone on eco-8's database and extraction with a window of 0.30 ns in place
+of 0.48 ns, without routing. It set 276 core_clk delay cells and predicted
+core_clk 2.962 to 3.364 ns at ss. Sixteen heavy leaves stay short of the
+3.055 ns that the cap needs, the two earliest behind clkbuf_8
+(core_clk_leaf_88 at 2.962 ns and core_clk_leaf_87 at 2.993 ns), so the
+predicted skew with the derates is about 0.68 ns. media_clk (53 cells)
+predicts 0.345 ns of late spread and host_clk (3 cells) 0.294 ns.
