@@ -23,7 +23,10 @@ D1 to D4 come from the review, made in the same way, of the next change of
 the clock plan (inverters at the top levels and the balance of early
 branches, specification section 10.1). E1 to E5 come from the review, made
 in the same way, of the delay cells that the ECO puts after early clock
-leaves (specification section 10.2).
+leaves (specification section 10.2). E6 to E11 come from the review, made
+in the same way, of the delay window derived from the skew with the
+derates and of the second cell in front of heavy leaves, on branch
+clock-ocv (run record "delay cells for the skew with OCV, eco-9").
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -375,6 +378,63 @@ leaves (specification section 10.2).
        guard of the target, so the next pass lowers it. After the last pass
        nothing moves it, and the clock report measures every sink.
      - clock report on eco-8
+   * - E6
+     - The target is taken from undelayed leaves only, and the fallback keeps
+       a cell in place. On eco-9, 35 two-cell leaves route past the latest
+       undelayed sink (core_clk_gate_16_leaf_2 at 3.457 ns against 3.366
+       ns), no choice brings them back, and the skew stays at 0.631 ns
+       with the derates.
+     - high
+     - A placed cell is chosen again within the target if the guard cannot
+       hold, else its fastest choice is kept, and a cell in front that no
+       choice keeps short of the target is taken out (branch clock-ocv,
+       795be8e). Predicted on eco-9: core_clk 3.101 to 3.366 ns, 0.560 ns.
+       Not yet routed or in a whole run.
+     - eco-10 (running at the time of writing), prediction in
+       ``runs/eco_ocv.rst``
+   * - E7
+     - The cell in front adds at least 0.203 ns, wider than the 0.164 ns
+       band between the window's start and the guard, so a leaf short of
+       the window by less than 0.04 ns cannot land in the band. The step's
+       own log on eco-9 put 49 of 92 two-cell leaves past the guard.
+     - high
+     - Open. Stepping the leaf itself down to clkbuf_8 or clkbuf_4 (0.02 to
+       0.13 ns) would give the finer step, but it changes the branch net's
+       pins, so the net is routed again (see E9).
+     - not yet covered
+   * - E8
+     - The trial does not see the new cell's legalized place. Routed
+       arrivals came out 0.057 ns later than the trial on average and up to
+       0.134 ns, growing with the distance that legalization moved the cell
+       (0.085 ns on average beyond 25 um).
+     - medium
+     - Open. The guard (0.08 ns) and the 0.06 ns kept off the skew cap
+       together cover the largest error seen. Placing the new cells before
+       the trial is not done.
+     - eco-9 (``runs/eco_ocv.rst``)
+   * - E9
+     - The nets into the new cells count as branch nets, and seven of them
+       on eco-9 have met1 or met2 wire beyond 10 um of their pins (47 um,
+       worst core_clk_gate_19_leaf_0_delay_in).
+     - medium
+     - Open with the layer check's pending row. The specification now says
+       that the layer check of ``make clock-report`` lists them.
+     - layer check on eco-9
+   * - E10
+     - The early ratio was given as 0.905, which widens the window by
+       0.9 ps against 0.95 / 1.05.
+     - low
+     - The ratio is now given as 0.95/1.05 and computed (branch clock-ocv).
+     - step log of the prediction on eco-9
+   * - E11
+     - The clock report's chains stop at the pin cells, so the drive of the
+       port, common to every pair, is not credited (0.018 ns at ss).
+     - low
+     - None. OpenSTA's arrival at the port pin is 0 ns late and early, and
+       the driving cell's delay lies on the arcs to each pin cell, which
+       is where the timing analysis also places its common point. The
+       report therefore matches the analysis.
+     - clock report on eco-8 and eco-9
 
 2. Reset of the media FIFO halves
 =================================
