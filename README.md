@@ -39,9 +39,10 @@ top levels and a balance of early branches on the global route of the trees
 (specification, section 10.1), and the ECO ends the balance on the routed
 tree with delay cells after early leaves (section 10.2). On the routed
 database of cts-5 (route-8: core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns)
-the ECO run eco-8 gives core_clk 2.90 to 3.36 ns (skew 0.47 ns) and
-media_clk 2.30 to 2.77 ns, so the clock report passes in every domain
-(`runs/eco_clock.rst`). Its layer check still fails. No whole run of the
+the ECO run eco-8 gives core_clk 2.90 to 3.36 ns (late spread 0.47 ns)
+and media_clk 2.30 to 2.77 ns (`runs/eco_clock.rst`). The clock report now
+judges the skew with the OCV derates, and core_clk then reads 0.742 ns on
+eco-8 and fails. Its layer check fails too. No whole run of the
 current flow or RTL has been made. The whole run signoff-8, of commit
 b2e3359 (the cts-5 flow without delay cells), ended SIGNOFF FAIL: 27 checks passed (DRC and LVS
 among them), electrical is open (147 slew and 8 capacitance pins at ss),
@@ -58,7 +59,7 @@ made it.
 | host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff (worst func slack of all clocks +1.568 ns at ss) | signoff-7 |
 | hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-7 |
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-7 |
-| skew per domain | <= 0.6 ns | core_clk 0.84 (**miss**), media_clk 0.52, host_clk 0.41, apb_clk 0.06 ns at ss, spread of late arrivals; signoff-8 (no delay cells): core_clk 0.79 (**miss**); current flow: core_clk 0.47, media_clk 0.47, host_clk 0.43 on eco-8 (late spread, not yet a whole run; with the early derate about 0.64, design review E1) | clock-report on signoff-7, signoff-8 and eco-8 |
+| skew per domain, with the OCV derates | <= 0.6 ns | current flow on eco-8: core_clk 0.742 (**miss**), media_clk 0.595, host_clk 0.535, apb_clk 0.086 ns at ss (late spread 0.47, 0.47, 0.43, 0.06); branch clock-ocv, eco-9: core_clk 0.634 (**miss**), media_clk 0.455, host_clk 0.461; late spread only on signoff-7: core_clk 0.84 (**miss**), signoff-8: 0.79 (**miss**) | clock-report on eco-8 and eco-9 (`runs/eco_clock.rst`, `runs/eco_ocv.rst`); signoff-7, signoff-8 |
 | insertion | <= 3.5 ns, media_clk <= 3.0 ns | core_clk 3.89 (**miss**), media_clk 3.31 (**miss**), host_clk 2.66, apb_clk 1.00 ns at ss; current flow: core_clk 3.36, media_clk 2.77, host_clk 2.33 on eco-8 (not yet a whole run) | clock-report on signoff-7 and eco-8 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-7 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
@@ -151,20 +152,31 @@ either fails.
 
 ## Open items
 
-- Clock trees: skew and insertion pass on eco-8, the ECO of route-8 with
-  delay cells after early leaves, but not yet in a whole run. Three earlier
+- Clock trees: the clock report now judges the skew with the OCV derates,
+  the late arrival of one sink less the early arrival of another, less the
+  derate difference on their common path (design review E1). On eco-8,
+  whose late spread is 0.47 ns, core_clk reads 0.742 ns that way and
+  fails, because its extreme sinks share only the port. Three earlier
   approaches missed core_clk's caps: the flow's tree builder under a
   hand-built trunk (route-3, up to 6.10 ns), the hand-built tree cut by load
   (route-5 and the release run, up to 3.89 ns, skew 0.84 ns), and inverting
   top levels with a balance of early branches, which met the insertion cap
-  but left 0.78 ns of skew after detailed routing (route-8,
-  `runs/cts_4.rst`). The first pass of eco-8 ran an earlier form of the
-  delay step. The clock report gives the spread of late arrivals, not the
-  skew with the early derate on the earliest sink (design review C1 and
-  D1).
+  but left 0.78 ns of late spread after detailed routing (route-8,
+  `runs/cts_4.rst`). The fourth, delay cells after early leaves in the ECO,
+  is on main with a window of 0.48 ns on the late arrivals. A window derived
+  from the skew with the derates, with a second cell in front of heavy
+  leaves, is on branch clock-ocv: one pass on eco-8 (eco-9) gives 0.634 ns,
+  and its reviewed second-pass rules predict 0.560 ns on eco-9, which a
+  routed pass (eco-10) is to confirm (`runs/eco_ocv.rst`, design review E6
+  to E11).
 - Clock branch nets: 43 keep 700 um of met1 and met2 beyond their pins on
-  eco-8, which the clock report fails. The ECO's detailed route moved two
-  core_clk branch nets off met3 and met4 (`runs/eco_clock.rst`).
+  eco-8, which the layer check fails. The detailed router moves short
+  gate-to-leaf nets off their met3 and met4 guides (route-8, 39 nets), and
+  the ECO's incremental global route destroys the wire of unchanged tap
+  nets when a leaf below them is resized, then routes them on met1 and met2
+  (`runs/clock_hold.rst`). Holding the branch nets through the incremental
+  global route is on branch clock-hold and has not finished a pass. Holding
+  them through the detailed route crashed the router on write-back.
 - Slew and load: the ECO repairs on the extraction but places its buffers on
   Steiner trees priced by the flow's wire RC, while the router gives long
   nets 2.2 times their pins' half perimeter, so detoured long nets are only
@@ -172,8 +184,12 @@ either fails.
   new small buffers. Pricing each net at its routed length with no drive-1
   or drive-2 buffer (eco-7) buffered 182 of 183 long nets and every SRAM
   output and left 101 slew pins before its first antenna round, against
-  259, but its pass did not finish and is not measured. Neither change is
-  in the flow (`runs/eco_electrical.rst`, `runs/eco_slew.rst`).
+  259, but its pass did not finish and is not measured. Repairing slew
+  and load at global route on the router's own estimate, before the
+  antenna diodes, takes the global-route count from 806 to 95 slew pins,
+  but costs setup margin that is not understood, and its detailed route did
+  not finish (branch route-repair, `runs/route_repair.rst`). None of these
+  changes is in the flow (`runs/eco_electrical.rst`, `runs/eco_slew.rst`).
 - The ECO recovers from DRT-1231 by routing again from the database written
   before the stopped route (`runs/eco_recovery.rst`); the cause was not
   found. The release run needed it on its first pass (1,591 s lost).
