@@ -109,10 +109,14 @@ apb_clk       91  0.95 to 1.00 (0.06)     0.36 to 0.39 (0.03)
 =========  =====  ======================  ======================
 
 The flow after the release builds the trees with inverting top levels and a
-balance of early branches (PVCE specification, section 10.1). Its routed run
-route-6, not yet signed off, gave core_clk 2.60 to 3.56 ns (skew 0.96 ns),
-media_clk 2.28 to 2.78 ns and host_clk 1.91 to 2.35 ns at ss, and the
-figures above will change with it.
+balance of early branches, and its ECO puts delay cells after early leaves
+(PVCE specification, sections 10.1 and 10.2). On run eco-8, not yet signed
+off, it gives core_clk 2.90 to 3.36 ns, media_clk 2.30 to 2.77 ns and
+host_clk 1.90 to 2.33 ns at ss, and the figures above will change with it.
+The skew in the table is the spread of the late arrivals. Judged with the
+OCV derates (the late arrival of one sink less the early arrival of
+another, less the difference on their common path), eco-8 reads 0.742 ns
+on core_clk, 0.595 ns on media_clk and 0.535 ns on host_clk.
 
 The clock report covers the slow and fast corners only, so the insertion and
 skew at tt_025C_1v80 were not measured. The chip tree takes each clock pin as
