@@ -1,0 +1,88 @@
+.. ----------------------------------------------------------------------------
+.. signoff_9.rst    whole run of the READ release RTL, stopped
+.. ----------------------------------------------------------------------------
+
+=================================================
+Run record: signoff-9, whole run of 0cbe6f8
+=================================================
+
+1. Run
+======
+
+Commit 0cbe6f8 (the RTL with the READ release change of 6ccf872, the flow
+with the ECO delay cells at a window of 0.48 ns on the late arrivals) was
+cloned into an empty folder, ``build/`` was made a link to an empty cache
+folder, and ``make signoff THREADS=10 ROUTE_THREADS=11`` was run there as
+one command at 06:40:53 UTC. It is the first run of the new RTL past
+placement and the first whole run with the delay cells. Other runs shared
+the machine (eco-9, eco-10 and two branch experiments), with a load of up
+to 28 on 15 cores until the runs were pinned to separate cores at 07:40.
+
+The run was stopped by the landing in its second ECO pass, so it has no
+final database, sign-off run or own checks. The stages that ended are
+given below, from ``run_times.txt``.
+
+==================  ========  ===================================================
+Stage               Time (s)  Result
+==================  ========  ===================================================
+synth                    130
+floorplan, pdn            23
+global_place             864
+place                     65
+cts                    1,435
+grt                      588  no overflow
+route                  3,296  0 violations; +0.392 ns functional setup at ss,
+                              +0.131 ns hold at ff
+eco, first pass        7,932  DRT-1231 on its first attempt (1,269 s), routed
+                              again from the database before the route with
+                              net21893 destroyed; 823 new or resized cells,
+                              +1.418 ns setup at ss, +0.064 ns hold at ff
+eco, second pass              stopped by the landing
+==================  ========  ===================================================
+
+2. Clock trees
+==============
+
+The clock report (``scripts/clock_report.tcl``, which now judges the skew
+with the OCV derates and the common path removed) was run beside the whole
+run on its route database and on the first ECO pass, each with its own
+extraction. The table gives ss_100C_1v60. Every domain passes at the fast
+corner.
+
+==========  =======================  =======================
+Clock       route-9: arrivals (ns),  first ECO pass:
+            late spread, skew with   arrivals, spread, skew
+            derates                  with derates
+==========  =======================  =======================
+core_clk    2.545 to 3.246, 0.701,   2.733 to 3.182, 0.449,
+            **0.943**                **0.696**
+media_clk   2.199 to 2.793, 0.594,   2.314 to 2.784, 0.470,
+            **0.803**                **0.676**
+host_clk    1.685 to 2.191, 0.506,   1.901 to 2.193, 0.292,
+            **0.602**                0.409
+apb_clk     0.991 to 1.035, 0.045,   0.990 to 1.035, 0.044,
+            0.076                    0.076
+==========  =======================  =======================
+
+The delay step of the first pass set 61 core_clk, 40 media_clk and 1
+host_clk delay cells and predicted core_clk 2.704 to 3.246 ns, media_clk
+2.321 to 2.793 ns. Insertion meets its caps in every domain. The window of
+0.48 ns on the late arrivals cannot meet the skew cap with the derates
+(run record "eco-9, delay cells for the skew with OCV", section 2), as the
+first pass shows on core_clk and media_clk.
+
+The layer check finds 47 branch nets with 248 um of met1 and met2 beyond
+their pins on route-9, and 56 nets with 1,687 um after the first ECO pass.
+The nets of the rise were not traced. On eco-8 the same rise came from
+the ECO's incremental global route, which destroys and reroutes the wire
+of unchanged tap nets above resized leaves (run record "clock-hold,
+branch nets held in routing", section 1).
+
+3. Not run
+==========
+
+The second ECO pass, finish, GDS, views, the sign-off run and the own
+checks did not run. Electrical, rebuilt, record and the RTL's bench,
+coverage and mutants on this commit are therefore not measured in a whole
+run. The bench figures of the new RTL come from ``make bench`` (run record
+"bench runs at LINES 1 and 3", section 10).
