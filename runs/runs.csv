@@ -16,12 +16,12 @@ eco-4,2026-12-24,1ddffd3,timing ECO in two passes on route-4 (first pass rerun a
 cts-3,2026-12-24,1ddffd3,tree stage and global route (trees cut by load; core_clk 2.84 to 3.64 ns on the estimate),+1.400 (cts stage),,+0.11,0,not routed,,,runs/cts_3.rst
 route-5,2026-12-24,1ddffd3,detailed route (branch nets held on met3 and met4),+1.321 (route stage),0.00,+0.152,0,0,,,runs/signoff_6.rst
 eco-5,2026-12-24,1ddffd3,timing ECO in two passes (first pass rerun after DRT-1231) and GDS,+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_6.rst
-cts-4,2026-12-24,1ddffd3,tree stage and global route (inverting top levels, balance on the placement estimate; core_clk 2.58 to 3.02 ns on the estimate),+1.403 (cts stage),,+0.12,0,not routed,,,runs/cts_4.rst
+cts-4,2026-12-24,1ddffd3,"tree stage and global route (inverting top levels, balance on the placement estimate; core_clk 2.58 to 3.02 ns on the estimate)",+1.403 (cts stage),,+0.12,0,not routed,,,runs/cts_4.rst
 route-6,2026-12-24,1ddffd3,detailed route of cts-4 (core_clk 2.60 to 3.56 ns at ss; no ECO),+1.366 (route stage),0.00,+0.152,0,0,,,runs/cts_4.rst
 cts-5,2026-12-24,1ddffd3,tree stage and global route (balance on the global route of the tree nets; core_clk 2.67 to 3.09 ns),+1.403 (cts stage),,,0,not routed,,,runs/cts_4.rst
-route-8,2026-12-24,1ddffd3,detailed route of cts-5 (core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns; no ECO),+1.330 (route stage),0.00,,0,0,,,runs/cts_4.rst
+route-8,2026-12-24,1ddffd3,"detailed route of cts-5 (core_clk 2.60 to 3.38 ns at ss, late spread 0.78 ns; no ECO)",+1.330 (route stage),0.00,,0,0,,,runs/cts_4.rst
 signoff-7,2026-12-24,1ddffd3,make signoff from a clean checkout of 490d028 (release run),+1.568 (sign-off),0.00,+0.057,0,0,684663,45.3,runs/signoff_7.rst
-eco-8,2026-12-25,1ddffd3,two-pass ECO of route-8 with clock delay cells (core_clk 2.90 to 3.36 ns at ss, skew 0.47 ns; clock report pass; layer check 43 nets),+1.239 (ECO stage),0.00,+0.054,0,0,,,runs/eco_clock.rst
+eco-8,2026-12-25,1ddffd3,"two-pass ECO of route-8 with clock delay cells (core_clk 2.90 to 3.36 ns at ss, late spread 0.47 ns, 0.742 ns with the derates; layer check 43 nets)",+1.239 (ECO stage),0.00,+0.054,0,0,,,runs/eco_clock.rst
 eco-7,2026-12-25,1ddffd3,first pass of the ECO with wire priced at routed length (release run's route; stopped in its first antenna round; 101 slew pins before it against 259),not measured,,not measured,,,,,runs/eco_slew.rst
 signoff-8,2026-12-25,1ddffd3,make signoff from a clean checkout of b2e3359; SIGNOFF FAIL (27 passed; rebuilt and record failed; electrical open); own checks stopped by the landing; core_clk 2.584 to 3.373 ns after the ECO,+1.322 (ECO stage),0.00,+0.053,0,0,,,runs/signoff_8.rst
 signoff-9,2026-12-25,6ccf872,make signoff from a clean checkout of 0cbe6f8 stopped by the landing in the second ECO pass; route-9 clean (core_clk 2.545 to 3.246 ns; skew with derates 0.943); first ECO pass core_clk 0.696 and media_clk 0.676 with derates,+1.418 (first ECO pass),0.00,+0.064,0,0,,,runs/signoff_9.rst
