@@ -647,11 +647,11 @@ proc tree_pin {inst direction} {
 
 # A delay cell between a leaf driver and its sinks, at the driver's place.
 # The driver's input net and its wires stay as they are.
-proc tree_insert_delay {driver master} {
+proc tree_insert_delay {driver master {suffix _delay}} {
     set block [ord::get_db_block]
     set output [tree_output_iterm $driver]
     set net [$output getNet]
-    set name [$driver getName]_delay
+    set name [$driver getName]$suffix
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     lassign [$driver getLocation] x y
     $cell setLocation $x $y
@@ -704,6 +704,16 @@ proc tree_choose {trials start target window guard max_slew} {
     return $best
 }
 
+# Cell that a delay cell's input net comes from, if the step put it there
+proc tree_delay_pre {delay} {
+    foreach iterm [[[$delay findITerm A] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [regexp {_delay_pre$} [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # Early leaves get a delay cell after them, and a delay cell whose sinks lie
 # outside the window, or too close to the target, gets another cell of the
 # list. The target is the latest arrival of the sinks that no delay cell
@@ -711,7 +721,14 @@ proc tree_choose {trials start target window guard max_slew} {
 # parasitics, and the leaf's delay into the new cell is added. The trial
 # sees the slower input slew of the branch net, so it errs late by about
 # 0.1 ns, and the next pass corrects that on the new extraction.
-proc tree_delay_leaves {clock window guard max_slew} {
+#
+# The skew cap holds with the early derate on the earliest sink, and the
+# extreme sinks of a tree can share nothing but the port. The window on the
+# late arrivals is therefore what keeps the target less the earliest sink's
+# early arrival (its late arrival times the early ratio) within the skew
+# budget. A heavy leaf that no single cell brings into the window within the
+# slew limit keeps its cell and gets a second one in front of it.
+proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     lassign [tree_cells_below [[$block findBTerm $clock] getNet]] cells sinks
@@ -722,6 +739,8 @@ proc tree_delay_leaves {clock window guard max_slew} {
             set target [expr {max($target, [lindex [tree_spread $pins] 1])}]
         }
     }
+    set window [expr {$target - ($target - $skew) / $early_ratio}]
+    puts [format "tree: %-9s target %.3f ns, window %.3f ns for a skew of %.3f ns" $clock $target $window $skew]
     set changed 0
     foreach cell $cells {
         lassign $cell inst height pins
@@ -735,12 +754,13 @@ proc tree_delay_leaves {clock window guard max_slew} {
                 [get_property [tree_pin $inst output] slew_max] <= $max_slew} {
                 continue
             }
-            set start [get_property [tree_pin $inst input] arrival_max_rise]
-            set chosen [tree_choose [tree_trial $inst $pins] $start $target $window $guard $max_slew]
-            if {$chosen eq [[$inst getMaster] getName]} {
-                continue
+            set pre [tree_delay_pre $inst]
+            set trial_cell [expr {$pre eq "" ? $inst : $pre}]
+            set start [get_property [tree_pin $trial_cell input] arrival_max_rise]
+            set chosen [tree_choose [tree_trial $trial_cell $pins] $start $target $window $guard $max_slew]
+            if {$chosen ne [[$trial_cell getMaster] getName]} {
+                $trial_cell swapMaster [$db findMaster $chosen]
             }
-            $inst swapMaster [$db findMaster $chosen]
             set delay $inst
         } else {
             if {$first >= $target - $window} {
@@ -759,9 +779,26 @@ proc tree_delay_leaves {clock window guard max_slew} {
             }
             $delay swapMaster [$db findMaster [tree_choose $trials $start $target $window $guard $max_slew]]
         }
-        incr changed
+
+        # Second cell for a heavy leaf
         lassign [tree_spread $pins] first last
-        puts [format "tree: %-9s %s %s, sinks %.3f to %.3f ns" $clock [$delay getName] \
+        if {$first < $target - $window && [tree_delay_pre $delay] eq ""} {
+            set driver ""
+            foreach iterm [[[$delay findITerm A] getNet] getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set pre [tree_insert_delay $driver [lindex $::tree_delay_cells 0] _delay_pre]
+            set start [get_property [tree_pin $pre input] arrival_max_rise]
+            $pre swapMaster [$db findMaster [tree_choose [tree_trial $pre $pins] $start $target $window $guard $max_slew]]
+        }
+
+        incr changed
+        set pre [tree_delay_pre $delay]
+        lassign [tree_spread $pins] first last
+        puts [format "tree: %-9s %s %s%s, sinks %.3f to %.3f ns" $clock [$delay getName] \
+            [expr {$pre eq "" ? "" : "[string map {sky130_fd_sc_hd__ ""} [[$pre getMaster] getName]] + "}] \
             [string map {sky130_fd_sc_hd__ ""} [[$delay getMaster] getName]] $first $last]
     }
     lassign [tree_spread $sinks] first last

@@ -129,7 +129,8 @@ if {$attempt == 0} {
     source [file dirname [info script]]/clock_tree.tcl
     tree_report ${output}_in
     foreach clock {core_clk media_clk host_clk} {
-        tree_delay_leaves $clock $::env(ECO_CLOCK_WINDOW_NS) $::env(ECO_CLOCK_GUARD_NS) $::env(ECO_CLOCK_SLEW_NS)
+        tree_delay_leaves $clock $::env(ECO_CLOCK_SKEW_NS) $::env(ECO_CLOCK_GUARD_NS) $::env(ECO_CLOCK_SLEW_NS) \
+            $::env(ECO_CLOCK_EARLY)
     }
     tree_report ${output}_delayed
 
