@@ -960,46 +960,49 @@ host_clk 1.90 to 2.33 ns, so core_clk meets the insertion cap and misses the
 skew cap by 0.18 ns.
 
 The last step of the balance is therefore made in the ECO, on the routed
-tree and its extraction. In each pass, every leaf whose sinks arrive more
-than 0.48 ns ahead of the clock's latest sink gets a delay cell between it
-and its sinks, at its own place, so that the branch net above it and its
-wires stay as they are. The window is the skew cap less 0.12 ns for the
-leaf nets that are routed again. The latest sink that no delay cell drives
-is the target, and a delayed leaf must stay 0.08 ns short of it. The cell
-is the first of clkbuf_16, clkbuf_8, clkbuf_4 and clkdlybuf4s15, s18, s25
-and s50 (each of drive 2) that brings the leaf inside the window with an
-output slew of at most 0.18 ns at ss, which keeps the clock pin slew under
-the 150 ps limit at the typical corner. The cells are tried in the leaf's
-own place on its net's parasitics, and the leaf's delay into the new cell is
-added. Where no cell brings a leaf inside the window, the leaf takes the
-cell that raises it most within the guard and the slew limit, and can stay
-early. The second pass chooses the cell of every delay cell again, from the
-first pass's extraction, when its sinks lie outside the window or within
-the guard of the target, or its slew is over the limit. The step runs
-before each pass's repairs, so setup and hold in both modes are repaired
-against the delayed leaves. Run eco-8
-made both passes on route-8. Its first pass used an earlier form of the
-step, which priced a new cell without the leaf net's wire and allowed
-clkbuf_2, and its second pass used the step above, which set 56 of the 63
-delay cells again. It gives core_clk 2.90 to 3.36 ns at ss (skew 0.47 ns),
-media_clk 2.30 to 2.77 ns (0.47 ns) and host_clk 1.90 to 2.33 ns
-(0.43 ns), so both caps are met in every domain. The ECO's detailed route moved
-two core_clk branch nets partly onto met1 and met2 (section 10.1), which
-the clock report lists.
+tree and its extraction. The skew cap holds with the OCV derates, as every
+target at ss does, so the clock report takes the late arrival of one sink
+less the early arrival of another, less the late and early difference on
+their common path. The extreme sinks of core_clk hang under different pin
+inverters and share only the port, so nothing is removed there. An early
+leaf must therefore bring its sinks to a late arrival no sooner than
+(T - S) x 1.05 / 0.95, where T is the clock's latest sink and S the skew
+budget of 0.54 ns (the cap less 0.06 ns for the wire of the leaf nets that
+are routed again). At T = 3.364 ns this is a window of 0.244 ns on the late
+arrivals. The window of 0.48 ns that an earlier form of the step used was
+set on the late spread alone, and on eco-8 it left core_clk at 0.742 ns with
+the derates.
 
-The skew cap holds with the OCV derates, as every target at ss does. The
-clock report therefore takes the late arrival of one sink less the early
-arrival of another, less the late and early difference on their common
-path, and gives the spread of the late arrivals beside it. The window above
-was set on the late spread only. On eco-8 the latest and earliest core_clk
-sinks hang under different pin inverters, so they share only the port and
-nothing is removed. core_clk then reads 3.364 - 2.898 x 0.95 / 1.05 =
-0.742 ns and misses the cap, media_clk reads 0.595 ns and host_clk
-0.535 ns. With no common path the earliest sink must arrive no sooner than
-(3.364 - 0.6) x 1.05 / 0.95 = 3.055 ns, a window of 0.31 ns on the late
-arrivals. Tried on eco-8's extraction with a window of 0.30 ns, the step
-sets 276 core_clk delay cells and leaves 16 heavy leaves short, the
-earliest at 2.962 ns, which still reads 0.68 ns.
+In each pass, every leaf whose sinks arrive before the window gets a delay
+cell between it and its sinks, at its own place, so that the branch net
+above it and its wires stay as they are. The latest sink that no delay cell
+drives is the target, and a delayed leaf must stay 0.08 ns short of it. The
+cell is the first of clkbuf_16, clkbuf_8, clkbuf_4 and clkdlybuf4s15, s18,
+s25 and s50 (each of drive 2) that brings the leaf inside the window with
+an output slew of at most 0.18 ns at ss, which keeps the clock pin slew
+under the 150 ps limit at the typical corner. The cells are tried in the
+leaf's own place on its net's parasitics, and the leaf's delay into the new
+cell is added. Where no cell brings a heavy leaf inside the window within
+the slew limit, the leaf keeps the cell that raises it most and gets a
+second cell of the same list in front of it, which drives only the first
+cell's input. The second pass chooses a delay cell again, or the cell in
+front of it, from the first pass's extraction, when its sinks lie outside
+the window or within the guard of the target, or its slew is over the
+limit. The step runs before each pass's repairs, so setup and hold in both
+modes are repaired against the delayed leaves.
+
+Run eco-8 made both passes on route-8 with the earlier window. It gives
+core_clk 2.90 to 3.36 ns at ss (late spread 0.47 ns, 0.742 ns with the
+derates), media_clk 2.30 to 2.77 ns and host_clk 1.90 to 2.33 ns. Run eco-9
+made one more pass on eco-8's database with the step above. It set 407
+core_clk delay cells, 92 of them with a cell in front, and predicted core_clk
+3.120 to 3.364 ns. Routed and extracted, core_clk reads 3.118 to 3.457 ns,
+0.634 ns with the derates, because a leaf with two cells
+(core_clk_gate_16_leaf_2) came out 0.13 ns later than its trial (3.457
+against 3.323 ns) and passed the target. The second pass of a run chooses
+such a cell again. media_clk reads 0.455 ns and host_clk 0.461 ns with the derates.
+The ECO's detailed route moved two core_clk branch nets partly onto met1 and
+met2 (section 10.1), which the clock report lists.
 
 The budget of media_clk is given in the same way.
 
