@@ -26,7 +26,7 @@ sink and the common path removed (design review E1). On eco-8 that reads
 0.742 ns on core_clk, whose extreme sinks share only the port, although the
 late spread is 0.466 ns. The step had delayed early leaves to within 0.48 ns
 of the latest sink on the late arrivals only, which allows up to
-0.48 + 0.095 x 3.36 = 0.80 ns with the derates.
+0.095 x 3.36 + 0.905 x 0.48 = 0.75 ns with the derates.
 
 The step now derives its window from a skew budget of 0.54 ns and the
 SDC's early to late ratio of 0.95 / 1.05, as the specification, section
