@@ -104,10 +104,10 @@ export ECO_HOLD_MARGIN_NS  ?= 0.05
 
 # Early clock leaves are delayed until the skew with the derates, late at
 # the latest sink and early at theirs, fits the skew cap less 0.06 ns for the
-# wire of the leaf nets routed again. The early ratio is the SDC's 0.95 over
-# 1.05. A delayed leaf stays the guard short of the latest.
+# wire of the leaf nets routed again. The early ratio is that of the SDC's
+# derates. A delayed leaf stays the guard short of the latest.
 export ECO_CLOCK_SKEW_NS   ?= 0.54
-export ECO_CLOCK_EARLY     ?= 0.905
+export ECO_CLOCK_EARLY     ?= 0.95/1.05
 export ECO_CLOCK_GUARD_NS  ?= 0.08
 export ECO_CLOCK_SLEW_NS   ?= 0.18
 ECO_ROUTE_RETRIES          ?= 3

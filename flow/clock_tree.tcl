@@ -685,7 +685,7 @@ proc tree_trial {inst pins} {
 # The first cell of the trials that brings the leaf's earliest sink to the
 # window's start, its latest no closer than the guard to the target and its
 # slew within the limit; else the latest-arriving cell that keeps the guard
-# and the slew; else the first cell.
+# and the slew; else none.
 proc tree_choose {trials start target window guard max_slew} {
     set best ""
     foreach trial $trials {
@@ -698,10 +698,28 @@ proc tree_choose {trials start target window guard max_slew} {
         }
         set best $master
     }
-    if {$best eq ""} {
-        return [lindex $::tree_delay_cells 0]
-    }
     return $best
+}
+
+# A cell that the step put in, taken out again with the net into it
+proc tree_remove_delay {cell} {
+    set feed [[$cell findITerm A] getNet]
+    set net [[tree_output_iterm $cell] getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    odb::dbInst_destroy $cell
+    $driver disconnect
+    odb::dbNet_destroy $feed
+    $driver connect $net
+
+    # The net's wire ends at the removed cell, so it is routed again.
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
 
 # Cell that a delay cell's input net comes from, if the step put it there
@@ -739,29 +757,60 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
             set target [expr {max($target, [lindex [tree_spread $pins] 1])}]
         }
     }
-    set window [expr {$target - ($target - $skew) / $early_ratio}]
+    set window [expr {$target - ($target - $skew) / double([expr $early_ratio])}]
     puts [format "tree: %-9s target %.3f ns, window %.3f ns for a skew of %.3f ns" $clock $target $window $skew]
     set changed 0
+    set removed 0
     foreach cell $cells {
         lassign $cell inst height pins
         if {$height != 1} {
             continue
         }
         lassign [tree_spread $pins] first last
-        set delayed [regexp {_delay$} [$inst getName]]
-        if {$delayed} {
+        set delay ""
+        if {[regexp {_delay$} [$inst getName]]} {
             if {$first >= $target - $window && $last <= $target - $guard &&
                 [get_property [tree_pin $inst output] slew_max] <= $max_slew} {
                 continue
             }
-            set pre [tree_delay_pre $inst]
-            set trial_cell [expr {$pre eq "" ? $inst : $pre}]
-            set start [get_property [tree_pin $trial_cell input] arrival_max_rise]
-            set chosen [tree_choose [tree_trial $trial_cell $pins] $start $target $window $guard $max_slew]
-            if {$chosen ne [[$trial_cell getMaster] getName]} {
-                $trial_cell swapMaster [$db findMaster $chosen]
-            }
             set delay $inst
+
+            # The cell in front is chosen again first, then the delay cell
+            # alone. A placed cell is measured on its own extraction, so it
+            # may keep a choice inside the guard, but a cell that no choice
+            # keeps short of the target is taken out.
+            set pre [tree_delay_pre $delay]
+            if {$pre ne ""} {
+                set start [get_property [tree_pin $pre input] arrival_max_rise]
+                set trials [tree_trial $pre $pins]
+                set chosen [tree_choose $trials $start $target $window $guard $max_slew]
+                if {$chosen eq ""} {
+                    set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
+                }
+                if {$chosen eq ""} {
+                    tree_remove_delay $pre
+                    incr removed
+                } elseif {$chosen ne [[$pre getMaster] getName]} {
+                    $pre swapMaster [$db findMaster $chosen]
+                }
+            }
+            if {[tree_delay_pre $delay] eq ""} {
+                set start [get_property [tree_pin $delay input] arrival_max_rise]
+                set trials [tree_trial $delay $pins]
+                set chosen [tree_choose $trials $start $target $window $guard $max_slew]
+                if {$chosen eq ""} {
+                    set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
+                }
+                if {$chosen eq ""} {
+                    tree_remove_delay $delay
+                    incr removed
+                    incr changed
+                    continue
+                }
+                if {$chosen ne [[$delay getMaster] getName]} {
+                    $delay swapMaster [$db findMaster $chosen]
+                }
+            }
         } else {
             if {$first >= $target - $window} {
                 continue
@@ -777,10 +826,15 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
                 set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
                 set start [get_property [tree_pin $delay input] arrival_max_rise]
             }
-            $delay swapMaster [$db findMaster [tree_choose $trials $start $target $window $guard $max_slew]]
+            set chosen [tree_choose $trials $start $target $window $guard $max_slew]
+            if {$chosen eq ""} {
+                tree_remove_delay $delay
+                continue
+            }
+            $delay swapMaster [$db findMaster $chosen]
         }
 
-        # Second cell for a heavy leaf
+        # Second cell for a heavy leaf, only where one keeps the guard
         lassign [tree_spread $pins] first last
         if {$first < $target - $window && [tree_delay_pre $delay] eq ""} {
             set driver ""
@@ -791,7 +845,12 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
             }
             set pre [tree_insert_delay $driver [lindex $::tree_delay_cells 0] _delay_pre]
             set start [get_property [tree_pin $pre input] arrival_max_rise]
-            $pre swapMaster [$db findMaster [tree_choose [tree_trial $pre $pins] $start $target $window $guard $max_slew]]
+            set chosen [tree_choose [tree_trial $pre $pins] $start $target $window $guard $max_slew]
+            if {$chosen eq ""} {
+                tree_remove_delay $pre
+            } else {
+                $pre swapMaster [$db findMaster $chosen]
+            }
         }
 
         incr changed
@@ -802,6 +861,6 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
             [string map {sky130_fd_sc_hd__ ""} [[$delay getMaster] getName]] $first $last]
     }
     lassign [tree_spread $sinks] first last
-    puts [format "tree: %-9s %d delay cells set, target %.3f ns, sinks %.3f to %.3f ns, skew %.3f ns" \
-        $clock $changed $target $first $last [expr {$last - $first}]]
+    puts [format "tree: %-9s %d delay cells set, %d taken out, target %.3f ns, sinks %.3f to %.3f ns, skew %.3f ns" \
+        $clock $changed $removed $target $first $last [expr {$last - $first}]]
 }
