@@ -701,6 +701,21 @@ proc tree_choose {trials start target window guard max_slew} {
     return $best
 }
 
+# The cell of the trials whose latest sink comes first, within the slew
+# limit if any is
+proc tree_fastest {trials max_slew} {
+    set best ""
+    set best_last 1e9
+    foreach trial [lsort -real -index 3 $trials] {
+        lassign $trial master first last slew
+        if {$best eq "" || ($slew <= $max_slew && $last < $best_last)} {
+            set best $master
+            set best_last $last
+        }
+    }
+    return $best
+}
+
 # A cell that the step put in, taken out again with the net into it
 proc tree_remove_delay {cell} {
     set feed [[$cell findITerm A] getNet]
@@ -768,6 +783,7 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
         }
         lassign [tree_spread $pins] first last
         set delay ""
+        set fresh 0
         if {[regexp {_delay$} [$inst getName]]} {
             if {$first >= $target - $window && $last <= $target - $guard &&
                 [get_property [tree_pin $inst output] slew_max] <= $max_slew} {
@@ -775,10 +791,11 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
             }
             set delay $inst
 
-            # The cell in front is chosen again first, then the delay cell
-            # alone. A placed cell is measured on its own extraction, so it
-            # may keep a choice inside the guard, but a cell that no choice
-            # keeps short of the target is taken out.
+            # The cell in front is chosen again first, and taken out if no
+            # choice keeps it short of the target. The delay cell alone is
+            # then chosen again, inside the guard if need be, and else the
+            # fastest cell is kept. A placed cell is measured on its own
+            # wire, so the guard can be spent here.
             set pre [tree_delay_pre $delay]
             if {$pre ne ""} {
                 set start [get_property [tree_pin $pre input] arrival_max_rise]
@@ -802,10 +819,7 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
                     set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
                 }
                 if {$chosen eq ""} {
-                    tree_remove_delay $delay
-                    incr removed
-                    incr changed
-                    continue
+                    set chosen [tree_fastest $trials $max_slew]
                 }
                 if {$chosen ne [[$delay getMaster] getName]} {
                     $delay swapMaster [$db findMaster $chosen]
@@ -826,15 +840,17 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
                 set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
                 set start [get_property [tree_pin $delay input] arrival_max_rise]
             }
+            # A new cell is placed even where no choice keeps the guard, since
+            # the next pass measures it on its own wire and corrects it.
             set chosen [tree_choose $trials $start $target $window $guard $max_slew]
             if {$chosen eq ""} {
-                tree_remove_delay $delay
-                continue
+                set chosen [lindex $::tree_delay_cells 0]
             }
             $delay swapMaster [$db findMaster $chosen]
+            set fresh 1
         }
 
-        # Second cell for a heavy leaf, only where one keeps the guard
+        # Second cell for a heavy leaf
         lassign [tree_spread $pins] first last
         if {$first < $target - $window && [tree_delay_pre $delay] eq ""} {
             set driver ""
@@ -846,6 +862,9 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
             set pre [tree_insert_delay $driver [lindex $::tree_delay_cells 0] _delay_pre]
             set start [get_property [tree_pin $pre input] arrival_max_rise]
             set chosen [tree_choose [tree_trial $pre $pins] $start $target $window $guard $max_slew]
+            if {$chosen eq "" && $fresh} {
+                set chosen [lindex $::tree_delay_cells 0]
+            }
             if {$chosen eq ""} {
                 tree_remove_delay $pre
             } else {
