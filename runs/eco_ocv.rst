@@ -82,7 +82,43 @@ The layer check still fails. The two core_clk branch nets that eco-8's route
 moved (216 and 158 um) are unchanged, and the new nets between leaves,
 second cells and delay cells add short pin-access wire.
 
-4. Open
+4. Review and second form of the step
+=====================================
+
+A review of the step (design review E6 to E11) showed that a delayed leaf
+past the target is never brought back, because the target is taken from
+undelayed leaves only and the fallback of ``tree_choose`` keeps the cell in
+place. A second pass of this form on eco-9 (the first attempt of run
+eco-10, stopped after the step) confirmed it: core_clk stayed at 3.123 to
+3.457 ns.
+
+The step was changed on the branch (commit 795be8e). A new cell is placed
+as before. A placed cell is chosen again from its own extraction, within
+the target if no choice keeps the guard, and else the fastest cell is kept.
+A cell in front that no choice keeps short of the target is taken out. A
+form that also took out delay cells and placed no new cell past the guard
+(commit 704ee02) was tried on the same files and dropped. The table gives
+the step's own predictions, without routing, on eco-8 (as a first pass)
+and on eco-9 (as a second pass), with the skew with derates worked from
+them.
+
+=================  ==================  ===============  ==============
+Step form          Files               core_clk (ns)    skew with
+                                                        derates (ns)
+=================  ==================  ===============  ==============
+de1dd60            eco-8, first pass   3.120 to 3.364   0.541
+704ee02 (dropped)  eco-8, first pass   2.866 to 3.364   0.771
+795be8e            eco-8, first pass   3.081 to 3.364   0.576
+de1dd60            eco-9, second pass  3.123 to 3.457   0.631
+704ee02 (dropped)  eco-9, second pass  3.055 to 3.366   0.602
+795be8e            eco-9, second pass  3.101 to 3.366   0.560
+=================  ==================  ===============  ==============
+
+With 795be8e the second pass on eco-9 takes out 35 cells in front of
+core_clk delay cells and 6 of media_clk, and predicts media_clk 2.480 to
+2.773 ns (0.529 ns with derates).
+
+5. Open
 =======
 
 No whole run has carried the step. Not run on eco-9: the sign-off command,
