@@ -985,10 +985,13 @@ leaf's own place on its net's parasitics, and the leaf's delay into the new
 cell is added. Where no cell brings a heavy leaf inside the window within
 the slew limit, the leaf keeps the cell that raises it most and gets a
 second cell of the same list in front of it, which drives only the first
-cell's input. The second pass chooses a delay cell again, or the cell in
-front of it, from the first pass's extraction, when its sinks lie outside
-the window or within the guard of the target, or its slew is over the
-limit. The step runs before each pass's repairs, so setup and hold in both
+cell's input. The second pass chooses a delay cell again, from the first
+pass's extraction, when its sinks lie outside the window or within the
+guard of the target, or its slew is over the limit. The cell in front is
+chosen first, and taken out if no choice keeps the sinks short of the
+target. The delay cell is then chosen within the guard, else within the
+target, and else its fastest choice is kept, since a placed cell is
+measured on its own wire. The step runs before each pass's repairs, so setup and hold in both
 modes are repaired against the delayed leaves.
 
 Run eco-8 made both passes on route-8 with the earlier window. It gives
@@ -999,10 +1002,13 @@ core_clk delay cells, 92 of them with a cell in front, and predicted core_clk
 3.120 to 3.364 ns. Routed and extracted, core_clk reads 3.118 to 3.457 ns,
 0.634 ns with the derates, because a leaf with two cells
 (core_clk_gate_16_leaf_2) came out 0.13 ns later than its trial (3.457
-against 3.323 ns) and passed the target. The second pass of a run chooses
-such a cell again. media_clk reads 0.455 ns and host_clk 0.461 ns with the derates.
+against 3.323 ns) and passed the target. Predicted on eco-9 as a second
+pass, the step takes out 35 cells in front and gives core_clk 3.101 to
+3.366 ns (0.560 ns with the derates) and media_clk 2.480 to 2.773 ns
+(0.529 ns). media_clk reads 0.455 ns and host_clk 0.461 ns with the derates.
 The ECO's detailed route moved two core_clk branch nets partly onto met1 and
-met2 (section 10.1), which the clock report lists.
+met2 (section 10.1), and the nets into the new cells add short wire there,
+which the layer check of ``make clock-report`` lists.
 
 The budget of media_clk is given in the same way.
 
