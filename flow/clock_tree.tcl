@@ -716,6 +716,21 @@ proc tree_fastest {trials max_slew} {
     return $best
 }
 
+# Choice for a placed cell: within the guard, else within the target, else
+# the fastest cell if asked for
+proc tree_rechoose {cell pins target window guard max_slew fastest} {
+    set start [get_property [tree_pin $cell input] arrival_max_rise]
+    set trials [tree_trial $cell $pins]
+    set chosen [tree_choose $trials $start $target $window $guard $max_slew]
+    if {$chosen eq ""} {
+        set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
+    }
+    if {$chosen eq "" && $fastest} {
+        set chosen [tree_fastest $trials $max_slew]
+    }
+    return $chosen
+}
+
 # A cell that the step put in, taken out again with the net into it
 proc tree_remove_delay {cell} {
     set feed [[$cell findITerm A] getNet]
@@ -798,12 +813,7 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
             # wire, so the guard can be spent here.
             set pre [tree_delay_pre $delay]
             if {$pre ne ""} {
-                set start [get_property [tree_pin $pre input] arrival_max_rise]
-                set trials [tree_trial $pre $pins]
-                set chosen [tree_choose $trials $start $target $window $guard $max_slew]
-                if {$chosen eq ""} {
-                    set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
-                }
+                set chosen [tree_rechoose $pre $pins $target $window $guard $max_slew 0]
                 if {$chosen eq ""} {
                     tree_remove_delay $pre
                     incr removed
@@ -812,15 +822,7 @@ proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
                 }
             }
             if {[tree_delay_pre $delay] eq ""} {
-                set start [get_property [tree_pin $delay input] arrival_max_rise]
-                set trials [tree_trial $delay $pins]
-                set chosen [tree_choose $trials $start $target $window $guard $max_slew]
-                if {$chosen eq ""} {
-                    set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
-                }
-                if {$chosen eq ""} {
-                    set chosen [tree_fastest $trials $max_slew]
-                }
+                set chosen [tree_rechoose $delay $pins $target $window $guard $max_slew 1]
                 if {$chosen ne [[$delay getMaster] getName]} {
                     $delay swapMaster [$db findMaster $chosen]
                 }
