@@ -647,11 +647,11 @@ proc tree_pin {inst direction} {
 
 # A delay cell between a leaf driver and its sinks, at the driver's place.
 # The driver's input net and its wires stay as they are.
-proc tree_insert_delay {driver master} {
+proc tree_insert_delay {driver master {suffix _delay}} {
     set block [ord::get_db_block]
     set output [tree_output_iterm $driver]
     set net [$output getNet]
-    set name [$driver getName]_delay
+    set name [$driver getName]$suffix
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     lassign [$driver getLocation] x y
     $cell setLocation $x $y
@@ -685,7 +685,7 @@ proc tree_trial {inst pins} {
 # The first cell of the trials that brings the leaf's earliest sink to the
 # window's start, its latest no closer than the guard to the target and its
 # slew within the limit; else the latest-arriving cell that keeps the guard
-# and the slew; else the first cell.
+# and the slew; else none.
 proc tree_choose {trials start target window guard max_slew} {
     set best ""
     foreach trial $trials {
@@ -698,10 +698,68 @@ proc tree_choose {trials start target window guard max_slew} {
         }
         set best $master
     }
-    if {$best eq ""} {
-        return [lindex $::tree_delay_cells 0]
+    return $best
+}
+
+# The cell of the trials whose latest sink comes first, within the slew
+# limit if any is
+proc tree_fastest {trials max_slew} {
+    set best ""
+    set best_last 1e9
+    foreach trial [lsort -real -index 3 $trials] {
+        lassign $trial master first last slew
+        if {$best eq "" || ($slew <= $max_slew && $last < $best_last)} {
+            set best $master
+            set best_last $last
+        }
     }
     return $best
+}
+
+# Choice for a placed cell: within the guard, else within the target, else
+# the fastest cell if asked for
+proc tree_rechoose {cell pins target window guard max_slew fastest} {
+    set start [get_property [tree_pin $cell input] arrival_max_rise]
+    set trials [tree_trial $cell $pins]
+    set chosen [tree_choose $trials $start $target $window $guard $max_slew]
+    if {$chosen eq ""} {
+        set chosen [tree_choose $trials $start $target $window 0.0 $max_slew]
+    }
+    if {$chosen eq "" && $fastest} {
+        set chosen [tree_fastest $trials $max_slew]
+    }
+    return $chosen
+}
+
+# A cell that the step put in, taken out again with the net into it
+proc tree_remove_delay {cell} {
+    set feed [[$cell findITerm A] getNet]
+    set net [[tree_output_iterm $cell] getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        }
+    }
+    odb::dbInst_destroy $cell
+    $driver disconnect
+    odb::dbNet_destroy $feed
+    $driver connect $net
+
+    # The net's wire ends at the removed cell, so it is routed again.
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# Cell that a delay cell's input net comes from, if the step put it there
+proc tree_delay_pre {delay} {
+    foreach iterm [[[$delay findITerm A] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [regexp {_delay_pre$} [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }
 
 # Early leaves get a delay cell after them, and a delay cell whose sinks lie
@@ -711,7 +769,14 @@ proc tree_choose {trials start target window guard max_slew} {
 # parasitics, and the leaf's delay into the new cell is added. The trial
 # sees the slower input slew of the branch net, so it errs late by about
 # 0.1 ns, and the next pass corrects that on the new extraction.
-proc tree_delay_leaves {clock window guard max_slew} {
+#
+# The skew cap holds with the early derate on the earliest sink, and the
+# extreme sinks of a tree can share nothing but the port. The window on the
+# late arrivals is therefore what keeps the target less the earliest sink's
+# early arrival (its late arrival times the early ratio) within the skew
+# budget. A heavy leaf that no single cell brings into the window within the
+# slew limit keeps its cell and gets a second one in front of it.
+proc tree_delay_leaves {clock skew guard max_slew early_ratio} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     lassign [tree_cells_below [[$block findBTerm $clock] getNet]] cells sinks
@@ -722,26 +787,46 @@ proc tree_delay_leaves {clock window guard max_slew} {
             set target [expr {max($target, [lindex [tree_spread $pins] 1])}]
         }
     }
+    set window [expr {$target - ($target - $skew) / double([expr $early_ratio])}]
+    puts [format "tree: %-9s target %.3f ns, window %.3f ns for a skew of %.3f ns" $clock $target $window $skew]
     set changed 0
+    set removed 0
     foreach cell $cells {
         lassign $cell inst height pins
         if {$height != 1} {
             continue
         }
         lassign [tree_spread $pins] first last
-        set delayed [regexp {_delay$} [$inst getName]]
-        if {$delayed} {
+        set delay ""
+        set fresh 0
+        if {[regexp {_delay$} [$inst getName]]} {
             if {$first >= $target - $window && $last <= $target - $guard &&
                 [get_property [tree_pin $inst output] slew_max] <= $max_slew} {
                 continue
             }
-            set start [get_property [tree_pin $inst input] arrival_max_rise]
-            set chosen [tree_choose [tree_trial $inst $pins] $start $target $window $guard $max_slew]
-            if {$chosen eq [[$inst getMaster] getName]} {
-                continue
-            }
-            $inst swapMaster [$db findMaster $chosen]
             set delay $inst
+
+            # The cell in front is chosen again first, and taken out if no
+            # choice keeps it short of the target. The delay cell alone is
+            # then chosen again, inside the guard if need be, and else the
+            # fastest cell is kept. A placed cell is measured on its own
+            # wire, so the guard can be spent here.
+            set pre [tree_delay_pre $delay]
+            if {$pre ne ""} {
+                set chosen [tree_rechoose $pre $pins $target $window $guard $max_slew 0]
+                if {$chosen eq ""} {
+                    tree_remove_delay $pre
+                    incr removed
+                } elseif {$chosen ne [[$pre getMaster] getName]} {
+                    $pre swapMaster [$db findMaster $chosen]
+                }
+            }
+            if {[tree_delay_pre $delay] eq ""} {
+                set chosen [tree_rechoose $delay $pins $target $window $guard $max_slew 1]
+                if {$chosen ne [[$delay getMaster] getName]} {
+                    $delay swapMaster [$db findMaster $chosen]
+                }
+            }
         } else {
             if {$first >= $target - $window} {
                 continue
@@ -757,14 +842,46 @@ proc tree_delay_leaves {clock window guard max_slew} {
                 set delay [tree_insert_delay $inst [lindex $::tree_delay_cells 0]]
                 set start [get_property [tree_pin $delay input] arrival_max_rise]
             }
-            $delay swapMaster [$db findMaster [tree_choose $trials $start $target $window $guard $max_slew]]
+            # A new cell is placed even where no choice keeps the guard, since
+            # the next pass measures it on its own wire and corrects it.
+            set chosen [tree_choose $trials $start $target $window $guard $max_slew]
+            if {$chosen eq ""} {
+                set chosen [lindex $::tree_delay_cells 0]
+            }
+            $delay swapMaster [$db findMaster $chosen]
+            set fresh 1
         }
-        incr changed
+
+        # Second cell for a heavy leaf
         lassign [tree_spread $pins] first last
-        puts [format "tree: %-9s %s %s, sinks %.3f to %.3f ns" $clock [$delay getName] \
+        if {$first < $target - $window && [tree_delay_pre $delay] eq ""} {
+            set driver ""
+            foreach iterm [[[$delay findITerm A] getNet] getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT"} {
+                    set driver [$iterm getInst]
+                }
+            }
+            set pre [tree_insert_delay $driver [lindex $::tree_delay_cells 0] _delay_pre]
+            set start [get_property [tree_pin $pre input] arrival_max_rise]
+            set chosen [tree_choose [tree_trial $pre $pins] $start $target $window $guard $max_slew]
+            if {$chosen eq "" && $fresh} {
+                set chosen [lindex $::tree_delay_cells 0]
+            }
+            if {$chosen eq ""} {
+                tree_remove_delay $pre
+            } else {
+                $pre swapMaster [$db findMaster $chosen]
+            }
+        }
+
+        incr changed
+        set pre [tree_delay_pre $delay]
+        lassign [tree_spread $pins] first last
+        puts [format "tree: %-9s %s %s%s, sinks %.3f to %.3f ns" $clock [$delay getName] \
+            [expr {$pre eq "" ? "" : "[string map {sky130_fd_sc_hd__ ""} [[$pre getMaster] getName]] + "}] \
             [string map {sky130_fd_sc_hd__ ""} [[$delay getMaster] getName]] $first $last]
     }
     lassign [tree_spread $sinks] first last
-    puts [format "tree: %-9s %d delay cells set, target %.3f ns, sinks %.3f to %.3f ns, skew %.3f ns" \
-        $clock $changed $target $first $last [expr {$last - $first}]]
+    puts [format "tree: %-9s %d delay cells set, %d taken out, target %.3f ns, sinks %.3f to %.3f ns, skew %.3f ns" \
+        $clock $changed $removed $target $first $last [expr {$last - $first}]]
 }

@@ -6,10 +6,6 @@
 Run record: eco-9, delay cells for the skew with OCV
 =====================================================
 
-The step is kept on branch clock-ocv and is not part of the flow on main,
-which still delays early leaves to a window of 0.48 ns on the late
-arrivals.
-
 1. Run
 ======
 

@@ -18,9 +18,9 @@ placement and the first whole run with the delay cells. Other runs shared
 the machine (eco-9, eco-10 and two branch experiments), with a load of up
 to 28 on 15 cores until the runs were pinned to separate cores at 07:40.
 
-The run was stopped by the landing in its second ECO pass, so it has no
-final database, sign-off run or own checks. The stages that ended are
-given below, from ``run_times.txt``.
+The run was stopped by the landing during its sign-off run, so it has no
+sign-off verdict and no own checks. The stages that ended are given below,
+from ``run_times.txt``.
 
 ==================  ========  ===================================================
 Stage               Time (s)  Result
@@ -37,7 +37,11 @@ eco, first pass        7,932  DRT-1231 on its first attempt (1,269 s), routed
                               again from the database before the route with
                               net21893 destroyed; 823 new or resized cells,
                               +1.418 ns setup at ss, +0.064 ns hold at ff
-eco, second pass              stopped by the landing
+eco, second pass       2,693  no delay cell changed, 132 new or resized cells,
+                              +1.421 ns setup at ss, +0.076 ns hold at ff,
+                              no antenna violation
+finish, gds, views       ~90  GDS and LEF written
+signoff run                   stopped by the landing
 ==================  ========  ===================================================
 
 2. Clock trees
@@ -49,30 +53,32 @@ run on its route database and on the first ECO pass, each with its own
 extraction. The table gives ss_100C_1v60. Every domain passes at the fast
 corner.
 
-==========  =======================  =======================
-Clock       route-9: arrivals (ns),  first ECO pass:
+==========  =======================  =======================  =======================
+Clock       route-9: arrivals (ns),  first ECO pass:          second ECO pass (final)
             late spread, skew with   arrivals, spread, skew
             derates                  with derates
-==========  =======================  =======================
-core_clk    2.545 to 3.246, 0.701,   2.733 to 3.182, 0.449,
-            **0.943**                **0.696**
-media_clk   2.199 to 2.793, 0.594,   2.314 to 2.784, 0.470,
-            **0.803**                **0.676**
-host_clk    1.685 to 2.191, 0.506,   1.901 to 2.193, 0.292,
-            **0.602**                0.409
-apb_clk     0.991 to 1.035, 0.045,   0.990 to 1.035, 0.044,
-            0.076                    0.076
-==========  =======================  =======================
+==========  =======================  =======================  =======================
+core_clk    2.545 to 3.246, 0.701,   2.733 to 3.182, 0.449,   2.723 to 3.178, 0.455,
+            **0.943**                **0.696**                **0.694**
+media_clk   2.199 to 2.793, 0.594,   2.314 to 2.784, 0.470,   2.314 to 2.784, 0.470,
+            **0.803**                **0.676**                **0.676**
+host_clk    1.685 to 2.191, 0.506,   1.901 to 2.193, 0.292,   1.901 to 2.193, 0.292,
+            **0.602**                0.409                    0.409
+apb_clk     0.991 to 1.035, 0.045,   0.990 to 1.035, 0.044,   0.990 to 1.035, 0.044,
+            0.076                    0.076                    0.076
+==========  =======================  =======================  =======================
 
 The delay step of the first pass set 61 core_clk, 40 media_clk and 1
 host_clk delay cells and predicted core_clk 2.704 to 3.246 ns, media_clk
-2.321 to 2.793 ns. Insertion meets its caps in every domain. The window of
+2.321 to 2.793 ns. The second pass found every leaf inside the window and
+changed no delay cell. Insertion meets its caps in every domain. The window of
 0.48 ns on the late arrivals cannot meet the skew cap with the derates
 (run record "eco-9, delay cells for the skew with OCV", section 2), as the
 first pass shows on core_clk and media_clk.
 
 The layer check finds 47 branch nets with 248 um of met1 and met2 beyond
-their pins on route-9, and 56 nets with 1,687 um after the first ECO pass.
+their pins on route-9, 56 nets with 1,687 um after the first ECO pass and
+56 nets with 1,731 um after the second.
 The nets of the rise were not traced. On eco-8 the same rise came from
 the ECO's incremental global route, which destroys and reroutes the wire
 of unchanged tap nets above resized leaves (run record "clock-hold,
@@ -81,8 +87,8 @@ branch nets held in routing", section 1).
 3. Not run
 ==========
 
-The second ECO pass, finish, GDS, views, the sign-off run and the own
-checks did not run. Electrical, rebuilt, record and the RTL's bench,
+The sign-off run and the own checks other than the clock report did not
+finish. Electrical, rebuilt, record and the RTL's bench,
 coverage and mutants on this commit are therefore not measured in a whole
 run. The bench figures of the new RTL come from ``make bench`` (run record
 "bench runs at LINES 1 and 3", section 10).
