@@ -968,7 +968,7 @@ inverters and share only the port, so nothing is removed there. An early
 leaf must therefore bring its sinks to a late arrival no sooner than
 (T - S) x 1.05 / 0.95, where T is the clock's latest sink and S the skew
 budget of 0.54 ns (the cap less 0.06 ns for the wire of the leaf nets that
-are routed again). At T = 3.364 ns this is a window of 0.244 ns on the late
+are routed again). At T = 3.364 ns this is a window of 0.243 ns on the late
 arrivals. The window of 0.48 ns that an earlier form of the step used was
 set on the late spread alone, and on eco-8 it left core_clk at 0.742 ns with
 the derates.
@@ -991,22 +991,24 @@ guard of the target, or its slew is over the limit. The cell in front is
 chosen first, and taken out if no choice keeps the sinks short of the
 target. The delay cell is then chosen within the guard, else within the
 target, and else its fastest choice is kept, since a placed cell is
-measured on its own wire. The step runs before each pass's repairs, so setup and hold in both
-modes are repaired against the delayed leaves.
+measured on its own wire. The step runs before each pass's repairs, so
+setup and hold in both modes are repaired against the delayed leaves.
 
 Run eco-8 made both passes on route-8 with the earlier window. It gives
 core_clk 2.90 to 3.36 ns at ss (late spread 0.47 ns, 0.742 ns with the
-derates), media_clk 2.30 to 2.77 ns and host_clk 1.90 to 2.33 ns. Run eco-9
+derates), media_clk 2.30 to 2.77 ns and host_clk 1.90 to 2.33 ns. The
+whole run signoff-9, with the earlier window on the new RTL, ends at
+core_clk 0.694 ns and media_clk 0.676 ns with the derates. Run eco-9
 made one more pass on eco-8's database with the step above. It set 407
 core_clk delay cells, 92 of them with a cell in front, and predicted core_clk
 3.120 to 3.364 ns. Routed and extracted, core_clk reads 3.118 to 3.457 ns,
-0.634 ns with the derates, because a leaf with two cells
+0.634 ns with the derates (media_clk 0.455 ns, host_clk 0.461 ns), because
+a leaf with two cells
 (core_clk_gate_16_leaf_2) came out 0.13 ns later than its trial (3.457
 against 3.323 ns) and passed the target. Predicted on eco-9 as a second
 pass, the step takes out 35 cells in front and gives core_clk 3.101 to
 3.366 ns (0.560 ns with the derates) and media_clk 2.480 to 2.773 ns
-(0.529 ns). media_clk reads 0.455 ns and host_clk 0.461 ns with the derates.
-The ECO's detailed route moved two core_clk branch nets partly onto met1 and
+(0.529 ns). The ECO's detailed route moved two core_clk branch nets partly onto met1 and
 met2 (section 10.1), and the nets into the new cells add short wire there,
 which the layer check of ``make clock-report`` lists.
 

@@ -9,6 +9,9 @@ Run record: eco-9, delay cells for the skew with OCV
 1. Run
 ======
 
+The step was made on branch clock-ocv and merged into the flow after the
+runs below, before any whole run carried it.
+
 eco-9 is one more ECO pass (``flow/eco.tcl`` as the second pass, input
 ``eco_first``) on a copy of eco-8's final database and its slow and fast
 extraction, with the delay step of commit de1dd60 on branch clock-ocv. It
