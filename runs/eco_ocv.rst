@@ -33,7 +33,7 @@ of the latest sink on the late arrivals only, which allows up to
 
 The step now derives its window from a skew budget of 0.54 ns and the
 SDC's early to late ratio of 0.95 / 1.05, as the specification, section
-10.2, gives it. At core_clk's target of 3.364 ns the window is 0.244 ns. A
+10.2, gives it. At core_clk's target of 3.364 ns the window is 0.244 ns (0.243 ns with the exact ratio). A
 heavy leaf that no single cell of the list brings into the window within
 the 0.18 ns slew limit gets a second cell in front of its delay cell.
 
