@@ -48,7 +48,14 @@ b2e3359 (the cts-5 flow without delay cells), ended SIGNOFF FAIL: 27 checks pass
 among them), electrical is open (147 slew and 8 capacitance pins at ss),
 rebuilt fails on the committed views, which are signoff-7's, and record
 fails on setup slack (+1.322 ns against +1.568 ns recorded). Its own checks
-were stopped by the landing (`runs/signoff_8.rst`).
+were stopped by the landing (`runs/signoff_8.rst`). The whole run
+signoff-9, a clean `make signoff` of commit 0cbe6f8 (the new RTL, delay
+cells at the earlier window), routed clean and ended its ECO at +1.421 ns
+setup at ss and +0.076 ns hold at ff, with every insertion within its cap.
+Its skew with the OCV derates misses on core_clk (0.694 ns) and media_clk
+(0.676 ns), and it was stopped by the landing in its sign-off run
+(`runs/signoff_9.rst`). The ECO's delay step has since been changed to
+derive its window from the skew with the derates.
 
 The table gives each target against its measured figure and the run that
 made it.
