@@ -309,8 +309,9 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of the release run signoff-7 (commit 490d028), built with the views code of
-the commit that holds them.
+of the whole run signoff-9 (commit 0cbe6f8), whose sign-off run did not
+finish. The ECO's delay step changed after that run, so the next whole run
+will build them again. The views of release 3 are those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
   pins on met2 and met3 and supply pins on the met5 strap ends.

@@ -207,8 +207,9 @@ either fails.
 - The loop bound has no margin (every PROGRAM at cycle 5), and the release
   of apb_rst_n takes 17 APB cycles to the first access, which no limit
   binds.
-- The committed hand-off views are those of the release run's database.
-  A flow change after the release (the clock trees of cts-5) changes the
-  database, so the views are to be built again by the next whole run.
+- The committed hand-off views are those of signoff-9's database (commit
+  0cbe6f8), whose sign-off run did not finish. The ECO's delay step changed
+  after it, so the next whole run builds them again, and the rebuilt check
+  will fail until a whole run's views are committed.
 - The duplicates tool shows repeated port lists between the benches. The
   bench build of the check scripts is now shared (`scripts/bench_build.py`).
