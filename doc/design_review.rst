@@ -388,10 +388,9 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
      - A placed cell is chosen again within the target if the guard cannot
        hold, else its fastest choice is kept, and a cell in front that no
        choice keeps short of the target is taken out (branch clock-ocv,
-       795be8e). Predicted on eco-9: core_clk 3.101 to 3.366 ns, 0.560 ns.
-       Not yet routed or in a whole run.
-     - eco-10 (running at the time of writing), prediction in
-       ``runs/eco_ocv.rst``
+       795be8e). Routed on eco-9 (eco-10): core_clk 3.103 to 3.365 ns,
+       0.555 ns. Not yet in a whole run.
+     - eco-10 (``runs/eco_ocv.rst``)
    * - E7
      - The cell in front adds at least 0.203 ns, wider than the 0.164 ns
        band between the window's start and the guard, so a leaf short of

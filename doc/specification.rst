@@ -1008,7 +1008,9 @@ a leaf with two cells
 against 3.323 ns) and passed the target. Predicted on eco-9 as a second
 pass, the step takes out 35 cells in front and gives core_clk 3.101 to
 3.366 ns (0.560 ns with the derates) and media_clk 2.480 to 2.773 ns
-(0.529 ns). The ECO's detailed route moved two core_clk branch nets partly onto met1 and
+(0.529 ns). Routed and extracted (run eco-10), that pass gives core_clk
+3.103 to 3.365 ns (0.555 ns with the derates), media_clk 0.434 ns and
+host_clk 0.461 ns, which meets the caps. The ECO's detailed route moved two core_clk branch nets partly onto met1 and
 met2 (section 10.1), and the nets into the new cells add short wire there,
 which the layer check of ``make clock-report`` lists.
 

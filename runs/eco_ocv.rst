@@ -121,10 +121,31 @@ With 795be8e the second pass on eco-9 takes out 35 cells in front of
 core_clk delay cells and 6 of media_clk, and predicts media_clk 2.480 to
 2.773 ns (0.529 ns with derates).
 
-5. Open
+5. Routed second pass, eco-10
+=============================
+
+eco-10 is the second pass of the step of commit 795be8e on eco-9's
+database and extraction, run as eco-9 was with 2 threads in 7,101 s. The
+step took out 35 core_clk and 6 media_clk cells in front and changed 181
+core_clk delay cells. The clock report on its extraction gives::
+
+    clock      corner  sinks   earliest  insertion   spread     skew     limits  result
+    core_clk   slow    7805      3.103      3.365    0.262    0.555 0.60/3.50  PASS
+    host_clk   slow    1157      1.986      2.331    0.344    0.461 0.60/3.50  PASS
+    media_clk  slow    2355      2.479      2.773    0.294    0.434 0.60/3.00  PASS
+
+Every domain meets both caps at both corners, with the skew judged with the
+derates. The pass ends at +0.831 ns functional setup at ss and +0.056 ns
+hold at ff, with no routing or antenna violation. The layer check still
+fails with 57 branch nets and 728 um of met1 and met2 beyond their pins.
+The clock pin slew at tt, the sign-off command and the other own checks
+were not run on eco-10.
+
+6. Open
 =======
 
-No whole run has carried the step. Not run on eco-9: the sign-off command,
+No whole run has carried the step, and eco-9 and eco-10 are third and
+fourth passes on route-8, not the two passes of a run. Not run on eco-9: the sign-off command,
 finish, GDS and views, the other own checks. The extra cells cost setup at
 ss (0.41 ns) and add clock power that was not measured. Each pass runs the
 step once, so a trial error like the one above survives the last pass.

@@ -66,7 +66,7 @@ made it.
 | host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff (worst func slack of all clocks +1.568 ns at ss) | signoff-7 |
 | hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-7 |
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-7 |
-| skew per domain, with the OCV derates | <= 0.6 ns | signoff-9 (new RTL, window of 0.48 ns): core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns at ss (late spread 0.46, 0.47, 0.29, 0.04); current step, one pass on eco-8 (eco-9): core_clk 0.634 (**miss**), media_clk 0.455, host_clk 0.461; late spread only on signoff-7: core_clk 0.84 (**miss**) | clock-report on signoff-9's ECO database and on eco-9 (`runs/signoff_9.rst`, `runs/eco_ocv.rst`); signoff-7 |
+| skew per domain, with the OCV derates | <= 0.6 ns | signoff-9 (new RTL, window of 0.48 ns): core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns at ss (late spread 0.46, 0.47, 0.29, 0.04); current step, two passes on eco-8 (eco-9, eco-10): core_clk 0.555, media_clk 0.434, host_clk 0.461 (not yet a whole run); late spread only on signoff-7: core_clk 0.84 (**miss**) | clock-report on signoff-9's ECO database and on eco-10 (`runs/signoff_9.rst`, `runs/eco_ocv.rst`); signoff-7 |
 | insertion | <= 3.5 ns, media_clk <= 3.0 ns | signoff-9: core_clk 3.18, media_clk 2.78, host_clk 2.19, apb_clk 1.04 ns at ss; signoff-7: core_clk 3.89 (**miss**), media_clk 3.31 (**miss**) | clock-report on signoff-9's ECO database; signoff-7 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-7 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
@@ -174,8 +174,10 @@ either fails.
   signoff-9 ends with it at 0.694 ns on core_clk and 0.676 ns on media_clk
   (`runs/signoff_9.rst`). The flow now derives the window from the skew
   with the derates and puts a second cell in front of heavy leaves: one
-  pass on eco-8 (eco-9) gives 0.634 ns, and the reviewed second-pass rules
-  predict 0.560 ns on eco-9. No whole run has carried this step yet
+  pass on eco-8 (eco-9) gives 0.634 ns, and a second routed pass with the
+  reviewed rules (eco-10) gives core_clk 3.10 to 3.37 ns, 0.555 ns with the
+  derates, media_clk 0.434 ns and host_clk 0.461 ns, so both caps are met
+  in every domain. No whole run has carried this step yet
   (`runs/eco_ocv.rst`, design review E6 to E11).
 - Clock branch nets: 43 keep 700 um of met1 and met2 beyond their pins on
   eco-8, which the layer check fails. The detailed router moves short
