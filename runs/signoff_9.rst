@@ -84,11 +84,32 @@ the ECO's incremental global route, which destroys and reroutes the wire
 of unchanged tap nets above resized leaves (run record "clock-hold,
 branch nets held in routing", section 1).
 
-3. Not run
+3. Sign-off checks run beside it
+================================
+
+While the whole run's sign-off run went on, the command was also run on the
+same checkout and build with ``--only electrical,slack,corners,clocks,
+rebuilt,record`` and its own ``--out``. It gives::
+
+    FAIL  rebuilt      1 of 9 items passed, 3 s
+    OPEN  electrical   9 of 19 items passed, 1042 s
+    PASS  slack        48 of 48 items passed, 1049 s
+    PASS  corners      12 of 12 items passed, 1049 s
+      fail slew/func/ss_100C_1v60: 110 pins over; worst place19515/A 1.484 ns (at most 0.75), lb1.u_macro/din0[28] 1.243 ns (at most 0.75)
+      fail capacitance/func/ss_100C_1v60: 2 pins over; worst ptr1.u_macro/dout0[13] 32.29 fF (at most 27.56), ps.u_macro/dout1[4] 31.66 fF (at most 27.56)
+      fail slew/func/tt_025C_1v80: 3 pins over; worst place19515/A 1.013 ns (at most 0.75)
+
+Slew and load improve on signoff-8 (147 slew pins, worst 4.242 ns, and 8
+capacitance pins) with no change of the repair, and the cause of the
+difference was not studied. Rebuilt fails because the checkout's views are
+signoff-7's. The clocks and record checks had not reported when the run
+was stopped.
+
+4. Not run
 ==========
 
-The sign-off run and the own checks other than the clock report did not
-finish. Electrical, rebuilt, record and the RTL's bench,
+The whole sign-off run (DRC and LVS among its checks) and the own checks
+other than the clock report did not finish. Electrical, rebuilt, record and the RTL's bench,
 coverage and mutants on this commit are therefore not measured in a whole
 run. The bench figures of the new RTL come from ``make bench`` (run record
 "bench runs at LINES 1 and 3", section 10).

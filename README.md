@@ -53,7 +53,9 @@ signoff-9, a clean `make signoff` of commit 0cbe6f8 (the new RTL, delay
 cells at the earlier window), routed clean and ended its ECO at +1.421 ns
 setup at ss and +0.076 ns hold at ff, with every insertion within its cap.
 Its skew with the OCV derates misses on core_clk (0.694 ns) and media_clk
-(0.676 ns), and it was stopped by the landing in its sign-off run
+(0.676 ns). The sign-off command, run beside it on its database, passes
+slack and corners and lists 110 slew and 2 capacitance pins at ss. The run
+was stopped by the landing in its sign-off run
 (`runs/signoff_9.rst`). The ECO's delay step has since been changed to
 derive its window from the skew with the derates.
 
@@ -75,7 +77,7 @@ made it.
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | specification 9.1 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-7 |
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-7 |
-| slew, capacitance | Liberty's and the SDC's limits | 190 slew and 6 capacitance pins over at ss (**miss**); clock pin slew 132 ps at tt, met | signoff-7 |
+| slew, capacitance | Liberty's and the SDC's limits | 110 slew and 2 capacitance pins over at ss (**miss**), worst 1.484 ns; clock pin slew 132 ps at tt on signoff-7, met | signoff-9 electrical check; signoff-7 |
 | antennas | no violation | none | signoff-7 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail | 0.39% worst rail (6.94 mV), fed at the met5 strap ends; the block's share is 1% | signoff-7, ir-figures |
 | lines per media iteration | >= 1.9 | 1.995 on the RTL of 1ddffd3; 2.649 since the READ release change (`make bench`, not yet a whole run) | signoff-7 (bench); runs/lines_range.rst |
