@@ -126,7 +126,9 @@ that the next whole run will build.
   (clock-report, check-routed, reset-x, loop-bound, resume, scan-shift,
   ir-figures) of the make target. The run was stopped by the landing
   after about 5 h 40 min. The clock report above was run beside it on the
-  ECO's database.
+  ECO's database. ``scripts/ir_figures.py --limit 1``, the script of the
+  ir-figures target, was later run on this run's ``report.json`` and gave
+  ``IR FIGURES PASS: worst rail 0.38%, limit 1.0%``.
 - ``runs/signoff.csv`` was not renewed. The record fails because the
   setup slack of this flow (+1.322 ns) is lower than signoff-7's by more
   than the 0.24 ns tolerance, and the excepted endpoints differ by six.
