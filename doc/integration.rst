@@ -18,9 +18,16 @@ and APB pin on the north edge. It has four asynchronous clocks (core_clk
 for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
-The block is not signed off. The figures below come from the release run
-signoff-7 (a clean-checkout ``make signoff`` of commit 490d028) where they
-name it, and otherwise from the earlier runs that they name.
+The block is not signed off. Each figure below is the newest measurement
+of it and names the run that made it. The latest whole run, signoff-9, is a
+clean-checkout ``make signoff`` of commit 0cbe6f8, with the RTL of commit
+6ccf872. It was stopped in the DRC check of its sign-off run after 25 checks
+had passed, LVS among them, and its figures come from the tool logs of those
+checks, from the sign-off command run beside it on the same files, and from
+the own checks run on its final database afterwards. The flow changed after
+signoff-9. The ECO's delay step now derives its window from the skew with
+the OCV derates, and it has only run as further ECO passes on the RTL of
+1ddffd3. The newest of these, eco-10, gives the clock figures of section 3.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -47,8 +54,9 @@ LEF                          CLASS BLOCK, SIZE 2946 BY 2104
 
 Pins sit just inside the die edge, 1.2 um long, on met3 on the west and
 east-facing edges and on met2 on the north and south-facing edges. The
-positions below are pin centres read from the final DEF of signoff-7. Every bus
-runs bit 0 first, from south to north or from west to east.
+positions below are pin centres read from the final DEF of signoff-9, equal
+to those of signoff-7 and signoff-8. Every bus runs bit 0 first, from south
+to north or from west to east.
 
 =================================  ===================  =====  ======================
 Pins                               Edge                 Layer  Position (um)
@@ -76,10 +84,11 @@ media_wr_ready, media_wr_valid     notch, y = 842       met2   x 2,895.0, 2,902.
 ------------------------
 
 Signals inside the block route on met1 to met4 only, and met5 carries only the
-block's horizontal supply straps across the whole L (check-routed and the
-sign-off routing check on eco-3). The abstract obstructs li1 to met5 over the
-whole L, so no chip wire crosses the block. The notch is free of shapes and
-holds the PHY, which faces the media pins on both notch edges.
+block's horizontal supply straps across the whole L. check-routed on the final
+database and the sign-off routing check both pass on signoff-9. The abstract
+obstructs li1 to met5 over the whole L, so no chip wire crosses the block.
+The notch is free of shapes and holds the PHY, which faces the media pins on
+both notch edges.
 
 The keep-outs inside need nothing from the controller. They are a 10 um halo
 of standard cells around every SRAM, a 2 um halo of the SRAM grid, and soft
@@ -91,36 +100,55 @@ blockages in the 80 um channels between lb0 and lb1 and between ptr0 and ptr1.
 Each clock enters at one north pin and drives its own tree, built by the
 block's flow. The specification caps the insertion at 3.5 ns (3.0 ns for
 media_clk) and the skew at 0.6 ns (PVCE specification, section 6.1). The
-table gives the earliest and latest arrival at a register or SRAM clock pin,
-with the skew, from the clock report on the ECO database of the release run
-signoff-7. Figures in bold miss the caps.
+skew is judged with the OCV derates, as the late arrival of one sink less
+the early arrival of another, less the derate difference on their common
+path.
 
-=========  =====  ======================  ======================
-Clock      Sinks  ss_100C_1v60 (ns),      ff_n40C_1v95 (ns),
-                  earliest to latest      earliest to latest
-                  (skew)                  (skew)
-=========  =====  ======================  ======================
-core_clk   7,805  3.05 to **3.89**        1.09 to 1.42 (0.33)
-                  (**0.84**)
-host_clk   1,157  2.25 to 2.66 (0.41)     0.83 to 0.96 (0.13)
-media_clk  2,355  2.79 to **3.31**        1.00 to 1.18 (0.18)
-                  (0.52)
-apb_clk       91  0.95 to 1.00 (0.06)     0.36 to 0.39 (0.03)
-=========  =====  ======================  ======================
+The current flow builds the trees with inverting top levels and a balance of
+early branches, and its ECO puts delay cells after early leaves within a
+window derived from the skew with the derates (PVCE specification, sections
+10.1 and 10.2). The newest figures of that flow come from eco-10, the clock
+report on a second pass of the step on the RTL of 1ddffd3. eco-10 is an ECO
+pass on the routed database of an earlier run, not a whole run. The table
+gives the earliest and latest arrival at a register or SRAM clock pin, and
+the skew with the derates.
 
-The flow after the release builds the trees with inverting top levels and a
-balance of early branches, and its ECO puts delay cells after early leaves
-(PVCE specification, sections 10.1 and 10.2). On run eco-8, not yet signed
-off, it gives core_clk 2.90 to 3.36 ns, media_clk 2.30 to 2.77 ns and
-host_clk 1.90 to 2.33 ns at ss, and the figures above will change with it.
-The skew in the table is the spread of the late arrivals. Judged with the
-OCV derates (the late arrival of one sink less the early arrival of
-another, less the difference on their common path), eco-8 reads 0.742 ns
-on core_clk, 0.595 ns on media_clk and 0.535 ns on host_clk.
+=========  =====  ======================  =====  ======================  =====
+Clock      Sinks  ss_100C_1v60,           Skew   ff_n40C_1v95,           Skew
+                  earliest to latest      (ns)   earliest to latest      (ns)
+                  (ns)                           (ns)
+=========  =====  ======================  =====  ======================  =====
+core_clk   7,805  3.103 to 3.365          0.555  1.145 to 1.284          0.248
+host_clk   1,157  1.986 to 2.331          0.461  0.738 to 0.851          0.154
+media_clk  2,355  2.479 to 2.773          0.434  0.905 to 1.033          0.177
+apb_clk       91  0.952 to 1.009          0.086  0.366 to 0.394          0.039
+=========  =====  ======================  =====  ======================  =====
+
+The newest whole run, signoff-9, has the current RTL and the earlier form of
+the step, which delayed early leaves to within 0.48 ns of the latest sink on
+the late arrivals only. The clock report on its final ECO database gives the
+figures below. Figures in bold miss the caps.
+
+=========  =====  ======================  =========  ======================  =====
+Clock      Sinks  ss_100C_1v60,           Skew       ff_n40C_1v95,           Skew
+                  earliest to latest      (ns)       earliest to latest      (ns)
+                  (ns)                               (ns)
+=========  =====  ======================  =========  ======================  =====
+core_clk   7,808  2.723 to 3.178          **0.694**  1.035 to 1.199          0.256
+host_clk   1,157  1.901 to 2.193          0.409      0.713 to 0.821          0.151
+media_clk  2,355  2.314 to 2.784          **0.676**  0.876 to 1.027          0.234
+apb_clk       91  0.990 to 1.035          0.076      0.382 to 0.405          0.035
+=========  =====  ======================  =========  ======================  =====
+
+Every insertion meets its cap in both runs. The next whole run will carry the
+current step on the current RTL, and the figures of both tables will change
+with it.
 
 The clock report covers the slow and fast corners only, so the insertion and
-skew at tt_025C_1v80 were not measured. The chip tree takes each clock pin as
-one sink with the insertion above. Host and APB ports are timed from the mean
+skew at tt_025C_1v80 were not measured. At tt, signoff-9 gives only the mean
+arrival at the port registers (section 4) and a worst clock pin slew of
+124.75 ps against the 150 ps limit. The chip tree takes each clock pin as one
+sink with the insertion above. Host and APB ports are timed from the mean
 arrival at their port registers, so the fabric registers that face them must
 be balanced to the block's clock pin plus that mean. The PHY times the media
 ports from media_clk at the pin, so the insertion of media_clk is spent
@@ -158,6 +186,28 @@ analysis in both modes, 0 in func and 1 in shift. Clock ports are driven by
 clkbuf_8, resets and the host, APB and scan inputs by buf_2, and media inputs
 by buf_4. Media outputs drive 10 fF and every other output 20 fF.
 
+The mean arrival is taken over the port registers of each clock. The sign-off
+clocks check of signoff-9 measured it as below, together with the register
+furthest from the mean at the slow corner and the check's bar for it. The
+chip's registers that face host, APB and scan ports (and media ports in
+shift) are balanced against these means.
+
+=========  ==============  ========  ========  ========  ====================
+Clock      Port registers  ss (ns)   tt (ns)   ff (ns)   Furthest from the
+                                                         mean at ss (ns)
+=========  ==============  ========  ========  ========  ====================
+core_clk   10              2.813     1.599     1.069     0.135 (at most 0.5)
+host_clk   1,137           1.993     1.108     0.739     0.181 (at most 0.5)
+media_clk  254             2.461     1.382     0.920     0.152 (at most 0.6)
+apb_clk    78              0.969     0.556     0.377     0.026 (at most 1.2)
+=========  ==============  ========  ========  ========  ====================
+
+Every port meets its budget in both modes at every corner in signoff-9. The
+worst output setup slack is +1.984 ns (scan_out[0] in func at ss) and the
+worst output hold slack +0.209 ns (media_wr_mask[7] in shift at ff). The
+means were measured with the earlier delay step, and eco-10 did not run the
+sign-off command, so the means of the current flow are not measured.
+
 5. Resets
 =========
 
@@ -189,31 +239,47 @@ The PHY must keep the port rules of the PVCE interface and register map,
 section 4.3. While media_rst_n is asserted, the PHY abandons every accepted
 command and burst, and after the release it returns no beat of a command
 accepted before the reset. The PHY must therefore see the same media_rst_n
-as the block. The bench run minreset asserts each reset at its minimum
-length, alone and together, from random starts (PVCE specification, section
-13.3), and passed in the bench check of signoff-5.
+as the block.
+
+The bench run minreset asserts each reset at its minimum length, alone and
+together, from random starts (PVCE specification, section 13.3). It passed
+in the bench and gate-level checks of signoff-9's sign-off run, on the
+current RTL and on its synthesized and final netlists. Recovery and removal
+are met on every reset tree in both modes at every corner in signoff-9,
+with the least removal slack +0.100 ns at ff_n40C_1v95 (the release register
+of core region 1 to cfg_bank[9]). The four-state check that no control
+output is unknown after reset (reset-x, 0 of 4,621 samples) last ran in
+signoff-7, on the RTL of 1ddffd3, and has not run on the current RTL.
 
 6. Scan
 =======
 
 The eight chains are each within one clock domain, so no lockup latch is
-needed. The lengths below come from ``make scan-shift`` on the final netlist
-of eco-3 (run with signoff-5), equal to those of signoff-4. The chains hold
-11,380 scan flops, and the four core region release registers are the only
-storage off the chains.
+needed. The lengths below come from the scan-shift check on the final
+netlist of signoff-9, run after the whole run on its files, and the pin
+positions from its final DEF. The chains hold 11,383 scan flops (core_clk
+7,780, host_clk 1,157, media_clk 2,355, apb_clk 91), and the four core region
+release registers are the only storage off the chains. The check traced every
+chain and flushed a pattern through each, and check-routed found the same
+lengths on the final database.
 
 =====  =========  ======  ======================
 Chain  Clock      Flops   scan_in, scan_out x
+                          (um)
 =====  =========  ======  ======================
 0      core_clk   1,557   284.1, 285.9
 1      core_clk   1,553   860.9, 863.2
 2      core_clk   1,568   1,416.1, 1,418.0
 3      core_clk   1,551   1,981.9, 1,984.2
-4      core_clk   1,548   2,548.2, 2,550.0
+4      core_clk   1,551   2,548.2, 2,550.0
 5      host_clk   1,157   61.0, 62.8
 6      media_clk  2,355   1,901.0, 1,902.8
 7      apb_clk       91   1,838.9, 1,841.2
 =====  =========  ======  ======================
+
+Chains are stitched by placement, so their lengths change from run to run
+(signoff-7, on the RTL of 1ddffd3, had 1,559 and 1,562 flops on chains 1 and
+2 and 1,548 on chain 4).
 
 In shift, all four clock ports carry one 25 MHz (40 ns) test clock, scan_en
 and scan_mode are 1, and the four resets are held at 1. scan_en enables
@@ -237,8 +303,8 @@ rails (0.48 um), met4 vertical straps (1.60 um at a 27.14 um pitch) and met5
 horizontal straps (1.60 um at a 27.20 um pitch per net, VPWR and VGND
 alternating 13.6 um apart), and met5 is tied to the SRAMs' met4 supply pins.
 The supply enters only at the met5 strap ends on the die edge, where the chip
-grid must meet them at the same height. The pins are listed below (final DEF
-of eco-3).
+grid must meet them at the same height. The pins are listed below, from the
+final DEF of signoff-9, equal to those of signoff-8.
 
 =====  ===========================  =====  ==========================
 Net    Edge                         Pins   Strap centres, y (um)
@@ -255,18 +321,23 @@ of the notch edge and carry no pin.
 7.2 Power and static drop
 -------------------------
 
-Signoff-5 gives 98.8 mW on the bench's workload run (seed 1) in func at
-tt_025C_1v80. The macros take 62.3 mW, of which 36 mW is the specification's
-6 mW per SRAM and 26.3 mW what the typical SRAM Liberty gives. The clock
-network takes 17.5 mW and leakage 0.1 mW.
+The sign-off power check of signoff-9 passed on the bench's workload run
+(seed 1) in func at tt_025C_1v80, and its drop analysis took the block at
+97.7 mW. The six SRAMs take 62.3 mW of it, of which 36 mW is the
+specification's 6 mW per SRAM and 26.3 mW what the typical SRAM Liberty
+gives. signoff-9 wrote no ``report.json``, so the split of the rest was not
+reported. In signoff-8, on the RTL of 1ddffd3 and without clock delay cells,
+the block took 96.7 mW, of which the clock network took 15.4 mW and leakage
+0.1 mW. The delay cells of the current ECO step add clock power that no run
+has measured.
 
 The specification limits the static drop to 3% of the supply on each rail,
 from the chip supply to any cell or macro pin. The drops of the levels add,
 so the limit is shared between the block's grid and the controller grid that
-feeds the strap ends. The block takes 1%, about two and a half times its
-measured drop, so its share holds for a block current up to 2.5 times the
-estimate, and the controller keeps 2%. The shares and the drop of signoff-5,
-with ideal supplies at the strap ends, are given below.
+feeds the strap ends. The block takes 1%, about 2.6 times its measured drop,
+so its share holds for a block current up to 2.6 times the estimate, and it
+leaves 2% to the controller. The shares and the drop of signoff-9, with ideal
+supplies at the 122 VPWR and 123 VGND strap ends, are given below.
 
 ==================================  ===========  ===========
 Item                                VPWR         VGND
@@ -274,16 +345,17 @@ Item                                VPWR         VGND
 limit, chip supply to cell pin      3% (54 mV)   3% (54 mV)
 controller grid, to the strap ends  2% (36 mV)   2% (36 mV)
 block grid, from the strap ends     1% (18 mV)   1% (18 mV)
-measured in signoff-5               0.36%        0.39%
-                                    (6.54 mV)    (6.98 mV)
+measured in signoff-9               0.36%        0.38%
+                                    (6.46 mV)    (6.90 mV)
 ==================================  ===========  ===========
 
-The worst drop of both rails is at lb1, near (1,205, 310). The sign-off's ir
-check holds the block to the whole 3%, and ``make ir-figures`` reads it
-against 3% by default. The 1% share was checked by running
-``scripts/ir_figures.py --limit 1`` on the report of signoff-5, which passed
-at 0.39% and failed as expected with ``--limit 0.3``. Dynamic drop and
-current density were not analysed.
+signoff-8 measured the same drop, 6.46 and 6.90 mV. The worst drop of both
+rails is at lb1, near (1,205, 310). The sign-off's ir check
+holds the block to the whole 3%, the locked limit. The own check ``make
+ir-figures`` holds the sign-off figures to the block's 1% share. It passed in
+signoff-7 (0.39%), and its script passed on the report of signoff-8 (0.38%).
+It has not run on signoff-9, which has no report. Dynamic drop and current
+density were not analysed.
 
 8. Estimates
 ============
@@ -292,12 +364,19 @@ The following figures are estimates, for the reasons given.
 
 * Every path that touches an SRAM, at every corner. The SRAMs have
   typical-corner Liberty views only, taken with a 10% derate on their own
-  delays. This includes the setup miss of signoff-5 on the lb1 address pins
-  and the SRAM arcs inside the block's own Liberty views.
+  delays. This includes the worst setup path of signoff-9 at ss (+1.421 ns,
+  from lb0's dout1[3] to its read register) and the SRAM arcs inside the
+  block's own Liberty views.
 * Power and static drop. Each SRAM is taken at the specification's 6 mW on
   top of what its typical Liberty gives, and the activity comes from a
-  zero-delay run, so glitch power is left out. The block's 1% share of the
-  drop rests on the same estimate.
+  zero-delay run, so glitch power is left out. The sign-off power check says
+  so in its notes. The block's 1% share of the drop rests on the same
+  estimate.
+
+Some figures were not measured at all. The insertion and skew at
+tt_025C_1v80, the clock power of the current delay step, dynamic drop and
+current density have no run, and the clock figures of the current flow on
+the current RTL wait for its first whole run.
 
 9. Hand-off views
 =================
@@ -309,9 +388,9 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of the whole run signoff-9 (commit 0cbe6f8), whose sign-off run did not
-finish. The ECO's delay step changed after that run, so the next whole run
-will build them again. The views of release 3 are those of commit 490d028.
+of the whole run signoff-9 (commit 0cbe6f8), whose sign-off run was stopped
+in its DRC check. The ECO's delay step changed after that run, so the next
+whole run will build them again. The views of release 3 are those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
   pins on met2 and met3 and supply pins on the met5 strap ends.
@@ -358,20 +437,32 @@ Release  Content                          Commit        Proof                   
          closed at both corners                         ``make signoff``: slack and       490d028
                                                         corners pass in func and shift
                                                         at ss, tt and ff
-4        sign-off, release 1.0            not reached   signoff-7 ends SIGNOFF OPEN       none
-                                                        with electrical open, and the
-                                                        clock report fails
+4        sign-off, release 1.0            not reached   none. signoff-7 ended SIGNOFF     none
+                                                        OPEN, signoff-8 SIGNOFF FAIL,
+                                                        and signoff-9 was stopped in
+                                                        its sign-off run
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again on the frozen RTL in every whole run since.
+checks passed again in every whole run since, and in signoff-9 on the
+current RTL.
 
 Release 3 went with the LEF, the func SDC and the func Liberty at slow and
 fast of commit 490d028, which signoff-7 rebuilt equal. The shift-mode and
 typical-corner views of the same database were added by a later commit.
-Release 4 is not reached. ``signoff run --release`` cannot pass while
-electrical (190 slew and 6 capacitance pins at ss), clock_report (core_clk
-3.89 ns and skew 0.84 ns, media_clk 3.31 ns on signoff-7), lines_range and
-lines_stress stand in the pending list.
+Release 3 closes timing in both modes at every corner, but not the
+electrical limits or the clock caps, which stay listed.
+
+Release 4 is not reached. ``signoff run --release`` allows no open item, so
+it cannot pass while these misses stand in the pending list:
+
+* electrical. 110 slew and 2 capacitance pins are over their limits at ss in
+  signoff-9.
+* clock_report. In signoff-9 the skew with the derates misses on core_clk
+  (0.694 ns) and media_clk (0.676 ns), and 56 clock branch nets carry met1
+  and met2 wire beyond their pins. eco-10 meets both caps in every domain
+  but has 57 such nets.
+* lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
+  the bench's 100 us.
