@@ -1044,11 +1044,11 @@ within 3% on each rail (VPWR and VGND) with 6 mW per SRAM, an estimate. The
 drops of the levels add, so the limit is shared. The block's grid takes 1%
 (18 mV at 1.80 V) from its strap ends to its cells and macros, and the
 controller grid keeps 2% (36 mV) from the chip supply to the strap ends. The
-block's share is about two and a half times its drop in signoff-5 (0.39% on
-VGND, 0.36% on VPWR, fed with ideal supplies at the strap ends), so it holds
-for a block current up to 2.5 times the estimate. The sign-off's drop check
-holds the block to the whole 3%, so the 1% share is checked on its figure
-apart (PVCE integration notes, section 7.2).
+block's share is about 2.6 times its drop in signoff-9 (0.38% on VGND, 0.36%
+on VPWR, fed with ideal supplies at the strap ends), so it holds for a block
+current up to 2.6 times the estimate. The sign-off's drop check holds the
+block to the whole 3%, so the own check ir-figures holds the same figures to
+the 1% share (PVCE integration notes, section 7.2).
 
 11. Scan
 ========
@@ -1247,5 +1247,6 @@ resume             cycles of the restarted domain until traffic moves after a
                    clock restart or a media reset, at most 16
 scan-shift         a pattern flushed through every chain of the final netlist,
                    with each chain's length and contents checked at scan_out
-ir-figures         the static drop of each rail from the sign-off report
+ir-figures         the static drop of each rail from the sign-off report,
+                   against the block's 1% share (section 10.3)
 =================  ============================================================
