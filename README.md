@@ -10,81 +10,44 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of the release run signoff-7, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of signoff-9, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the release run signoff-7: the L-shaped core (2,946 x 2,104 um less the
-1,031 x 842 um southeast notch where the PHY sits), the line buffer macros at
-the bottom, the parity store in the middle and the pointer table along the
-top. The loop (red) and the media link (blue) sit around the inside corner.
+The picture shows the final database of signoff-9, the latest whole run: the
+L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch where
+the PHY sits), the line buffer macros at the bottom, the parity store in the
+middle and the pointer table along the top. The loop (red) and the media
+link (blue) sit around the inside corner. `scripts/layout_picture.py` draws
+it from a final database.
 
-## Status
-
-The design is **not signed off**. The RTL was frozen at commit 1ddffd3 and
-changed once since, at commit 6ccf872, in the loop's READ release, because
-the bench run at `LINES` = 3 missed its floor (`runs/lines_range.rst`). `make
-signoff` builds from a clean checkout to GDS and views, then runs the
-sign-off command and the project's own checks. Its last whole run, the
-release run signoff-7, was made from a clean checkout of commit 490d028 and
-took 5 h 30 min (`runs/signoff_7.rst`). It ended SIGNOFF OPEN, with 29
-checks passed and electrical open, and every own check but the clock report
-passed. Setup and hold
-are met in both modes at every corner (+1.566 ns setup at ss, +0.057 ns hold
-at ff after the ECO), and DRC, LVS, antennas, IR drop, the benches on RTL and
-netlists, coverage, mutants, equivalence and crossings pass. Slew and load
-stay open, and the clock report fails on core_clk (3.89 ns, skew 0.84 ns)
-and media_clk (3.31 ns).
-
-The flow has changed since the release. The clock trees now have inverting
-top levels and a balance of early branches on the global route of the trees
-(specification, section 10.1), and the ECO ends the balance on the routed
-tree with delay cells after early leaves (section 10.2). On the routed
-database of cts-5 (route-8: core_clk 2.60 to 3.38 ns at ss, skew 0.78 ns)
-the ECO run eco-8 gives core_clk 2.90 to 3.36 ns (late spread 0.47 ns)
-and media_clk 2.30 to 2.77 ns (`runs/eco_clock.rst`). The clock report now
-judges the skew with the OCV derates, and core_clk then reads 0.742 ns on
-eco-8 and fails. Its layer check fails too. No whole run of the
-current flow or RTL has been made. The whole run signoff-8, of commit
-b2e3359 (the cts-5 flow without delay cells), ended SIGNOFF FAIL: 27 checks passed (DRC and LVS
-among them), electrical is open (147 slew and 8 capacitance pins at ss),
-rebuilt fails on the committed views, which are signoff-7's, and record
-fails on setup slack (+1.322 ns against +1.568 ns recorded). Its own checks
-were stopped by the landing (`runs/signoff_8.rst`). The whole run
-signoff-9, a clean `make signoff` of commit 0cbe6f8 (the new RTL, delay
-cells at the earlier window), routed clean and ended its ECO at +1.421 ns
-setup at ss and +0.076 ns hold at ff, with every insertion within its cap.
-Its skew with the OCV derates misses on core_clk (0.694 ns) and media_clk
-(0.676 ns). The sign-off command, run beside it on its database, passes
-slack and corners and lists 110 slew and 2 capacitance pins at ss. The run
-was stopped by the landing in its sign-off run
-(`runs/signoff_9.rst`). The ECO's delay step has since been changed to
-derive its window from the skew with the derates.
-
-The table gives each target against its measured figure and the run that
-made it.
+The design is **not signed off**. The table gives each target against its
+newest measured figure and the run that made it. signoff-9 is the latest
+whole run and the only one so far on the current RTL. eco-10 carries the current
+ECO delay step on the RTL of 1ddffd3 and is not a whole run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.568 ns (typical-only SRAM model, an estimate on SRAM paths) | signoff-7 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff (worst func slack of all clocks +1.568 ns at ss) | signoff-7 |
-| hold at every corner, both modes | slack >= 0 | met at every corner in func and shift (worst +0.057 ns at ff) | signoff-7 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.43 ns of their mean arrival | signoff-7 |
-| skew per domain, with the OCV derates | <= 0.6 ns | signoff-9 (new RTL, window of 0.48 ns): core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns at ss (late spread 0.46, 0.47, 0.29, 0.04); current step, two passes on eco-8 (eco-9, eco-10): core_clk 0.555, media_clk 0.434, host_clk 0.461 (not yet a whole run); late spread only on signoff-7: core_clk 0.84 (**miss**) | clock-report on signoff-9's ECO database and on eco-10 (`runs/signoff_9.rst`, `runs/eco_ocv.rst`); signoff-7 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | signoff-9: core_clk 3.18, media_clk 2.78, host_clk 2.19, apb_clk 1.04 ns at ss; signoff-7: core_clk 3.89 (**miss**), media_clk 3.31 (**miss**) | clock-report on signoff-9's ECO database; signoff-7 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-7 |
-| pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound, runs/loop_bound.rst |
-| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume, runs/loop_bound.rst |
-| utilization over the L | 45% | 45.3% | check-routed on signoff-7 |
-| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | specification 9.1 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-7 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | check-routed, signoff-7 |
-| slew, capacitance | Liberty's and the SDC's limits | 110 slew and 2 capacitance pins over at ss (**miss**), worst 1.484 ns; clock pin slew 132 ps at tt on signoff-7, met | signoff-9 electrical check; signoff-7 |
-| antennas | no violation | none | signoff-7 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail | 0.39% worst rail (6.94 mV), fed at the met5 strap ends; the block's share is 1% | signoff-7, ir-figures |
-| lines per media iteration | >= 1.9 | 1.995 on the RTL of 1ddffd3; 2.649 since the READ release change (`make bench`, not yet a whole run) | signoff-7 (bench); runs/lines_range.rst |
-| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,548 core, 1,157 host, 2,355 media, 91 apb, flushed | scan-shift on final.v |
-| no control output unknown after reset | none | 0 of 4,621 samples | reset-x |
-| coverage | 90% lines and branches | 99.63% and 99.39% | signoff-7 |
-| cell count | about 36,000 | 51,654 synthesized for delay; 33,717 area-mapped (LINES = 2) | signoff-7; runs/lines_choice.rst |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.421 ns on an SRAM read path (typical-only SRAM model, an estimate); +0.831 ns at the ECO stage with the current delay step on the RTL of 1ddffd3 | signoff-9; eco-10 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-9 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner (worst +0.076 ns at ff) | signoff-9 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.18 ns of their mean arrival | signoff-9 |
+| skew per domain, with the OCV derates | <= 0.6 ns | current step: core_clk 0.555, media_clk 0.434, host_clk 0.461, apb_clk 0.086 ns at ss; current RTL with the earlier window: core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns | eco-10 (RTL of 1ddffd3); signoff-9 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.365, media_clk 2.773, host_clk 2.331, apb_clk 1.009 ns at ss; 3.178, 2.784, 2.193 and 1.035 ns on the current RTL | eco-10; signoff-9 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 56 nets with 1,731 um (**miss**); with the current step 57 nets with 728 um (**miss**) | clock report on signoff-9; eco-10 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner (least removal +0.100 ns at ff) | signoff-9 |
+| pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL (run record "bench runs at LINES 1 and 3", section 10.3) |
+| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL (same record) |
+| utilization over the L | 45% | 45.3% | check-routed on signoff-9 |
+| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-9; die area goal on signoff-8 |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-9 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, LVS passes; DRC passes on signoff-8 | signoff-9 (its DRC did not finish); signoff-8 |
+| slew, capacitance | Liberty's and the SDC's limits | 110 slew and 2 capacitance pins over at ss (**miss**), worst 1.484 ns; clock pin slew 124.75 ps at tt, met | signoff-9 |
+| antennas | no violation | none | signoff-9 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.38% worst rail (6.90 mV on VGND), fed at the met5 strap ends | signoff-9 (ir check's tool log) |
+| lines per media iteration | >= 1.9 | 2.649 | signoff-9 bench |
+| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-9's final netlist |
+| no control output unknown after reset | none | 0 of 4,621 samples, on the RTL of 1ddffd3 | reset-x on signoff-7 |
+| coverage | 90% lines and branches | 99.632% and 99.393% on the current RTL; the coverage check passes on signoff-9 | `make bench` (run record "bench runs at LINES 1 and 3", section 10.3); signoff-9 |
+| cell count | about 36,000 | 51,519 synthesized for delay; 33,717 area-mapped (LINES = 2) | synthesis of signoff-9; run record "cell count and LINES" |
 
 ## Releases
 
@@ -96,16 +59,109 @@ power and views of the block are given in the PVCE integration notes.
 |---|---|---|---|---|
 | 1 | RTL, reference model and a passing testbench | 1ddffd3 | `signoff run --only lock,design,bench`, nine runs pass, lines_per_iteration 1.995 (run record "bench and mutants", section 1) | none |
 | 2 | floorplan, clock and reset plan, func and shift constraints | 4e0fce6 | place-1, `signoff run --early` passes lock, exceptions, constrained, sdc and taps in both modes (run record "place-1", section 2) | none |
-| 3 | routed design, both modes closed at both corners | 490d028 | signoff-7, a clean-checkout `make signoff`: slack and corners pass in func and shift at ss, tt and ff (setup +1.568 ns, hold +0.057 ns), with slew and load open and the clock caps missed (`runs/signoff_7.rst`) | `views/` of 490d028 (LEF, func SDC, func Liberty at slow and fast), equal to the rebuilt ones; shift and typical views of the same database added later |
-| 4 | sign-off, release 1.0 | not reached | signoff-7 ends SIGNOFF OPEN, with electrical open, and the clock report fails; `signoff run --release` cannot pass while electrical, clock_report and lines_stress stand in the pending list | none |
+| 3 | routed design, both modes closed at both corners | 490d028 | signoff-7, a clean-checkout `make signoff`: slack and corners pass in func and shift at ss, tt and ff (setup +1.568 ns, hold +0.057 ns), with slew and load open and the clock caps missed | `views/` of 490d028 (LEF, func SDC, func Liberty at slow and fast), equal to the rebuilt ones; shift and typical views of the same database added later |
+| 4 | sign-off, release 1.0 | not reached | none; no clean-checkout `make signoff` has passed | none |
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again on the frozen RTL in every whole run since. Release 3
-closes timing in both modes at every corner, but not the electrical limits
-or the clock caps, which stay listed. Release 4 waits on the misses of the
-pending list and under "Open items" below.
+checks passed again in every whole run since, and in signoff-9 on the
+current RTL. Release 3 closes timing in both modes at every corner, but not
+the electrical limits or the clock caps, which stay listed.
+
+Release 4 needs a clean-checkout `make signoff` of the release commit that
+passes. The last three are given below.
+
+| Run | Commit | Verdict | Duration |
+|---|---|---|---|
+| signoff-7 | 490d028 | SIGNOFF OPEN, 29 checks passed, electrical open; every own check passed but the clock report | 5 h 30 min |
+| signoff-8 | b2e3359 | SIGNOFF FAIL, 27 passed, rebuilt and record failed, electrical open; own checks stopped by the landing | about 5 h 40 min, stopped |
+| signoff-9 | 0cbe6f8 | no verdict: 25 checks passed, rebuilt failed and electrical open before its DRC check was stopped by the landing; no own checks | about 5 h 30 min, stopped |
+
+`signoff run --release` allows no open item, so it cannot pass while three
+misses stand in `signoff/pending`: electrical (110 slew and 2 capacitance
+pins at ss on signoff-9), clock_report (the skew with the derates of
+core_clk and media_clk on signoff-9, and the clock branch nets off met3 and
+met4) and lines_stress (the stress run at LINES = 1).
+
+## Closed and open
+
+Closed, each on its newest run: setup and hold in both modes at every
+corner, the port budgets, recovery and removal, LVS, routing, antennas, IR
+drop, power, the benches on RTL and netlists, coverage, mutants,
+equivalence, crossings, the floorplan rules and the scan chains (signoff-9),
+DRC (signoff-8), the insertion caps in every domain (signoff-9 and eco-10),
+and the loop bound and resume time on the current RTL. The skew caps are met
+in every domain by the current delay step on eco-10, which is not yet a
+whole run.
+
+Open, with the three rows of `signoff/pending` first:
+
+- Slew and load: 110 slew and 2 capacitance pins over at ss on signoff-9,
+  against 147 and 8 on signoff-8 and 190 and 6 on signoff-7, with no change
+  of the repair between them. The ECO repairs on the extraction but places
+  its buffers on Steiner trees priced by the flow's wire RC, while the
+  router gives long nets 2.2 times their pins' half perimeter, so detoured
+  long nets are only sized. Pricing with the extraction's RC (eco-6) left
+  more misses behind new small buffers. Pricing each net at its routed
+  length with no drive-1 or drive-2 buffer (eco-7) left 101 slew pins
+  before its first antenna round, against 259, but its pass did not finish.
+  Repairing at global route on the router's own estimate takes the
+  global-route count from 806 to 95 slew pins, but costs setup margin that
+  is not understood, and its detailed route did not finish (branch
+  route-repair). None of these changes is in the flow (run records
+  "eco-6, slew and load repair of the ECO", "eco-7, slew and load repair on
+  routed length" and "slew and load repair on the global route").
+- Clock trees: signoff-9, with a delay window of 0.48 ns on the late
+  arrivals, ends at 0.694 ns on core_clk and 0.676 ns on media_clk with the
+  derates. The flow now derives the window from the skew with the derates
+  and puts a second cell in front of heavy leaves. One pass of it on eco-8
+  (eco-9) gives 0.634 ns on core_clk, and a second pass with the reviewed
+  rules (eco-10) gives core_clk 3.10 to 3.37 ns, 0.555 ns with the derates,
+  so both caps are met in every domain. The extra cells cost 0.41 ns of
+  setup at ss and clock power that was not measured. No
+  whole run has carried this step yet (run record "eco-9, delay cells for
+  the skew with OCV", design review E6 to E11).
+- Clock branch nets: 56 keep 1,731 um of met1 and met2 beyond their pins on
+  signoff-9 (47 nets and 248 um on route-9), and 57 on eco-10. The detailed
+  router moves short gate-to-leaf nets off their met3 and met4 guides, and
+  the ECO's incremental global route destroys the wire of unchanged tap
+  nets when a leaf below them is resized and routes them again on met1 and
+  met2 (run record "clock-hold, branch nets held in routing"). Holding the
+  branch nets through the incremental global route is on branch clock-hold
+  and has not finished a pass. Holding them through the detailed route
+  crashed the router on write-back.
+- The stress run at LINES = 1 misses its quiet point outside CI
+  (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
+  since the READ release change (1.329, 2.649 and 3.961).
+- The committed hand-off views are those of signoff-9's database. The
+  ECO's delay step changed after it, so the next whole run builds them
+  again, and its rebuilt check will fail until that run's views are
+  committed.
+- signoff-9's DRC did not finish, and reset-x has not run on the current
+  RTL. The last DRC pass is signoff-8's and the last reset-x pass
+  signoff-7's, both on the RTL of 1ddffd3.
+- The ECO recovers from DRT-1231 by routing again from the database written
+  before the stopped route (run record "eco-4, the ECO rerun on route-4");
+  the cause was not found. signoff-9 needed it on its first ECO pass
+  (1,269 s lost).
+- The loop bound has no margin (every PROGRAM at cycle 5), and the release
+  of apb_rst_n takes 17 APB cycles to the first access, which no limit
+  binds.
+- The duplicates tool shows repeated port lists between the benches. The
+  bench build of the check scripts is now shared (`scripts/bench_build.py`).
+
+## Source of the figures
+
+The figures above come from the runs below. Every run record is in `runs/`,
+and `runs/runs.csv` lists every run.
+
+| Run | Commit | RTL | Flow | Figures |
+|---|---|---|---|---|
+| signoff-9 | 0cbe6f8 | 6ccf872 | delay cells at a window of 0.48 ns on the late arrivals | timing, ports, electrical, power, IR drop, LVS, benches, scan chains, floorplan, layout picture (run record "signoff-9, whole run of 0cbe6f8") |
+| eco-10 | delay step of 795be8e, as in the flow now | 1ddffd3 | second pass of the current step on eco-9, after route-8 | clock insertion and skew of the current flow (run record "eco-9, delay cells for the skew with OCV", section 5) |
+| signoff-8 | b2e3359 | 1ddffd3 | trees of cts-5, no delay cells | DRC, die area goal (run record "signoff-8, whole run of b2e3359") |
+| signoff-7 | 490d028 | 1ddffd3 | trees cut by load | release 3, reset-x (run record "signoff-7, the release run") |
 
 ## Layout of the repository
 
@@ -155,65 +211,6 @@ either fails.
 | `make loop-bound` | core cycles from the last readback beat to the next PROGRAM, at most 6 |
 | `make resume` | cycles until traffic moves after a clock restart or media reset, at most 16 |
 | `make scan-shift` | a pattern flushed through every chain of the final netlist |
-| `make ir-figures` | the static drop of each rail from the sign-off report |
+| `make ir-figures` | the static drop of each rail from the sign-off report, against the block's 1% share |
 
 `make model` runs the Murphi models, outside CI.
-
-## Open items
-
-- Clock trees: the clock report now judges the skew with the OCV derates,
-  the late arrival of one sink less the early arrival of another, less the
-  derate difference on their common path (design review E1). On eco-8,
-  whose late spread is 0.47 ns, core_clk reads 0.742 ns that way and
-  fails, because its extreme sinks share only the port. Three earlier
-  approaches missed core_clk's caps: the flow's tree builder under a
-  hand-built trunk (route-3, up to 6.10 ns), the hand-built tree cut by load
-  (route-5 and the release run, up to 3.89 ns, skew 0.84 ns), and inverting
-  top levels with a balance of early branches, which met the insertion cap
-  but left 0.78 ns of late spread after detailed routing (route-8,
-  `runs/cts_4.rst`). The fourth, delay cells after early leaves in the ECO,
-  used a window of 0.48 ns on the late arrivals, and the whole run
-  signoff-9 ends with it at 0.694 ns on core_clk and 0.676 ns on media_clk
-  (`runs/signoff_9.rst`). The flow now derives the window from the skew
-  with the derates and puts a second cell in front of heavy leaves: one
-  pass on eco-8 (eco-9) gives 0.634 ns, and a second routed pass with the
-  reviewed rules (eco-10) gives core_clk 3.10 to 3.37 ns, 0.555 ns with the
-  derates, media_clk 0.434 ns and host_clk 0.461 ns, so both caps are met
-  in every domain. No whole run has carried this step yet
-  (`runs/eco_ocv.rst`, design review E6 to E11).
-- Clock branch nets: 43 keep 700 um of met1 and met2 beyond their pins on
-  eco-8, which the layer check fails. The detailed router moves short
-  gate-to-leaf nets off their met3 and met4 guides (route-8, 39 nets), and
-  the ECO's incremental global route destroys the wire of unchanged tap
-  nets when a leaf below them is resized, then routes them on met1 and met2
-  (`runs/clock_hold.rst`). Holding the branch nets through the incremental
-  global route is on branch clock-hold and has not finished a pass. Holding
-  them through the detailed route crashed the router on write-back.
-- Slew and load: the ECO repairs on the extraction but places its buffers on
-  Steiner trees priced by the flow's wire RC, while the router gives long
-  nets 2.2 times their pins' half perimeter, so detoured long nets are only
-  sized. Pricing with the extraction's RC (eco-6) left more misses behind
-  new small buffers. Pricing each net at its routed length with no drive-1
-  or drive-2 buffer (eco-7) buffered 182 of 183 long nets and every SRAM
-  output and left 101 slew pins before its first antenna round, against
-  259, but its pass did not finish and is not measured. Repairing slew
-  and load at global route on the router's own estimate, before the
-  antenna diodes, takes the global-route count from 806 to 95 slew pins,
-  but costs setup margin that is not understood, and its detailed route did
-  not finish (branch route-repair, `runs/route_repair.rst`). None of these
-  changes is in the flow (`runs/eco_electrical.rst`, `runs/eco_slew.rst`).
-- The ECO recovers from DRT-1231 by routing again from the database written
-  before the stopped route (`runs/eco_recovery.rst`); the cause was not
-  found. The release run needed it on its first pass (1,591 s lost).
-- The stress run at LINES = 1 misses its quiet point outside CI, and is
-  listed in `signoff/pending`. LINES = 1, 2 and 3 reach their floors in
-  the workload since the READ release change (1.329, 2.649 and 3.961).
-- The loop bound has no margin (every PROGRAM at cycle 5), and the release
-  of apb_rst_n takes 17 APB cycles to the first access, which no limit
-  binds.
-- The committed hand-off views are those of signoff-9's database (commit
-  0cbe6f8), whose sign-off run did not finish. The ECO's delay step changed
-  after it, so the next whole run builds them again, and the rebuilt check
-  will fail until a whole run's views are committed.
-- The duplicates tool shows repeated port lists between the benches. The
-  bench build of the check scripts is now shared (`scripts/bench_build.py`).
