@@ -349,10 +349,10 @@ measured in signoff-9               0.36%        0.38%
                                     (6.46 mV)    (6.90 mV)
 ==================================  ===========  ===========
 
-signoff-8 measured the same drop, 6.46 and 6.90 mV. The worst drop of both
-rails is at lb1, near (1,205, 310). The sign-off's ir check
-holds the block to the whole 3%, the locked limit. The own check ``make
-ir-figures`` holds the sign-off figures to the block's 1% share. It passed in
+signoff-8 measured the same drop, 6.46 and 6.90 mV, with the worst point of
+both rails at lb1, near (1,205, 310). The sign-off's ir check holds the block
+to the whole 3%, the locked limit. The own check ``make ir-figures`` holds
+the sign-off figures to the block's 1% share. It passed in
 signoff-7 (0.39%), and its script passed on the report of signoff-8 (0.38%).
 It has not run on signoff-9, which has no report. Dynamic drop and current
 density were not analysed.
