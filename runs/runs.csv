@@ -24,6 +24,6 @@ signoff-7,2026-12-24,1ddffd3,make signoff from a clean checkout of 490d028 (rele
 eco-8,2026-12-25,1ddffd3,"two-pass ECO of route-8 with clock delay cells (core_clk 2.90 to 3.36 ns at ss, late spread 0.47 ns, 0.742 ns with the derates; layer check 43 nets)",+1.239 (ECO stage),0.00,+0.054,0,0,,,runs/eco_clock.rst
 eco-7,2026-12-25,1ddffd3,first pass of the ECO with wire priced at routed length (release run's route; stopped in its first antenna round; 101 slew pins before it against 259),not measured,,not measured,,,,,runs/eco_slew.rst
 signoff-8,2026-12-25,1ddffd3,make signoff from a clean checkout of b2e3359; SIGNOFF FAIL (27 passed; rebuilt and record failed; electrical open); own checks stopped by the landing; core_clk 2.584 to 3.373 ns after the ECO,+1.322 (ECO stage),0.00,+0.053,0,0,,,runs/signoff_8.rst
-signoff-9,2026-12-25,6ccf872,"make signoff from a clean checkout of 0cbe6f8 stopped by the landing in the drc check of its sign-off run (25 checks passed before it, LVS among them; rebuilt failed; electrical open with 110 slew and 2 capacitance pins at ss); route-9 clean; final ECO core_clk 2.723 to 3.178 ns, skew with derates 0.694, media_clk 0.676; scan-shift and check-routed pass on its final database",+1.421 (ECO stage),0.00,+0.076,0,0,,,runs/signoff_9.rst
+signoff-9,2026-12-25,6ccf872,"make signoff from a clean checkout of 0cbe6f8 stopped by the landing in the drc check of its sign-off run (25 checks passed before it, LVS among them; rebuilt failed; electrical open with 110 slew and 2 capacitance pins at ss); route-9 clean; final ECO core_clk 2.723 to 3.178 ns, skew with derates 0.694, media_clk 0.676; scan-shift and check-routed pass on its final database",+1.421 (ECO stage),0.00,+0.076,0,0,,45.3,runs/signoff_9.rst
 eco-9,2026-12-25,1ddffd3,one more ECO pass on eco-8 with the delay window from the skew with derates (branch clock-ocv de1dd60); core_clk 3.118 to 3.457 ns; skew with derates 0.634,+0.833 (ECO stage),0.00,+0.050,0,0,,,runs/eco_ocv.rst
 eco-10,2026-12-25,1ddffd3,"second pass of the OCV-derived delay step (795be8e) on eco-9; core_clk 3.103 to 3.365 ns, skew with derates 0.555; media_clk 0.434; host_clk 0.461; clock caps met; layer check 57 nets",+0.831 (ECO stage),0.00,+0.056,0,0,,,runs/eco_ocv.rst
