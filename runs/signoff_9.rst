@@ -154,10 +154,10 @@ written::
     PASS  lvs          11 of 11 items passed, 1854 s
 
 design, size, structure, equiv, crossings, placement, grid, antenna,
-parasitics, corners, macros, exceptions, constrained and sdc passed as
-well (25 checks passed in all), and lock and frozen are not applicable. The electrical and rebuilt
-items equal those of the run beside it. drc, goals, record, levels and
-faults had not reported.
+parasitics, corners, macros, exceptions, constrained and sdc passed as well
+(25 checks passed in all), and lock and frozen are not applicable. The
+electrical and rebuilt items equal those of the run beside it. drc, goals,
+record, levels and faults had not reported.
 
 The figures below were read from the tool logs of the checks that passed.
 
