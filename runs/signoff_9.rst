@@ -41,7 +41,7 @@ eco, second pass       2,693  no delay cell changed, 132 new or resized cells,
                               +1.421 ns setup at ss, +0.076 ns hold at ff,
                               no antenna violation
 finish, gds, views       ~90  GDS and LEF written
-signoff run            ~1,920  27 checks reported (section 4), stopped in drc
+signoff run           ~1,920  27 checks reported (section 4), stopped in drc
 ==================  ========  ===================================================
 
 2. Clock trees
