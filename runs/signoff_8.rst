@@ -32,7 +32,7 @@ route                  3,639  equal to route-8: +1.330 ns functional setup at ss
 eco, first pass        5,545  no DRT-1231, 681 new or resized cells
 eco, second pass       4,953  +1.322 ns setup at ss, +0.053 ns hold at ff
 finish, gds, views      ~420
-signoff run            ~3,000  SIGNOFF FAIL (27 passed, rebuilt and record
+signoff run           ~3,000  SIGNOFF FAIL (27 passed, rebuilt and record
                               failed, electrical open); drc 2,871 s
 ==================  ========  ===================================================
 
