@@ -82,11 +82,13 @@ bench, equiv,
 crossings,
 coverage
 placement,     PASS                       antenna 1 of 1
-grid, antenna,
+grid,
+antenna,
 parasitics
 electrical     OPEN, 6 of 19              listed in the pending list
 corners,       PASS                       slack 48 of 48
-slack, macros,
+slack,
+macros,
 gatesim
 power, ir      PASS                       96.7 mW, drop 0.38% (6.90 mV)
                                           on VGND, 0.36% (6.46 mV) on VPWR
