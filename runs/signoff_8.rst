@@ -32,7 +32,7 @@ route                  3,639  equal to route-8: +1.330 ns functional setup at ss
 eco, first pass        5,545  no DRT-1231, 681 new or resized cells
 eco, second pass       4,953  +1.322 ns setup at ss, +0.053 ns hold at ff
 finish, gds, views      ~420
-signoff run            ~3,000  SIGNOFF FAIL (27 passed, rebuilt and record
+signoff run           ~3,000  SIGNOFF FAIL (27 passed, rebuilt and record
                               failed, electrical open); drc 2,871 s
 ==================  ========  ===================================================
 
@@ -82,11 +82,13 @@ bench, equiv,
 crossings,
 coverage
 placement,     PASS                       antenna 1 of 1
-grid, antenna,
+grid,
+antenna,
 parasitics
 electrical     OPEN, 6 of 19              listed in the pending list
 corners,       PASS                       slack 48 of 48
-slack, macros,
+slack,
+macros,
 gatesim
 power, ir      PASS                       96.7 mW, drop 0.38% (6.90 mV)
                                           on VGND, 0.36% (6.46 mV) on VPWR
@@ -126,7 +128,9 @@ that the next whole run will build.
   (clock-report, check-routed, reset-x, loop-bound, resume, scan-shift,
   ir-figures) of the make target. The run was stopped by the landing
   after about 5 h 40 min. The clock report above was run beside it on the
-  ECO's database.
+  ECO's database. ``scripts/ir_figures.py --limit 1``, the script of the
+  ir-figures target, was later run on this run's ``report.json`` and gave
+  ``IR FIGURES PASS: worst rail 0.38%, limit 1.0%``.
 - ``runs/signoff.csv`` was not renewed. The record fails because the
   setup slack of this flow (+1.322 ns) is lower than signoff-7's by more
   than the 0.24 ns tolerance, and the excepted endpoints differ by six.
