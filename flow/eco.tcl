@@ -96,6 +96,156 @@ dict for {name net} $rerouted {
 }
 
 # ------------------------------------------------------------------------------
+# Routed paths
+# ------------------------------------------------------------------------------
+
+# Shortest path on a net's routed wire from the point nearest one pin to the
+# point nearest another, as a list of x y points in database units
+proc routed_path {net from to} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set points [dict create]
+    set segments {}
+    set last {}
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set last {}
+        } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            dict set points $point 1
+            if {$last ne "" && $last ne $point} {
+                lappend segments [list $last $point]
+            }
+            set last $point
+        }
+    }
+
+    # The router writes each piece of wire as a path of its own, and a
+    # branch or a via can meet a wire between its end points, so every
+    # segment is broken at the points that lie on it.
+    set links [dict create]
+    foreach segment $segments {
+        lassign $segment first second
+        lassign $first x1 y1
+        lassign $second x2 y2
+        set stops {}
+        dict for {point unused} $points {
+            lassign $point x y
+            if {($x1 == $x2 && $x == $x1 && $y >= min($y1, $y2) && $y <= max($y1, $y2)) ||
+                ($y1 == $y2 && $y == $y1 && $x >= min($x1, $x2) && $x <= max($x1, $x2))} {
+                lappend stops [list [expr {abs($x - $x1) + abs($y - $y1)}] $point]
+            }
+        }
+        set stops [lsort -integer -index 0 $stops]
+        foreach near [lrange $stops 0 end-1] far [lrange $stops 1 end] {
+            set a [lindex $near 1]
+            set b [lindex $far 1]
+            dict lappend links $a $b
+            dict lappend links $b $a
+        }
+    }
+
+    # Pieces also meet through pin shapes and line ends, which the wire does
+    # not hold, so points within 3 um of each other are joined as well.
+    set nodes [dict keys $points]
+    set reach [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach first $nodes {
+        lassign $first x1 y1
+        foreach second $nodes {
+            lassign $second x2 y2
+            if {$first ne $second && abs($x1 - $x2) + abs($y1 - $y2) <= $reach} {
+                dict lappend links $first $second
+            }
+        }
+    }
+
+    # nearest points of the wire to both pins
+    set ends {}
+    foreach pin [list $from $to] {
+        set best {}
+        dict for {point next} $links {
+            set gap [expr {abs([lindex $point 0] - [lindex $pin 0]) + abs([lindex $point 1] - [lindex $pin 1])}]
+            if {$best eq "" || $gap < $closest} {
+                set best $point
+                set closest $gap
+            }
+        }
+        lappend ends $best
+    }
+    lassign $ends start goal
+    if {$start eq ""} {
+        return {}
+    }
+
+    set distance [dict create $start 0]
+    set previous [dict create]
+    set open [list $start]
+    while {[llength $open] > 0} {
+        set node [lindex $open 0]
+        foreach other $open {
+            if {[dict get $distance $other] < [dict get $distance $node]} {
+                set node $other
+            }
+        }
+        if {$node eq $goal} {
+            break
+        }
+        set open [lsearch -all -inline -not -exact $open $node]
+        foreach next [dict get $links $node] {
+            set length [expr {[dict get $distance $node] + abs([lindex $next 0] - [lindex $node 0]) +
+                              abs([lindex $next 1] - [lindex $node 1])}]
+            if {![dict exists $distance $next]} {
+                lappend open $next
+            } elseif {$length >= [dict get $distance $next]} {
+                continue
+            }
+            dict set distance $next $length
+            dict set previous $next $node
+        }
+    }
+    if {![dict exists $distance $goal]} {
+        return {}
+    }
+    set path [list $goal]
+    while {[dict exists $previous [lindex $path 0]]} {
+        set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+    }
+    return $path
+}
+
+# Point at a given length along a path
+proc path_point {path length} {
+    set walked 0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set step [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        if {$walked + $step >= $length} {
+            set share [expr {$step > 0 ? double($length - $walked) / $step : 0.0}]
+            return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                         [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+        }
+        set walked [expr {$walked + $step}]
+    }
+    return [lindex $path end]
+}
+
+proc path_length {path} {
+    set length 0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+proc pin_location {pin} {
+    lassign [sta::sta_to_db_pin $pin] iterm bterm
+    if {$iterm ne "NULL" && $iterm ne ""} {
+        return [lrange [$iterm getAvgXY] 1 2]
+    }
+    set box [$bterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+# ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
 
@@ -134,10 +284,136 @@ if {$attempt == 0} {
     }
     tree_report ${output}_delayed
 
+    # Repeaters on the routed path
+    # repair_design finds the pins over its targets on the extraction, but
+    # buffers a net only where its Steiner tree, priced with the estimate's
+    # wire RC, is too long. The router takes long nets around the macros at
+    # about twice their half perimeter, so on signoff-9 both passes only sized
+    # the drivers of such nets. Every signal net with a pin over the slew or
+    # capacitance target is therefore cut first, by buf_8 cells placed on its
+    # own routed path, into pieces no longer than MAX_WIRE_UM.
+    set slew_limit [sta::max_slew_check_limit]
+    set_max_transition [expr {$slew_limit * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
+    set checks $reports/${output}_in_slew_target.txt
+    report_check_types -max_slew -violators -no_line_splits -digits 4 > $checks
+    set_max_transition $slew_limit [current_design]
+    set over [dict create]
+    set report [open $checks]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^\s*(\S+)\s+([0-9.e-]+)\s+([0-9.e-]+)\s+\S+\s+\(VIOLATED\)} $line -> pin limit value]} {
+            dict set over $pin [expr {$value / $limit}]
+        }
+    }
+    close $report
+
+    # The kit's cells reach their capacitance limits only far beyond the slew
+    # target, so the load is checked on the macro outputs only, whose drive
+    # is fixed.
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            sta::redirect_string_begin
+            report_check_types -max_capacitance -net [get_nets -of_objects $pin] -digits 6 -no_line_splits
+            set text [sta::redirect_string_end]
+            if {[regexp {\n\s*\S+\s+([0-9.e]+)\s+([0-9.e]+)\s} $text -> limit value]} {
+                set ratio [expr {$value / ($limit * (100 - $::env(CAP_MARGIN_PCT)) / 100.0)}]
+                if {$ratio > 1.0} {
+                    dict set over [get_full_name $pin] $ratio
+                }
+            }
+        }
+    }
+
+    # pins over a target, by net
+    set cut_net [dict create]
+    set cut_ratio [dict create]
+    set cut_pins [dict create]
+    dict for {name ratio} $over {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL" || [$db_net isDoNotTouch]} {
+            continue
+        }
+        set key [get_full_name $net]
+        dict set cut_net $key $net
+        dict set cut_ratio $key [expr {max($ratio, [dict exists $cut_ratio $key] ? [dict get $cut_ratio $key] : 0)}]
+        dict lappend cut_pins $key [get_full_name $pin]
+    }
+
+    # A driver over its target hands every load to the first buffer, and
+    # otherwise only the loads over it. The buffers go at equal steps along
+    # the path to the farthest of these loads, in at least two pieces and at
+    # least as many as the worst pin's ratio to its target.
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    dict for {key net} $cut_net {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "$output: $key not cut, no single driving pin"
+            continue
+        }
+        if {[get_full_name $driver] in [dict get $cut_pins $key]} {
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+        } else {
+            set loads [get_pins [dict get $cut_pins $key]]
+        }
+        set from [pin_location $driver]
+        set farthest -1
+        foreach load $loads {
+            lassign [pin_location $load] x y
+            set gap [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+            if {$gap > $farthest} {
+                set farthest $gap
+                set to [list $x $y]
+            }
+        }
+        set path [routed_path [sta::sta_to_db_net $net] $from $to]
+        if {$path eq ""} {
+            puts "$output: $key not cut, no routed path between its pins"
+            continue
+        }
+        set length [path_length $path]
+        set count [expr {max(2, int(ceil(double($length) / ($::env(MAX_WIRE_UM) * $dbu))),
+                             int(ceil([dict get $cut_ratio $key])))}]
+        for {set step [expr {$count - 1}]} {$step >= 1} {incr step -1} {
+            lassign [path_point $path [expr {$length * $step / double($count)}]] x y
+            insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name ${output}_cut_$index -net_name ${output}_cut_net_$index
+            set buffer [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+            set loads [get_pins -of_objects [get_cells -of_objects $buffer] -filter "direction == input"]
+            incr index
+        }
+        puts [format "%s: %s cut by %d buffers on %.0f um of routed wire, worst pin at %.2f of its target" \
+            $output $key [expr {$count - 1}] [expr {double($length) / $dbu}] [dict get $cut_ratio $key]]
+    }
+    puts "$output: $index buffers on routed paths of [dict size $cut_net] nets"
+
+    # The timer keeps the whole extracted wire on a cut net's driver, so
+    # repair_design is kept off these nets.
+    set held {}
+    dict for {key net} $cut_net {
+        lappend held [sta::sta_to_db_net $net]
+        [lindex $held end] setDoNotTouch 1
+    }
+
     # Extracted wires load some drivers far more than the placement estimate
     # did (1,467 pins over the slew limit on route-2), so slew and load are
     # repaired first.
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) \
         -skip_buffer_removal -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 2
