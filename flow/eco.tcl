@@ -288,10 +288,11 @@ if {$attempt == 0} {
     # repair_design finds the pins over its targets on the extraction, but
     # buffers a net only where its Steiner tree, priced with the estimate's
     # wire RC, is too long. The router takes long nets around the macros at
-    # about twice their half perimeter, so on signoff-9 both passes only sized
-    # the drivers of such nets. Every signal net with a pin over the slew or
-    # capacitance target is therefore cut first, by buf_8 cells placed on its
-    # own routed path, into pieces no longer than MAX_WIRE_UM.
+    # about twice their half perimeter, so on signoff-9 44 of the 46 nets
+    # left over a limit kept their route-9 wire through both passes, 32 of
+    # them with only a larger driver. Every signal net with a pin over the
+    # slew or capacitance target is therefore cut first, by buf_8 cells
+    # placed on its own routed path, into pieces no longer than MAX_WIRE_UM.
     set slew_limit [sta::max_slew_check_limit]
     set_max_transition [expr {$slew_limit * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
     set checks $reports/${output}_in_slew_target.txt
