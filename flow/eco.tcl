@@ -400,21 +400,15 @@ if {$attempt == 0} {
     }
     puts "$output: $index buffers on routed paths of [dict size $cut_net] nets"
 
-    # The timer keeps the whole extracted wire on a cut net's driver, so
-    # repair_design is kept off these nets.
-    set held {}
-    dict for {key net} $cut_net {
-        lappend held [sta::sta_to_db_net $net]
-        [lindex $held end] setDoNotTouch 1
-    }
+    # A cut net keeps its whole extracted wire in the timer, so repair_design
+    # still sizes its driver. The weak gates among them need it, which eco-11
+    # held out of the repair and left over the limit (a221oi_1 and nor4_1 on
+    # 20 to 30 um of wire).
 
     # Extracted wires load some drivers far more than the placement estimate
     # did (1,467 pins over the slew limit on route-2), so slew and load are
     # repaired first.
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-    foreach net $held {
-        $net setDoNotTouch 0
-    }
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) \
         -skip_buffer_removal -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 2
