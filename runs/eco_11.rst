@@ -207,7 +207,48 @@ nets behind weak drivers were set dont_touch for repair_design as cut nets,
 so their a221oi_1, o21ai_0, nor4_1, buf_1 and clkbuf_1 drivers were not
 sized, and each now drives a buf_8 input.
 
-5. Failed and not checked
+5. Second run, eco-12
+=====================
+
+The weak drivers of section 4 were kept from sizing by the dont_touch hold
+of step 3, so commit e56d09c drops that hold. repair_design now sizes the drivers
+of cut nets on their old extracted wire as well. eco-12 is the same pass as
+eco-11 with that commit, from the same files in another build folder, run in
+5,636 s on two threads. Its log gives::
+
+    eco: 267 buffers on routed paths of 236 nets
+    [INFO RSZ-0034] Found 56 slew violations.
+    [INFO RSZ-0036] Found 3 capacitance violations.
+    [INFO RSZ-0039] Resized 45 instances.
+    [INFO RSZ-0038] Inserted 1 buffers in 24 nets.
+    eco: 747 new or resized cells
+    eco: 1399 nets routed again
+
+The ECO route and the one antenna round (30 nets) ended with no violation,
+and the check after it found no antenna violation. The table gives the
+flow's count on the pass's own slow extraction and the stage's own slack
+figures, beside those of eco-11.
+
+==========================================  ============  ============
+Figure                                      eco-11        eco-12
+==========================================  ============  ============
+slew pins over 0.75 ns, ss (flow), nets     19 (8)        6 (3)
+worst slew, ss (flow)                       1.960 ns      0.798 ns
+capacitance pins over the limit, ss (flow)  1             0
+functional setup, ss (stage)                +1.330 ns     +1.339 ns
+worst hold, ff (stage)                      -0.001 ns     -0.009 ns
+==========================================  ============  ============
+
+The six pins left are the outputs of two a221oi_1 and one o21ai_0 on 20 to
+30 um of wire and the cut buffers they drive (_77829_/Y at 0.798 ns).
+repair_design did not size these three, and why was not studied. The hold
+miss is on the same scan stitch as in eco-11 (g_word[21].word[53] SCD).
+The long pieces and the SRAM output of eco-11 are not repeated. Since every
+full route places detours anew, this does not show that their cause is
+gone.
+
+
+6. Failed and not checked
 =========================
 
 - Only one ECO pass was run with the change, on signoff-9's first pass in
@@ -225,6 +266,8 @@ sized, and each now drives a buf_8 input.
   pins at ss), and the slack check fails on the hold miss of -0.001 ns at
   ff.
 - The route of net23624's driver piece was not traced.
+- The finish stage and the sign-off were not run on eco-12, so its figures
+  are the flow's own count and the stage's slack only.
 - Capacitance is checked against its target on the macro outputs only, and
   the kit's cells are left to the slew target. This rests on the Liberty
   limits and was not checked net by net.

@@ -28,3 +28,4 @@ signoff-9,2026-12-25,6ccf872,"make signoff from a clean checkout of 0cbe6f8 stop
 eco-9,2026-12-25,1ddffd3,one more ECO pass on eco-8 with the delay window from the skew with derates (branch clock-ocv de1dd60); core_clk 3.118 to 3.457 ns; skew with derates 0.634,+0.833 (ECO stage),0.00,+0.050,0,0,,,runs/eco_ocv.rst
 eco-10,2026-12-25,1ddffd3,"second pass of the OCV-derived delay step (795be8e) on eco-9; core_clk 3.103 to 3.365 ns, skew with derates 0.555; media_clk 0.434; host_clk 0.461; clock caps met; layer check 57 nets",+0.831 (ECO stage),0.00,+0.056,0,0,,,runs/eco_ocv.rst
 eco-11,2026-12-25,6ccf872,"one ECO pass of eef3fe9 (nets over the slew or SRAM load target cut on their routed path) on signoff-9's first pass; sign-off electrical at ss 19 slew and 1 capacitance pins (signoff-9: 110 and 2); hold at ff -0.001 ns behind delay cells of the clock step",+1.330 (ECO stage),0.00,-0.001,0,0,,,runs/eco_11.rst
+eco-12,2026-12-25,6ccf872,"eco-11 again with e56d09c (drivers of cut nets sized by repair_design); flow count at ss 6 slew and 0 capacitance pins on its own extraction; finish and sign-off not run; hold at ff -0.009 ns on the same scan stitch",+1.339 (ECO stage),0.00,-0.009,0,0,,,runs/eco_11.rst
