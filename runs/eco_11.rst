@@ -247,7 +247,6 @@ The long pieces and the SRAM output of eco-11 are not repeated. Since every
 full route places detours anew, this does not show that their cause is
 gone.
 
-
 6. Failed and not checked
 =========================
 
