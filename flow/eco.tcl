@@ -127,6 +127,7 @@ if {$attempt == 0} {
     # route, and detailed routing then added 0.29 ns to core_clk's latest
     # sink only (route-8: 2.60 to 3.38 ns, skew 0.78 ns).
     source [file dirname [info script]]/clock_tree.tcl
+    source [file dirname [info script]]/hold.tcl
     tree_report ${output}_in
     foreach clock {core_clk media_clk host_clk} {
         tree_delay_leaves $clock $::env(ECO_CLOCK_SKEW_NS) $::env(ECO_CLOCK_GUARD_NS) $::env(ECO_CLOCK_SLEW_NS) \
@@ -187,7 +188,17 @@ if {$attempt == 0} {
         }
     }
     puts "$output: [dict size $touched] nets routed again"
+
+    # The clock branch nets that kept their wires are held through the
+    # incremental global route. It destroys the wire of every net on a cell
+    # that was swapped, even if the cell was swapped back, and routes the
+    # net again without the clock layers. The delay cell trials swap cells
+    # in this way (eco-8 moved two unchanged branch nets onto met1 and met2,
+    # 374 um).
+    set held [hold_nets [routed_branch_nets]]
     global_route -end_incremental
+    release_nets $held
+    puts "$output: [llength $held] clock branch nets held in the global route"
 }
 
 # ------------------------------------------------------------------------------
