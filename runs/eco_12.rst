@@ -54,16 +54,16 @@ The first antenna round took the wires of 23 branch nets.
 ``repair_antennas`` gave them diodes or moved cells on them, and routed them
 again globally without the clock layers, so that core_clk_branch1_20_net
 went from 17, 17, 21 and 7 guides on met1 to met4 to 23, 9, 1 and 0. Nine
-of the 23 fail after the pass, five of them by more than 80 um
-(core_clk_branch1_5_net, _8, _12, _14 and _20). Four of those five already
-broke the antenna rule on route-9.
+of the 23 fail after the pass, four of them by more than 80 um
+(core_clk_branch1_8_net, _12, _14 and _20, 537 um together). Three of those
+four already broke the antenna rule on route-9.
 
 3. Change
 =========
 
 The ECO holds every routed branch net through
-``global_route -end_incremental`` (``flow/hold.tcl``, commit b70c85f,
-taken over from branch clock-hold without change). A held net is made
+``global_route -end_incremental`` (``flow/hold.tcl``, commit b70c85f, which
+is commit 47630ec of branch clock-hold unchanged). A held net is made
 special with its wire copied into special wires, its own wire is detached
 and its guides are kept aside. All of them are released before the
 detailed route. A net over the antenna rule or with a diode from an antenna
@@ -107,11 +107,47 @@ against 24 and 6 on met3 and met4, and core_clk_branch2_3_net and
 core_clk_tap_39_net get mostly met1 and met2 guides, as in signoff-9. In eco-12 every one of
 the 653 nets reaches the detailed route with route-9's wire and guides.
 
-The pass had not ended when this record was written. Its first detailed
-route began its main iterations at 14:26 UTC, after 17 minutes of pin
-access, and iteration 0 left 24,170 violations (signoff-9's first pass:
-19,801). Its layer check, setup, hold, routing violations, antennas and
-clock skew are therefore not known.
+The ECO route then ran 26 iterations in 2 h 30 min (24,170 violations after
+the first, 0 at the end). The first antenna round found 107 nets over the
+rule and inserted 276 diodes (rel10: 102 and 253). The pass had not ended
+when this record was written, so its own layer check, setup, hold, routing
+violations, antennas and clock skew are not known.
+
+The database written after the first antenna repair
+(``eco_first_droute_1.odb``) holds the wires of the ECO route for every
+net that the repair left alone. The table counts the layer check's misses
+there on the routed branch nets only, because the nets taken up by the
+repair have no wire yet and the check itself stops on them. The count uses
+the check's rule and gives exactly its figures on route-9 and on
+signoff-9's two passes.
+
+==================================  =========  =======  ============
+Database                            Nets            um  Without wire
+==================================  =========  =======  ============
+route-9                             47             248  0
+signoff-9, first pass               56           1,687  0
+signoff-9, second pass              56           1,731  0
+rel10, after the ECO route          69           2,206  32
+rel10, first pass                   78           2,957  0
+eco-12, after the ECO route         71             532  30
+eco-12, first pass                  not ended
+==================================  =========  =======  ============
+
+After the ECO route, route-9's own branch nets give 49 nets and 275 um in
+eco-12 against 56 nets and 2,043 um in rel10, where core_clk_branch2_2_net
+(819 um), core_clk_branch2_3_net (584 um) and core_clk_tap_39_net (286 um)
+carry most of it. The rest comes from the new nets between leaves and
+their delay cells (22 nets and 258 um in eco-12, 13 and 163 um in rel10).
+The step places each delay cell at its leaf's place, and detailed placement
+moves it to a free site, so that 254 of the 824 new nets span more than 20 um.
+The router then treats them as the gate outputs of section 6.
+
+rel10's first pass adds the nets of its antenna rounds, core_clk_branch1_14,
+_12, _8 and _20 among them (344, 180, 109 and 75 um). The same four had
+lost their wires to eco-12's first antenna repair, so eco-12's pass is
+expected to end well above 532 um. rel10's pass ends at +1.360 ns
+functional setup at ss and -0.147 ns hold at ff on core_clk (TNS
+-2.127 ns), with no routing violation and three nets over the antenna rule.
 
 5. Antenna rounds
 =================
@@ -135,8 +171,8 @@ met4, as the grt stage routes the branch nets. In 20 of the 23 nets the
 met1 and met2 guides then covered no more gcells than the li1 guides of
 their pins, and in the other three 1 to 7 more. core_clk_branch1_20_net
 went from 18, 23, 9, 1 and 0 guides on li1 to met4 to 18, 18, 18, 25 and 8.
-The wires and guides of the other 63,244 nets were unchanged. No detailed route was run
-on it, and it is not part of the change.
+The wires and guides of the other 63,244 nets were unchanged. No detailed
+route was run on it, and it is not part of the change.
 
 6. Route stage
 ==============
@@ -195,16 +231,20 @@ violations and clock timing are not known.
 7. What failed or was not checked
 =================================
 
-The pass's own results (section 4) were not measured. Until they are, the
-hold is shown to keep route-9's branch nets through the incremental global
-route, and not to bring the layer check back to route-9's figure, since
-the antenna rounds (section 5) and the route stage (section 6) are not
-changed. In signoff-9's first pass those two account for 9 and 41 nets
-(570 and 230 um).
+eco-12 had not ended when this record was written. Its layer check with
+``scripts/clock_layers.py``, its setup at ss, hold at ff, routing
+violations and antennas from the stage's figures and reports, and the
+clock report's skew were therefore not measured. What it shows so far is
+that the hold keeps route-9's branch nets through the incremental global
+route (none lost against 305 in rel10) and that the ECO route then leaves
+532 um against rel10's 2,206 um. It does not bring the layer check back to
+route-9's figure, since the antenna rounds (section 5), the delay cells'
+input nets (section 4) and the route stage (section 6) are not changed.
 
 Not run: the second ECO pass, finish, the clock report, the sign-off
 command and the other own checks. The global route fix for the antenna
 rounds was not carried to a detailed route, and the main detailed route
 with the branch nets routed first was not run. Why the router applies no
-clock layer range to the nets it routes again inside the ECO was not
-found.
+clock layer range to the nets that it routes again inside the ECO was not
+found. rel10's hold miss at ff (-0.147 ns on core_clk) comes from the flow
+on main and was not studied.
