@@ -27,4 +27,4 @@ signoff-8,2026-12-25,1ddffd3,make signoff from a clean checkout of b2e3359; SIGN
 signoff-9,2026-12-25,6ccf872,"make signoff from a clean checkout of 0cbe6f8 stopped by the landing in its sign-off run; route-9 clean; final ECO core_clk 2.723 to 3.178 ns, skew with derates 0.694, media_clk 0.676; electrical 110 slew and 2 capacitance pins at ss; slack and corners pass",+1.421 (ECO stage),0.00,+0.076,0,0,,,runs/signoff_9.rst
 eco-9,2026-12-25,1ddffd3,one more ECO pass on eco-8 with the delay window from the skew with derates (branch clock-ocv de1dd60); core_clk 3.118 to 3.457 ns; skew with derates 0.634,+0.833 (ECO stage),0.00,+0.050,0,0,,,runs/eco_ocv.rst
 eco-10,2026-12-25,1ddffd3,"second pass of the OCV-derived delay step (795be8e) on eco-9; core_clk 3.103 to 3.365 ns, skew with derates 0.555; media_clk 0.434; host_clk 0.461; clock caps met; layer check 57 nets",+0.831 (ECO stage),0.00,+0.056,0,0,,,runs/eco_ocv.rst
-eco-12,2026-12-25,6ccf872,"first ECO pass on route-9 with the clock branch nets held in the incremental global route (b70c85f); no branch net of route-9 lost its wire before the ECO route (rel10 first pass: 305 of 653); ECO route clean, layer misses after it 71 nets and 532 um on routed nets (rel10: 69, 2206); antenna rounds not ended when recorded",not measured,,not measured,,0 (ECO route),,,runs/eco_12.rst
+eco-13,2026-12-25,6ccf872,"first ECO pass on route-9 with the clock branch nets held in the incremental global route (b70c85f); no branch net of route-9 lost its wire before the ECO route (signoff-10 first pass: 305 of 653); ECO route clean, layer misses after it 71 nets and 532 um on routed nets (signoff-10: 69, 2206); antenna rounds not ended when recorded",not measured,,not measured,,0 (ECO route),,,runs/eco_13.rst

@@ -1,15 +1,15 @@
 .. ----------------------------------------------------------------------------
-.. eco_12.rst    clock branch nets held in the ECO's global route
+.. eco_13.rst    clock branch nets held in the ECO's global route
 .. ----------------------------------------------------------------------------
 
 ========================================================
-Run record: eco-12, branch nets held in the ECO's route
+Run record: eco-13, branch nets held in the ECO's route
 ========================================================
 
 1. Run
 ======
 
-eco-12 is a first ECO pass (``flow/eco.tcl``, input ``route``) on copies
+eco-13 is a first ECO pass (``flow/eco.tcl``, input ``route``) on copies
 of route-9's database and its slow and fast extraction, with the SRAM views
 of signoff-9. The flow is that of main at aef4c7c with the hold of commit
 b70c85f on branch clock-hold-2. It was started with ``make -o
@@ -87,7 +87,7 @@ route-9. The first detailed route stopped with DRT-1231 on
 ``cfg_bank[12]$_DFFE_PN0P_/RESET_B``, as signoff-9's first pass did, and
 was run again from ``eco_first_droute_0.odb`` with net21893 destroyed.
 
-The first pass of rel10, the whole run of main in progress beside it,
+The first pass of signoff-10, the whole run of main in progress beside it,
 starts from a route database that is identical to route-9's, byte for
 byte, and its delay step printed the same lines. It is the same pass
 without the hold. The table compares route-9's 653 branch nets in the
@@ -98,18 +98,18 @@ Pass                                       Nets without     Other wire     Other
                                            wire             than route-9   guides
 =========================================  ===============  =============  ==========
 signoff-9, first pass (older delay step)   89               89             6
-rel10, first pass (main)                   305              305            4
-eco-12 (main with the hold)                0                0              0
+signoff-10, first pass (main)                   305              305            4
+eco-13 (main with the hold)                0                0              0
 =========================================  ===============  =============  ==========
 
-In rel10, core_clk_branch2_2_net now has 13 and 29 guides on met1 and met2
+In signoff-10, core_clk_branch2_2_net now has 13 and 29 guides on met1 and met2
 against 24 and 6 on met3 and met4, and core_clk_branch2_3_net and
-core_clk_tap_39_net get mostly met1 and met2 guides, as in signoff-9. In eco-12 every one of
+core_clk_tap_39_net get mostly met1 and met2 guides, as in signoff-9. In eco-13 every one of
 the 653 nets reaches the detailed route with route-9's wire and guides.
 
 The ECO route then ran 26 iterations in 2 h 30 min (24,170 violations after
 the first, 0 at the end). The first antenna round found 107 nets over the
-rule and inserted 276 diodes (rel10: 102 and 253). The pass had not ended
+rule and inserted 276 diodes (signoff-10: 102 and 253). The pass had not ended
 when this record was written, so its own layer check, setup, hold, routing
 violations, antennas and clock skew are not known.
 
@@ -127,25 +127,25 @@ Database                            Nets            um  Without wire
 route-9                             47             248  0
 signoff-9, first pass               56           1,687  0
 signoff-9, second pass              56           1,731  0
-rel10, after the ECO route          69           2,206  32
-rel10, first pass                   78           2,957  0
-eco-12, after the ECO route         71             532  30
-eco-12, first pass                  not ended
+signoff-10, after the ECO route          69           2,206  32
+signoff-10, first pass                   78           2,957  0
+eco-13, after the ECO route         71             532  30
+eco-13, first pass                  not ended
 ==================================  =========  =======  ============
 
 After the ECO route, route-9's own branch nets give 49 nets and 275 um in
-eco-12 against 56 nets and 2,043 um in rel10, where core_clk_branch2_2_net
+eco-13 against 56 nets and 2,043 um in signoff-10, where core_clk_branch2_2_net
 (819 um), core_clk_branch2_3_net (584 um) and core_clk_tap_39_net (286 um)
 carry most of it. The rest comes from the new nets between leaves and
-their delay cells (22 nets and 258 um in eco-12, 13 and 163 um in rel10).
+their delay cells (22 nets and 258 um in eco-13, 13 and 163 um in signoff-10).
 The step places each delay cell at its leaf's place, and detailed placement
 moves it to a free site, so that 254 of the 824 new nets span more than 20 um.
 The router then treats them as the gate outputs of section 6.
 
-rel10's first pass adds the nets of its antenna rounds, core_clk_branch1_14,
+signoff-10's first pass adds the nets of its antenna rounds, core_clk_branch1_14,
 _12, _8 and _20 among them (344, 180, 109 and 75 um). The same four had
-lost their wires to eco-12's first antenna repair, so eco-12's pass is
-expected to end well above 532 um. rel10's pass ends at +1.360 ns
+lost their wires to eco-13's first antenna repair, so eco-13's pass is
+expected to end well above 532 um. signoff-10's pass ends at +1.360 ns
 functional setup at ss and -0.147 ns hold at ff on core_clk (TNS
 -2.127 ns), with no routing violation and three nets over the antenna rule.
 
@@ -231,13 +231,13 @@ violations and clock timing are not known.
 7. What failed or was not checked
 =================================
 
-eco-12 had not ended when this record was written. Its layer check with
+eco-13 had not ended when this record was written. Its layer check with
 ``scripts/clock_layers.py``, its setup at ss, hold at ff, routing
 violations and antennas from the stage's figures and reports, and the
 clock report's skew were therefore not measured. What it shows so far is
 that the hold keeps route-9's branch nets through the incremental global
-route (none lost against 305 in rel10) and that the ECO route then leaves
-532 um against rel10's 2,206 um. It does not bring the layer check back to
+route (none lost against 305 in signoff-10) and that the ECO route then leaves
+532 um against signoff-10's 2,206 um. It does not bring the layer check back to
 route-9's figure, since the antenna rounds (section 5), the delay cells'
 input nets (section 4) and the route stage (section 6) are not changed.
 
@@ -246,5 +246,5 @@ command and the other own checks. The global route fix for the antenna
 rounds was not carried to a detailed route, and the main detailed route
 with the branch nets routed first was not run. Why the router applies no
 clock layer range to the nets that it routes again inside the ECO was not
-found. rel10's hold miss at ff (-0.147 ns on core_clk) comes from the flow
+found. signoff-10's hold miss at ff (-0.147 ns on core_clk) comes from the flow
 on main and was not studied.
