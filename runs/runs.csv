@@ -29,3 +29,4 @@ eco-9,2026-12-25,1ddffd3,one more ECO pass on eco-8 with the delay window from t
 eco-10,2026-12-25,1ddffd3,"second pass of the OCV-derived delay step (795be8e) on eco-9; core_clk 3.103 to 3.365 ns, skew with derates 0.555; media_clk 0.434; host_clk 0.461; clock caps met; layer check 57 nets",+0.831 (ECO stage),0.00,+0.056,0,0,,,runs/eco_ocv.rst
 eco-11,2026-12-25,6ccf872,"one ECO pass of eef3fe9 (nets over the slew or SRAM load target cut on their routed path) on signoff-9's first pass; sign-off electrical at ss 19 slew and 1 capacitance pins (signoff-9: 110 and 2); hold at ff -0.001 ns behind delay cells of the clock step",+1.330 (ECO stage),0.00,-0.001,0,0,,,runs/eco_11.rst
 eco-12,2026-12-25,6ccf872,"eco-11 again with e56d09c (drivers of cut nets sized by repair_design); flow count at ss 6 slew and 0 capacitance pins on its own extraction; finish and sign-off not run; hold at ff -0.009 ns on the same scan stitch",+1.339 (ECO stage),0.00,-0.009,0,0,,,runs/eco_11.rst
+eco-13,2026-12-25,6ccf872,"first ECO pass on route-9 with the clock branch nets held in the incremental global route (b70c85f); no branch net of route-9 lost its wire before the ECO route (signoff-10 first pass: 305 of 653); ECO route clean, layer misses after it 71 nets and 532 um on routed nets (signoff-10: 69, 2206); antenna rounds not ended when recorded",not measured,,not measured,,0 (ECO route),,,runs/eco_13.rst
