@@ -459,10 +459,16 @@ Release 4 is not reached. ``signoff run --release`` allows no open item, so
 it cannot pass while these misses stand in the pending list:
 
 * electrical. 110 slew and 2 capacitance pins are over their limits at ss in
-  signoff-9.
+  signoff-9. With the repeater step now in the flow, one ECO pass (eco-11)
+  leaves 19 and 1.
+* slack. Hold at ff misses by 1 ps on eco-11 behind delay cells of the
+  clock step, and by 0.147 ns on the flow's count after the first ECO pass
+  of signoff-10.
 * clock_report. In signoff-9 the skew with the derates misses on core_clk
   (0.694 ns) and media_clk (0.676 ns), and 56 clock branch nets carry met1
   and met2 wire beyond their pins. eco-10 meets both caps in every domain
-  but has 57 such nets.
+  but has 57 such nets. The first ECO pass of signoff-10 misses the skew
+  (0.950 ns) and the insertion cap (3.616 ns) on core_clk, with 78 such
+  nets.
 * lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
   the bench's 100 us.

@@ -28,11 +28,11 @@ ECO delay step on the RTL of 1ddffd3 and is not a whole run.
 |---|---|---|---|
 | core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.421 ns on an SRAM read path (typical-only SRAM model, an estimate); +0.831 ns at the ECO stage with the current delay step on the RTL of 1ddffd3 | signoff-9; eco-10 |
 | host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-9 |
-| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner (worst +0.076 ns at ff) | signoff-9 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner (worst +0.076 ns at ff); with the repeater step and the delay step of the current flow, -0.001 ns at ff (**miss**), and -0.147 ns on the flow's count after signoff-10's first ECO pass | signoff-9; eco-11; signoff-10 |
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.18 ns of their mean arrival | signoff-9 |
-| skew per domain, with the OCV derates | <= 0.6 ns | current step: core_clk 0.555, media_clk 0.434, host_clk 0.461, apb_clk 0.086 ns at ss; current RTL with the earlier window: core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns | eco-10 (RTL of 1ddffd3); signoff-9 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.365, media_clk 2.773, host_clk 2.331, apb_clk 1.009 ns at ss; 3.178, 2.784, 2.193 and 1.035 ns on the current RTL | eco-10; signoff-9 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 56 nets with 1,731 um (**miss**); with the current step 57 nets with 728 um (**miss**) | clock report on signoff-9; eco-10 |
+| skew per domain, with the OCV derates | <= 0.6 ns | current step: core_clk 0.555, media_clk 0.434, host_clk 0.461, apb_clk 0.086 ns at ss; current RTL with the earlier window: core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns; first whole run of the current step, after its first ECO pass: core_clk 0.950 (**miss**), media_clk 0.563, host_clk 0.409 ns | eco-10 (RTL of 1ddffd3); signoff-9; signoff-10 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.365, media_clk 2.773, host_clk 2.331, apb_clk 1.009 ns at ss; 3.178, 2.784, 2.193 and 1.035 ns on the current RTL; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10, under a branch net that the ECO rerouted | eco-10; signoff-9; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 56 nets with 1,731 um (**miss**); with the current step 57 nets with 728 um (**miss**); 78 nets with 2,957 um after signoff-10's first ECO pass (**miss**), 47 nets with 248 um on route-10 | clock report on signoff-9; eco-10; signoff-10 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner (least removal +0.100 ns at ff) | signoff-9 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL (run record "bench runs at LINES 1 and 3", section 10.3) |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL (same record) |
@@ -40,7 +40,7 @@ ECO delay step on the RTL of 1ddffd3 and is not a whole run.
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-9; die area goal on signoff-8 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-9 |
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, LVS passes; DRC passes on signoff-8 | signoff-9 (its DRC did not finish); signoff-8 |
-| slew, capacitance | Liberty's and the SDC's limits | 110 slew and 2 capacitance pins over at ss (**miss**), worst 1.484 ns; clock pin slew 124.75 ps at tt, met | signoff-9 |
+| slew, capacitance | Liberty's and the SDC's limits | 110 slew and 2 capacitance pins over at ss (**miss**), worst 1.484 ns; clock pin slew 124.75 ps at tt, met; with the repeater step now in the flow, 19 slew and 1 capacitance pins in one ECO pass on signoff-9's first pass (**miss**) | signoff-9; eco-11 |
 | antennas | no violation | none | signoff-9 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.38% worst rail (6.90 mV on VGND), fed at the met5 strap ends | signoff-9 (ir check's tool log) |
 | lines per media iteration | >= 1.9 | 2.649 | signoff-9 bench |
@@ -70,86 +70,78 @@ current RTL. Release 3 closes timing in both modes at every corner, but not
 the electrical limits or the clock caps, which stay listed.
 
 Release 4 needs a clean-checkout `make signoff` of the release commit that
-passes. The last three are given below.
+passes. The last four are given below.
 
 | Run | Commit | Verdict | Duration |
 |---|---|---|---|
 | signoff-7 | 490d028 | SIGNOFF OPEN, 29 checks passed, electrical open; every own check passed but the clock report | 5 h 30 min |
 | signoff-8 | b2e3359 | SIGNOFF FAIL, 27 passed, rebuilt and record failed, electrical open; own checks stopped by the landing | about 5 h 40 min, stopped |
 | signoff-9 | 0cbe6f8 | no verdict: 25 checks passed, rebuilt failed and electrical open before its DRC check was stopped by the landing; no own checks | about 5 h 30 min, stopped |
+| signoff-10 | aef4c7c | no verdict: stopped by the landing in the antenna rounds of its second ECO pass, before its sign-off run | over 5 h 30 min, stopped |
 
-`signoff run --release` allows no open item, so it cannot pass while three
+`signoff run --release` allows no open item, so it cannot pass while four
 misses stand in `signoff/pending`: electrical (110 slew and 2 capacitance
-pins at ss on signoff-9), clock_report (the skew with the derates of
-core_clk and media_clk on signoff-9, and the clock branch nets off met3 and
-met4) and lines_stress (the stress run at LINES = 1).
+pins at ss on signoff-9, 19 and 1 on eco-11), slack (hold at ff on eco-11
+and signoff-10), clock_report (the skew with the derates and the insertion
+of core_clk, and the clock branch nets off met3 and met4) and lines_stress
+(the stress run at LINES = 1).
 
 ## Closed and open
 
-Closed, each on its newest run: setup and hold in both modes at every
-corner, the port budgets, recovery and removal, LVS, routing, antennas, IR
-drop, power, the benches on RTL and netlists, coverage, mutants,
-equivalence, crossings, the floorplan rules and the scan chains (signoff-9),
-DRC (signoff-8), the insertion caps in every domain (signoff-9 and eco-10),
-and the loop bound and resume time on the current RTL. The skew caps are met
-in every domain by the current delay step on eco-10, which is not yet a
-whole run.
+Closed, each on its newest run: setup in both modes at every corner, hold
+on signoff-9's flow, the port budgets, recovery and removal, LVS, routing,
+antennas, IR drop, power, the benches on RTL and netlists, coverage,
+mutants, equivalence, crossings, the floorplan rules and the scan chains
+(signoff-9), DRC (signoff-8), and the loop bound and resume time on the
+current RTL. The skew and insertion caps were met in every domain by the
+current delay step on eco-10, but not in its first whole run (signoff-10).
 
-Open, with the three rows of `signoff/pending` first:
+Open, with the four rows of `signoff/pending` first:
 
-- Slew and load: 110 slew and 2 capacitance pins over at ss on signoff-9,
-  against 147 and 8 on signoff-8 and 190 and 6 on signoff-7, with no change
-  of the repair between them. The ECO repairs on the extraction but places
-  its buffers on Steiner trees priced by the flow's wire RC, while the
-  router gives long nets 2.2 times their pins' half perimeter, so detoured
-  long nets are only sized. Pricing with the extraction's RC (eco-6) left
-  more misses behind new small buffers. Pricing each net at its routed
-  length with no drive-1 or drive-2 buffer (eco-7) left 101 slew pins
-  before its first antenna round, against 259, but its pass did not finish.
-  Repairing at global route on the router's own estimate takes the
-  global-route count from 806 to 95 slew pins, but costs setup margin that
-  is not understood, and its detailed route did not finish (branch
-  route-repair). None of these changes is in the flow (run records
-  "eco-6, slew and load repair of the ECO", "eco-7, slew and load repair on
-  routed length" and "slew and load repair on the global route").
-- Clock trees: signoff-9, with a delay window of 0.48 ns on the late
-  arrivals, ends at 0.694 ns on core_clk and 0.676 ns on media_clk with the
-  derates. The flow now derives the window from the skew with the derates
-  and puts a second cell in front of heavy leaves. One pass of it on eco-8
-  (eco-9) gives 0.634 ns on core_clk, and a second pass with the reviewed
-  rules (eco-10) gives core_clk 3.10 to 3.37 ns, 0.555 ns with the derates,
-  so both caps are met in every domain. The extra cells cost 0.41 ns of
-  setup at ss and clock power that was not measured. No
-  whole run has carried this step yet (run record "eco-9, delay cells for
-  the skew with OCV", design review E6 to E11).
-- Clock branch nets: 56 keep 1,731 um of met1 and met2 beyond their pins on
-  signoff-9 (47 nets and 248 um on route-9), and 57 on eco-10. The detailed
-  router moves short gate-to-leaf nets off their met3 and met4 guides, and
-  the ECO's incremental global route destroys the wire of unchanged tap
-  nets when a leaf below them is resized and routes them again on met1 and
-  met2 (run record "clock-hold, branch nets held in routing"). Holding the
-  branch nets through the incremental global route is on branch clock-hold
-  and has not finished a pass. Holding them through the detailed route
-  crashed the router on write-back.
+- Slew and load: 110 slew and 2 capacitance pins over at ss on signoff-9.
+  44 of its 46 nets kept their routed wire, detoured round the macros,
+  while the ECO's repair priced them by their Steiner tree and only sized
+  their drivers. The ECO now cuts every net over the slew or SRAM load
+  target with buf_8 repeaters placed on its own routed path before
+  repair_design. One pass of it on signoff-9's first pass left 19 slew and 1
+  capacitance pins at ss in the sign-off command (eco-11), and 6 slew pins
+  by the flow's own count with the drivers of cut nets sized again (eco-12).
+  No whole run has carried it yet (run record "eco-11, repeaters on the
+  routed path"). Earlier attempts priced the repair at the extraction's RC
+  (eco-6) or at the routed length (eco-7), or repaired on the global
+  router's estimate (branch route-repair), and none of them is in the flow
+  (run records "eco-6, slew and load repair of the ECO", "eco-7, slew and
+  load repair on routed length" and "slew and load repair on the global
+  route").
+- Hold at ff: eco-11 misses by 1 ps in the sign-off command, on a scan
+  stitch whose capture clock passes two delay cells of the clock step.
+  signoff-10's first ECO pass ends at -0.147 ns by the flow's own count,
+  because its hold repair ran on the placement estimate of the new
+  delay-cell nets before they were routed.
+- Clock trees: signoff-9 ends at 0.694 ns on core_clk and 0.676 ns on
+  media_clk with the derates. The delay step from the skew with the
+  derates gave 0.555 ns in two passes on eco-8 (eco-10), but in its first
+  whole run (signoff-10) the first ECO pass ends at core_clk 2.947 to
+  3.616 ns, 0.950 ns with the derates and over the insertion cap. The ECO's
+  incremental global route had rerouted 305 of the 653 branch nets, among
+  them core_clk_branch2_2_net with 862 um of met1 and met2, which made the
+  stage below it 0.28 ns slower than the step had predicted (run record
+  "signoff-10, whole run of aef4c7c").
+- Clock branch nets: 47 nets keep 248 um of met1 and met2 beyond their pins
+  on route-10 (as on route-9), because the detailed router takes short
+  met1 and met2 runs over the guides' via stacks. Routed alone on met3 and
+  met4 they pass, but that route order is not in the flow. The ECO now holds
+  the branch nets through its incremental global route (eco-13: 532 um
+  after the ECO route against 2,206 um without it). The antenna rounds and
+  the input nets of new delay cells still add misses (run record "eco-13,
+  branch nets held in the ECO's route").
 - The stress run at LINES = 1 misses its quiet point outside CI
   (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
   since the READ release change (1.329, 2.649 and 3.961).
 - The committed hand-off views are those of signoff-9's database. The
-  ECO's delay step changed after it, so the next whole run builds them
-  again, and its rebuilt check will fail until that run's views are
-  committed.
-- signoff-9's DRC did not finish, and reset-x has not run on the current
-  RTL. The last DRC pass is signoff-8's and the last reset-x pass
-  signoff-7's, both on the RTL of 1ddffd3.
-- The ECO recovers from DRT-1231 by routing again from the database written
-  before the stopped route (run record "eco-4, the ECO rerun on route-4");
-  the cause was not found. signoff-9 needed it on its first ECO pass
-  (1,269 s lost).
-- The loop bound has no margin (every PROGRAM at cycle 5), and the release
-  of apb_rst_n takes 17 APB cycles to the first access, which no limit
-  binds.
-- The duplicates tool shows repeated port lists between the benches. The
-  bench build of the check scripts is now shared (`scripts/bench_build.py`).
+  ECO changed after it, so the next whole run builds them again, and its
+  rebuilt check will fail until that run's views are committed. signoff-10
+  was stopped before its views were written.
 
 ## Source of the figures
 
