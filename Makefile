@@ -71,20 +71,21 @@ place:     $(BUILD_DIR)/place.odb
 # Clock tree, routing, finish and views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts grt route eco finish gds views update-views clock-report
+.PHONY: cts grt route-clock route eco finish gds views update-views clock-report
 
 export HOLD_MARGIN_NS       ?= 0.12
 export ROUTE_SETUP_FLOOR_NS ?= -0.10
 export ROUTE_HOLD_FLOOR_NS  ?= -0.02
 ROUTE_THREADS              ?= 10
 
-SOURCES_cts    = flow/cts.tcl flow/clock_tree.tcl flow/figures.tcl
-SOURCES_grt    = flow/route.tcl flow/clock_tree.tcl flow/figures.tcl
-SOURCES_route  = flow/route.tcl
-SOURCES_eco    = flow/eco.tcl flow/figures.tcl flow/clock_tree.tcl flow/hold.tcl
-SOURCES_finish = flow/finish.tcl
-SOURCES_gds    = flow/gds.py
-SOURCES_hand   = flow/views.tcl flow/common.tcl flow/settings.mk constraints/*.sdc constraints/*.tcl
+SOURCES_cts         = flow/cts.tcl flow/clock_tree.tcl flow/figures.tcl
+SOURCES_grt         = flow/route.tcl flow/clock_tree.tcl flow/figures.tcl
+SOURCES_route_clock = flow/route_clock.tcl flow/hold.tcl flow/clock_tree.tcl
+SOURCES_route       = flow/route_detail.tcl flow/figures.tcl
+SOURCES_eco         = flow/eco.tcl flow/figures.tcl flow/clock_tree.tcl flow/hold.tcl
+SOURCES_finish      = flow/finish.tcl
+SOURCES_gds         = flow/gds.py
+SOURCES_hand        = flow/views.tcl flow/common.tcl flow/settings.mk constraints/*.sdc constraints/*.tcl
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha $(BUILD_DIR)/place.odb
 	$(RUN_TIME) $(OR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
@@ -92,9 +93,17 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha $(BUILD_DIR)/cts.odb
 	$(RUN_TIME) env ROUTE_STAGE=global $(OR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/grt.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/grt.odb
-	$(RUN_TIME) env ROUTE_STAGE=detail THREADS=$(ROUTE_THREADS) \
-	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl 2>&1 \
+# The clock branch nets are detail-routed alone first, then everything else
+# in a new session, because a second detailed route in one session stops
+# with DRT-0218 on the nets that were special in the first.
+$(BUILD_DIR)/route_clock.odb: $(STAMPS)/route_clock.sha $(BUILD_DIR)/grt.odb
+	$(RUN_TIME) env THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_clock.tcl 2>&1 \
+	    | tee $(LOG_DIR)/route_clock.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/route_clock.odb
+	$(RUN_TIME) env THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route_detail.tcl 2>&1 \
 	    | tee $(LOG_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing ECO on the routed database in two passes: slew, setup and hold
@@ -174,13 +183,14 @@ $(VIEW_FILES) &: $(STAMPS)/hand.sha $(BUILD_DIR)/final.odb
 	    done; \
 	done
 
-eco:    $(BUILD_DIR)/eco.odb
-cts:    $(BUILD_DIR)/cts.odb
-grt:    $(BUILD_DIR)/grt.odb
-route:  $(BUILD_DIR)/route.odb
-finish: $(BUILD_DIR)/final.odb
-gds:    $(BUILD_DIR)/final.gds
-views:  $(VIEW_FILES)
+eco:         $(BUILD_DIR)/eco.odb
+cts:         $(BUILD_DIR)/cts.odb
+grt:         $(BUILD_DIR)/grt.odb
+route-clock: $(BUILD_DIR)/route_clock.odb
+route:       $(BUILD_DIR)/route.odb
+finish:      $(BUILD_DIR)/final.odb
+gds:         $(BUILD_DIR)/final.gds
+views:       $(VIEW_FILES)
 
 # The LEF, SDC and Liberty are committed under views/, and the sign-off
 # compares them with the ones just built.

@@ -8,10 +8,12 @@
 # destroys the wire of a net on a swapped cell even when the net is
 # special, and its guides are kept aside, because that route replaces them.
 #
-# Held nets must be released before detailed_route. On an ECO's routed
-# database, a detailed route with held nets crashed in its write-back
-# (dbITerm::setAccessPoint), and a second detailed route in one session
-# stops with DRT-0218 on any net that was special in the first.
+# Held nets must be released before detailed_route on a routed database.
+# On an ECO's routed database, a detailed route with held nets crashed in
+# its write-back (dbITerm::setAccessPoint). On grt.odb, where the held nets
+# have no wire yet, route_clock.tcl holds them through its detailed route.
+# A second detailed route in one session stops with DRT-0218 on any net
+# that was special in the first.
 
 # ------------------------------------------------------------------------------
 # Hold and release
