@@ -91,7 +91,7 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.sha $(BUILD_DIR)/place.odb
 	$(RUN_TIME) $(OR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.sha $(BUILD_DIR)/cts.odb
-	$(RUN_TIME) env ROUTE_STAGE=global $(OR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/grt.log; test $${PIPESTATUS[0]} -eq 0
+	$(RUN_TIME) $(OR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # The clock branch nets are detail-routed alone first, then everything else
 # in a new session, because a second detailed route in one session stops
