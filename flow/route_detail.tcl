@@ -8,10 +8,11 @@ source [file dirname [info script]]/figures.tcl
 set reports $build/reports
 file mkdir $reports
 
-# The clock branch nets come routed from route_clock.odb and are not held.
-# The router keeps their wire unless a violation rips it up. Held as special
-# nets, they left violations that the router cannot repair, and the
-# write-back crashed in dbITerm::setAccessPoint.
+# The clock branch nets come routed from route_clock.odb and are not held,
+# so the router can rip one up in a violation and route it again on any
+# layer (107 of 653 in route-11). Held as special nets through an ECO's
+# route, they left violations beside them and the write-back crashed in
+# dbITerm::setAccessPoint.
 load_stage $build/route_clock.odb
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
     -clock met3-$::env(MAX_SIGNAL_LAYER)
