@@ -31,3 +31,4 @@ eco-11,2026-12-25,6ccf872,"one ECO pass of eef3fe9 (nets over the slew or SRAM l
 eco-12,2026-12-25,6ccf872,"eco-11 again with e56d09c (drivers of cut nets sized by repair_design); flow count at ss 6 slew and 0 capacitance pins on its own extraction; finish and sign-off not run; hold at ff -0.009 ns on the same scan stitch",+1.339 (ECO stage),0.00,-0.009,0,0,,,runs/eco_11.rst
 eco-13,2026-12-25,6ccf872,"first ECO pass on route-9 with the clock branch nets held in the incremental global route (b70c85f); no branch net of route-9 lost its wire before the ECO route (signoff-10 first pass: 305 of 653); ECO route clean, layer misses after it 71 nets and 532 um on routed nets (signoff-10: 69, 2206); antenna rounds not ended when recorded",not measured,,not measured,,0 (ECO route),,,runs/eco_13.rst
 signoff-10,2026-12-25,6ccf872,"make signoff from a clean checkout of aef4c7c (first whole run of the delay step from the skew with derates) stopped by the landing in the antenna rounds of its second ECO pass; route-10 equal to route-9; first ECO pass core_clk 2.947 to 3.616 ns at ss (insertion over the cap), skew with derates 0.950, 305 of 653 branch nets rerouted by the incremental global route; layer check 78 nets and 2957 um; no sign-off run",+1.360 (first ECO pass),0.00,"-0.147 (first ECO pass, flow count)",0,0,,,runs/signoff_10.rst
+route-11,2026-12-25,6ccf872,"route stage of 69e1bba on route-10's grt.odb: clock branch nets detail-routed alone on met3 and met4 first (0 layer misses), then the main route with them unheld; layer check 29 nets and 326 um (route-10: 47, 248) as the main route rerouted 107 of 653 branch nets; 335 s and 7,476 s at 3 threads",+0.391 (route stage),0.00,+0.131,0,0,,,runs/route_11.rst
