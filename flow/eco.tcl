@@ -292,8 +292,14 @@ if {$attempt == 0} {
     # about twice their half perimeter, so on signoff-9 44 of the 46 nets
     # left over a limit kept their route-9 wire through both passes, 32 of
     # them with only a larger driver. Every signal net with a pin over the
-    # slew or capacitance target is therefore cut first, by buf_8 cells
-    # placed on its own routed path, into pieces no longer than MAX_WIRE_UM.
+    # slew or capacitance target and at least half of MAX_WIRE_UM of routed
+    # path is therefore cut first, by buf_8 cells placed on its own routed
+    # path, into pieces no longer than MAX_WIRE_UM. A shorter net is left to
+    # repair_design's sizing unless a macro drives it. On signoff-10's first
+    # pass, sizing alone left no pre-existing net under 300 um over the
+    # limit but a few weak gates. On signoff-11, 363 of the 895 cut buffers
+    # went on such nets, and the ECO route started from 49,464 violations
+    # against 24,564 without the cut.
     set slew_limit [sta::max_slew_check_limit]
     set_max_transition [expr {$slew_limit * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}] [current_design]
     set checks $reports/${output}_in_slew_target.txt
@@ -358,6 +364,7 @@ if {$attempt == 0} {
     # least as many as the worst pin's ratio to its target.
     set dbu [$block getDbUnitsPerMicron]
     set index 0
+    set short 0
     dict for {key net} $cut_net {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
@@ -385,6 +392,11 @@ if {$attempt == 0} {
             continue
         }
         set length [path_length $path]
+        if {$length < $::env(MAX_WIRE_UM) * $dbu / 2 &&
+            ![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
+            incr short
+            continue
+        }
         set count [expr {max(2, int(ceil(double($length) / ($::env(MAX_WIRE_UM) * $dbu))),
                              int(ceil([dict get $cut_ratio $key])))}]
         for {set step [expr {$count - 1}]} {$step >= 1} {incr step -1} {
@@ -399,7 +411,7 @@ if {$attempt == 0} {
         puts [format "%s: %s cut by %d buffers on %.0f um of routed wire, worst pin at %.2f of its target" \
             $output $key [expr {$count - 1}] [expr {double($length) / $dbu}] [dict get $cut_ratio $key]]
     }
-    puts "$output: $index buffers on routed paths of [dict size $cut_net] nets"
+    puts "$output: $index buffers on routed paths of [expr {[dict size $cut_net] - $short}] nets, $short shorter nets left to sizing"
 
     # A cut net keeps its whole extracted wire in the timer, so repair_design
     # still sizes its driver. The weak gates among them need it, which eco-11
