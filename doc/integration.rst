@@ -19,8 +19,8 @@ for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
 The block is not signed off. Each figure below is the newest measurement
-of it and names the run that made it. The latest whole run, signoff-9, is a
-clean-checkout ``make signoff`` of commit 0cbe6f8, with the RTL of commit
+of it and names the run that made it. The latest whole run that reached
+its sign-off run, signoff-9, is a clean-checkout ``make signoff`` of commit 0cbe6f8, with the RTL of commit
 6ccf872. It was stopped in the DRC check of its sign-off run after 25 checks
 had passed, LVS among them, and its figures come from the tool logs of those
 checks, from the sign-off command run beside it on the same files, and from
@@ -28,6 +28,8 @@ the own checks run on its final database afterwards. The flow changed after
 signoff-9. The ECO's delay step now derives its window from the skew with
 the OCV derates, and it has only run as further ECO passes on the RTL of
 1ddffd3. The newest of these, eco-10, gives the clock figures of section 3.
+The later whole runs signoff-10 and signoff-11 were stopped in their ECO
+passes and give no figure here.
 
 2. Outline, pins and keep-outs
 ==============================

@@ -32,3 +32,5 @@ eco-12,2026-12-25,6ccf872,"eco-11 again with e56d09c (drivers of cut nets sized 
 eco-13,2026-12-25,6ccf872,"first ECO pass on route-9 with the clock branch nets held in the incremental global route (b70c85f); no branch net of route-9 lost its wire before the ECO route (signoff-10 first pass: 305 of 653); ECO route clean, layer misses after it 71 nets and 532 um on routed nets (signoff-10: 69, 2206); antenna rounds not ended when recorded",not measured,,not measured,,0 (ECO route),,,runs/eco_13.rst
 signoff-10,2026-12-25,6ccf872,"make signoff from a clean checkout of aef4c7c (first whole run of the delay step from the skew with derates) stopped by the landing in the antenna rounds of its second ECO pass; route-10 equal to route-9; first ECO pass core_clk 2.947 to 3.616 ns at ss (insertion over the cap), skew with derates 0.950, 305 of 653 branch nets rerouted by the incremental global route; layer check 78 nets and 2957 um; no sign-off run",+1.360 (first ECO pass),0.00,"-0.147 (first ECO pass, flow count)",0,0,,,runs/signoff_10.rst
 route-11,2026-12-25,6ccf872,"route stage of 69e1bba on route-10's grt.odb: clock branch nets detail-routed alone on met3 and met4 first (0 layer misses), then the main route with them unheld; layer check 29 nets and 326 um (route-10: 47, 248) as the main route rerouted 107 of 653 branch nets; 335 s and 7,476 s at 3 threads",+0.391 (route stage),0.00,+0.131,0,0,,,runs/route_11.rst
+signoff-11,2026-12-25,6ccf872,"make signoff of 4f3b4bd (first whole run of the repeater step and of the branch nets held in the ECO's global route) from signoff-10's stages up to route-10, copied with equal stamps, so not a clean-checkout run; first ECO pass cut 731 nets with 895 buf_8 and held 648 of 653 branch nets; its ECO route started from 49,464 violations (signoff-10: 24,564); stopped by the landing in that pass; no sign-off run",not measured,,not measured,,not measured,,,runs/signoff_11.rst
+eco-14,2026-12-25,6ccf872,"first ECO pass of 48060c3 (cut step only on nets with at least 300 um of routed path or a macro driver) on route-11 at 3 threads, stopped after the first iteration of its ECO route: 378 nets cut with 544 buf_8, 348 left to sizing, 1,877 new or resized cells, 39,800 violations after iteration 0",not measured,,not measured,,not measured,,,runs/eco_14.rst

@@ -12,7 +12,7 @@ the loop.
 
 ![Final layout of signoff-9, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the final database of signoff-9, the latest whole run: the
+The picture shows the final database of signoff-9, the latest whole run that reached a final database: the
 L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch where
 the PHY sits), the line buffer macros at the bottom, the parity store in the
 middle and the pointer table along the top. The loop (red) and the media
@@ -21,8 +21,10 @@ it from a final database.
 
 The design is **not signed off**. The table gives each target against its
 newest measured figure and the run that made it. signoff-9 is the latest
-whole run and the only one so far on the current RTL. eco-10 carries the current
-ECO delay step on the RTL of 1ddffd3 and is not a whole run.
+whole run measured by the sign-off command and the only one so far on the
+current RTL. signoff-10 and signoff-11 were stopped in their ECO passes,
+before their sign-off runs. eco-10 carries the current ECO delay step on
+the RTL of 1ddffd3 and is not a whole run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -32,7 +34,7 @@ ECO delay step on the RTL of 1ddffd3 and is not a whole run.
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.18 ns of their mean arrival | signoff-9 |
 | skew per domain, with the OCV derates | <= 0.6 ns | current step: core_clk 0.555, media_clk 0.434, host_clk 0.461, apb_clk 0.086 ns at ss; current RTL with the earlier window: core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns; first whole run of the current step, after its first ECO pass: core_clk 0.950 (**miss**), media_clk 0.563, host_clk 0.409 ns | eco-10 (RTL of 1ddffd3); signoff-9; signoff-10 |
 | insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.365, media_clk 2.773, host_clk 2.331, apb_clk 1.009 ns at ss; 3.178, 2.784, 2.193 and 1.035 ns on the current RTL; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10, under a branch net that the ECO rerouted | eco-10; signoff-9; signoff-10 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 56 nets with 1,731 um (**miss**); with the current step 57 nets with 728 um (**miss**); 78 nets with 2,957 um after signoff-10's first ECO pass (**miss**), 47 nets with 248 um on route-10 | clock report on signoff-9; eco-10; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 56 nets with 1,731 um (**miss**); with the current step 57 nets with 728 um (**miss**); 78 nets with 2,957 um after signoff-10's first ECO pass (**miss**), 47 nets with 248 um on route-10; 29 nets with 326 um on route-11, the route stage of the current flow (**miss**) | clock report on signoff-9; eco-10; signoff-10; route-11 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner (least removal +0.100 ns at ff) | signoff-9 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL (run record "bench runs at LINES 1 and 3", section 10.3) |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL (same record) |
@@ -78,6 +80,7 @@ passes. The last four are given below.
 | signoff-8 | b2e3359 | SIGNOFF FAIL, 27 passed, rebuilt and record failed, electrical open; own checks stopped by the landing | about 5 h 40 min, stopped |
 | signoff-9 | 0cbe6f8 | no verdict: 25 checks passed, rebuilt failed and electrical open before its DRC check was stopped by the landing; no own checks | about 5 h 30 min, stopped |
 | signoff-10 | aef4c7c | no verdict: stopped by the landing in the antenna rounds of its second ECO pass, before its sign-off run | over 5 h 30 min, stopped |
+| signoff-11 | 4f3b4bd | no verdict: started from signoff-10's stages up to the route (equal stamps), so not a clean-checkout run; stopped by the landing in its first ECO pass, whose route started from 49,464 violations | about 5 h 40 min, stopped |
 
 `signoff run --release` allows no open item, so it cannot pass while four
 misses stand in `signoff/pending`: electrical (110 slew and 2 capacitance
@@ -106,8 +109,13 @@ Open, with the four rows of `signoff/pending` first:
   repair_design. One pass of it on signoff-9's first pass left 19 slew and 1
   capacitance pins at ss in the sign-off command (eco-11), and 6 slew pins
   by the flow's own count with the drivers of cut nets sized again (eco-12).
-  No whole run has carried it yet (run record "eco-11, repeaters on the
-  routed path"). Earlier attempts priced the repair at the extraction's RC
+  Its first whole run, signoff-11, cut 731 nets with 895 repeaters, and
+  its ECO route started from 49,464 violations against 24,564 without the
+  step; it was stopped before the pass ended (run record "signoff-11,
+  whole run of 4f3b4bd"). The step now cuts only nets with at least 300 um
+  of routed path or a macro driver, and leaves shorter ones to sizing
+  (run record "eco-14, cut step on long nets"), which no finished pass has
+  measured yet. Earlier attempts priced the repair at the extraction's RC
   (eco-6) or at the routed length (eco-7), or repaired on the global
   router's estimate (branch route-repair), and none of them is in the flow
   (run records "eco-6, slew and load repair of the ECO", "eco-7, slew and
@@ -129,8 +137,11 @@ Open, with the four rows of `signoff/pending` first:
   "signoff-10, whole run of aef4c7c").
 - Clock branch nets: 47 nets keep 248 um of met1 and met2 beyond their pins
   on route-10 (as on route-9), because the detailed router takes short
-  met1 and met2 runs over the guides' via stacks. Routed alone on met3 and
-  met4 they pass, but that route order is not in the flow. The ECO now holds
+  met1 and met2 runs over the guides' via stacks. The route stage now
+  routes them alone on met3 and met4 in a session of its own before the
+  main route. That session passes the check, but the main route reroutes
+  107 of them and route-11 leaves 29 nets with 326 um (run record
+  "route-11, clock branch nets routed first"). The ECO now holds
   the branch nets through its incremental global route (eco-13: 532 um
   after the ECO route against 2,206 um without it). The antenna rounds and
   the input nets of new delay cells still add misses (run record "eco-13,
