@@ -90,6 +90,74 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/grt_cong
 # These figures leave out the held branch nets' wire.
 estimate_parasitics -global_routing
 stage_figures grt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/grt_electrical_routed.txt
+
+# Slew and load on the router's estimate
+# The router detours the long nets around the macros, to about 2.2 times
+# their half perimeter, which the placement estimate does not see. They
+# are repaired here on the router's own parasitics, before any diode is
+# in.
+
+# SRAM outputs over their load
+# The macros are fixed and their outputs cannot be sized, so each dout
+# pin over its capacitance limit is given a buffer at the pin.
+set sram_pins {}
+set report [open $reports/grt_electrical_routed.txt]
+set section ""
+foreach line [split [read $report] \n] {
+    if {[string match "max capacitance*" $line]} {
+        set section capacitance
+    } elseif {[string match "max *" $line]} {
+        set section ""
+    } elseif {$section eq "capacitance" &&
+              [regexp {^\s*(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> name term]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend sram_pins [$inst findITerm $term]
+        }
+    }
+}
+close $report
+
+# The buffers are made in the database, since insert_buffer stops the
+# session in the legalizer here (signal 8 in pointOffMacro). Detailed
+# placement then moves them off the macro.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set index 0
+foreach iterm $sram_pins {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master grt_dout_buffer_$index]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block grt_dout_net_$index]
+    $iterm disconnect
+    $iterm connect $feed
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    incr index
+}
+puts "route: [llength $sram_pins] SRAM outputs buffered at the pin"
+detailed_placement
+check_placement -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_sram.rpt -verbose
+
+# The router's estimate leaves the nets that changed before it marked
+# as changed, and repair_design then stops with EST-0104. The placement
+# estimate clears them first. The resizer routes its own changes
+# incrementally during the repair.
+foreach round {1} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+        -max_wire_length $::env(MAX_WIRE_UM)
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_repair_$round.rpt -verbose
+    estimate_parasitics -global_routing
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/grt_electrical_repair_$round.txt
+}
+stage_figures repair
 
 # Diodes for the long nets, the SRAM inputs among them
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
