@@ -108,8 +108,11 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/route_clock.odb
 
 # Timing ECO on the routed database in two passes: slew, setup and hold
 # repair on extracted parasitics, with the new and resized cells routed again.
-export ECO_SETUP_MARGIN_NS ?= 0.10
-export ECO_HOLD_MARGIN_NS  ?= 0.05
+# A pass that changes more than ECO_FRESH_ROUTE_CELLS cells routes every
+# signal net again from its guides, but the clock branch nets.
+export ECO_SETUP_MARGIN_NS   ?= 0.10
+export ECO_HOLD_MARGIN_NS    ?= 0.05
+export ECO_FRESH_ROUTE_CELLS ?= 500
 
 # Early clock leaves are delayed until the skew with the derates, late at
 # the latest sink and early at theirs, fits the skew cap less 0.06 ns for the

@@ -482,6 +482,30 @@ if {$attempt == 0} {
     global_route -end_incremental
     release_nets $held
     puts "$output: [llength $held] clock branch nets held in the global route"
+
+    # After a large change every other signal net is routed again from its
+    # guides. Among the old wires the ECO's detailed route of signoff-11's
+    # first pass (2,038 new or resized cells) started from 49,464 violations
+    # and took over 4 h to come down to 70, on about one of its eleven
+    # threads from the tenth iteration on. Routed from its guides, the same
+    # design comes to no violation in ten iterations (route-11). A smaller
+    # change keeps the wires that this pass was repaired on, as signoff-9's
+    # second pass did with 132 cells in 2,693 s.
+    set kept [dict create]
+    foreach entry $held {
+        dict set kept [[lindex $entry 0] getName] 1
+    }
+    set fresh 0
+    if {[llength $moved] > $::env(ECO_FRESH_ROUTE_CELLS)} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+                ![dict exists $kept [$net getName]] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr fresh
+            }
+        }
+    }
+    puts "$output: $fresh more nets routed again from their guides"
 }
 
 # ------------------------------------------------------------------------------
