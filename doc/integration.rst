@@ -28,7 +28,7 @@ the own checks run on its final database afterwards. The flow changed after
 signoff-9. The ECO's delay step now derives its window from the skew with
 the OCV derates, and it has only run as further ECO passes on the RTL of
 1ddffd3. The newest of these, eco-10, gives the clock figures of section 3.
-The later whole runs signoff-10 and signoff-11 were stopped in their ECO
+The later whole runs signoff-10 to signoff-12 were stopped in their ECO
 passes and give no figure here.
 
 2. Outline, pins and keep-outs

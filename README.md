@@ -22,7 +22,7 @@ it from a final database.
 The design is **not signed off**. The table gives each target against its
 newest measured figure and the run that made it. signoff-9 is the latest
 whole run measured by the sign-off command and the only one so far on the
-current RTL. signoff-10 and signoff-11 were stopped in their ECO passes,
+current RTL. signoff-10 to signoff-12 were stopped in their ECO passes,
 before their sign-off runs. eco-10 carries the current ECO delay step on
 the RTL of 1ddffd3 and is not a whole run.
 
@@ -72,7 +72,7 @@ current RTL. Release 3 closes timing in both modes at every corner, but not
 the electrical limits or the clock caps, which stay listed.
 
 Release 4 needs a clean-checkout `make signoff` of the release commit that
-passes. The last four are given below.
+passes. The latest are given below.
 
 | Run | Commit | Verdict | Duration |
 |---|---|---|---|
@@ -81,6 +81,7 @@ passes. The last four are given below.
 | signoff-9 | 0cbe6f8 | no verdict: 25 checks passed, rebuilt failed and electrical open before its DRC check was stopped by the landing; no own checks | about 5 h 30 min, stopped |
 | signoff-10 | aef4c7c | no verdict: stopped by the landing in the antenna rounds of its second ECO pass, before its sign-off run | over 5 h 30 min, stopped |
 | signoff-11 | 4f3b4bd | no verdict: started from signoff-10's stages up to the route (equal stamps), so not a clean-checkout run; stopped by the landing in its first ECO pass, whose route started from 49,464 violations | about 5 h 40 min, stopped |
+| signoff-12 | e8bae5e, then 19cde8f from the ECO on | no verdict: built from a clean checkout, its route byte-identical to route-11; stopped by the landing in the route of its first ECO pass | about 5 h 40 min, stopped |
 
 `signoff run --release` allows no open item, so it cannot pass while four
 misses stand in `signoff/pending`: electrical (110 slew and 2 capacitance
@@ -115,7 +116,15 @@ Open, with the four rows of `signoff/pending` first:
   whole run of 4f3b4bd"). The step now cuts only nets with at least 300 um
   of routed path or a macro driver, and leaves shorter ones to sizing
   (run record "eco-14, cut step on long nets"), which no finished pass has
-  measured yet. Earlier attempts priced the repair at the extraction's RC
+  measured yet. The ECO's detailed route now limits closure. After a large
+  pass it routes every net again from its guides, which avoided the
+  DRT-1231 restart but not the slow convergence: signoff-12's first pass
+  still had 1,688 violations after ten iterations, with the excess markers
+  crowded in the loop's slot logic north of the ps macro (run records
+  "signoff-12, whole run of e8bae5e and 19cde8f" and "eco-15, ECO route
+  from the guides"). The repair on the global router's estimate, carried
+  onto the current flow, leaves 72 slew pins on that estimate against 455
+  (route-13), and its detailed route has not run. Earlier attempts priced the repair at the extraction's RC
   (eco-6) or at the routed length (eco-7), or repaired on the global
   router's estimate (branch route-repair), and none of them is in the flow
   (run records "eco-6, slew and load repair of the ECO", "eco-7, slew and
