@@ -54,8 +54,8 @@ Iteration  route-11, route      signoff-11, ECO      signoff-12, ECO
 9          0                    2,474                1,688
 =========  ===================  ===================  ===================
 
-From the fourth iteration on, the route from the guides runs slightly ahead of
-the incremental one. Each iteration of the ECO route took 9 to 26 min on
+From iteration 4 on, the route from the guides has 14 to 32% fewer
+violations than the incremental one. Each iteration of the ECO route took 9 to 26 min on
 eleven threads in both whole runs, against 1 to 10 min in the route stage,
 so the route from the guides gains little time per iteration. It did pass
 pin access without DRT-1231, which cost signoff-10 and signoff-11 a restart of

@@ -35,5 +35,5 @@ route-11,2026-12-25,6ccf872,"route stage of 69e1bba on route-10's grt.odb: clock
 signoff-11,2026-12-25,6ccf872,"make signoff of 4f3b4bd (first whole run of the repeater step and of the branch nets held in the ECO's global route) from signoff-10's stages up to route-10, copied with equal stamps, so not a clean-checkout run; first ECO pass cut 731 nets with 895 buf_8 and held 648 of 653 branch nets; its ECO route started from 49,464 violations (signoff-10: 24,564); stopped by the landing in that pass; no sign-off run",not measured,,not measured,,not measured,,,runs/signoff_11.rst
 eco-14,2026-12-25,6ccf872,"first ECO pass of 48060c3 (cut step only on nets with at least 300 um of routed path or a macro driver) on route-11 at 3 threads, stopped after the first iteration of its ECO route: 378 nets cut with 544 buf_8, 348 left to sizing, 1,877 new or resized cells, 39,800 violations after iteration 0",not measured,,not measured,,not measured,,,runs/eco_14.rst
 signoff-12,2026-12-26,6ccf872,"make signoff from a clean checkout of e8bae5e, moved to 19cde8f (ECO route from the guides) after its route stage with equal stamps; route-12 byte-identical to route-11 (0 violations, functional setup +0.391 ns at ss); first ECO pass 512/93/1 delay cells, 544 buf_8 on 378 nets, 1,877 new or resized cells, no DRT-1231; stopped by the landing in its ECO route; no sign-off run",+0.391 (route stage),0.00,+0.11 (route stage),0,0 (route stage),,,runs/signoff_12.rst
-eco-15,2026-12-26,6ccf872,"ECO route from the guides (19cde8f): eco-14's checkpoint at 4 threads, stopped in iteration 3, and signoff-12's first pass at 11 threads; violations per iteration within 20% of signoff-11's incremental route from iteration 3 on; markers after iteration 1 in the loop's slot logic north of the ps macro 7,262 of 19,121, against 1,492 of 15,441 on the route stage",not measured,,not measured,,not measured,,,runs/eco_15.rst
+eco-15,2026-12-26,6ccf872,"ECO route from the guides (19cde8f): eco-14's checkpoint at 4 threads, stopped in iteration 3, and signoff-12's first pass at 11 threads; 14 to 32% fewer violations than signoff-11's incremental route from iteration 4 on, 1,688 after iteration 9; markers after iteration 1 in the loop's slot logic north of the ps macro 7,262 of 19,121, against 1,492 of 15,441 on the route stage",not measured,,not measured,,not measured,,,runs/eco_15.rst
 route-13,2026-12-26,6ccf872,"global stage of route-repair-2 (7d8ec70, one round of slew and load repair on the router's estimate) on signoff-12's tree: 72 slew and 11 capacitance pins on that estimate against 455 and 55; functional setup +0.583 ns at ss as before; detailed route not run",+0.583 (grt stage),0.00,+0.12 (grt stage),0,not measured,,,runs/route_13.rst
