@@ -55,9 +55,11 @@ Iteration  route-11, route      signoff-11, ECO      signoff-12, ECO
 =========  ===================  ===================  ===================
 
 From iteration 4 on, the route from the guides has 14 to 32% fewer
-violations than the incremental one. Each iteration of the ECO route took 9 to 26 min on
-eleven threads in both whole runs, against 1 to 10 min in the route stage,
-so the route from the guides gains little time per iteration. It did pass
+violations than the incremental one. Each iteration of the ECO route took
+6 to 32 min on eleven threads in both whole runs, against 1 to 10 min in
+the route stage, so the route from the guides gains little time per
+iteration. Its iteration 9 ran on 1.2 threads on average (39 min of CPU
+in 32 min), as signoff-11's tail did. It did pass
 pin access without DRT-1231, which cost signoff-10 and signoff-11 a restart of
 19 and 38 min on the same untouched pin (cfg_bank[12] RESET_B).
 
