@@ -491,6 +491,14 @@ if {$attempt == 0} {
     # design comes to no violation in ten iterations (route-11). A smaller
     # change keeps the wires that this pass was repaired on, as signoff-9's
     # second pass did with 132 cells in 2,693 s.
+    #
+    # Those guides come from a full global route with the branch nets held,
+    # not from the incremental one. With the incremental route's guides,
+    # signoff-12's first pass still had 34,271 violations after two
+    # iterations, 7,262 of its 19,121 markers in the slot logic north of the
+    # ps macro; with a full global route of the same database, 13,220, and
+    # 1,370 there, as on the route stage (15,441 and 1,492). The route may
+    # end with some overflow, which the detailed router then clears.
     set kept [dict create]
     foreach entry $held {
         dict set kept [[lindex $entry 0] getName] 1
@@ -504,6 +512,11 @@ if {$attempt == 0} {
                 incr fresh
             }
         }
+        set held [hold_nets [lmap entry $held {lindex $entry 0}]]
+        global_route -congestion_iterations 50 -allow_congestion -verbose \
+            -congestion_report_file $reports/${output}_grt_congestion.rpt
+        release_nets $held
+        puts "$output: full global route with [llength $held] clock branch nets held"
     }
     puts "$output: $fresh more nets routed again from their guides"
 }
