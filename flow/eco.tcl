@@ -528,8 +528,43 @@ if {$attempt == 0} {
 # Each detailed route starts from a database written just before it, whose
 # name holds the route's step (0 for the ECO route, 1 and 2 for the antenna
 # rounds). A resumed session reads the last of them.
+# An antenna repair routes its nets again in the session's global router,
+# which marks every guide of those nets congested while the full global
+# route above still holds overflow, and detailed_route then stops with
+# DRT-0352 (signoff-13's first pass: 5,992 guides of the 380 nets of its
+# first antenna round, none before it). The full route's own guides carry
+# no mark at 55 overflows, and the detailed router brought them to no
+# violation, so the marks are taken off and the diodes' nets are routed.
+proc clear_congested_guides {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set guides {}
+        set congested 0
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
+            if {[$guide isCongested]} {
+                set congested 1
+            }
+        }
+        if {!$congested} {
+            continue
+        }
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer box jumper term
+            set kept [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $kept setIsJumper $jumper
+            $kept setIsConnectedToTerm $term
+        }
+        incr count
+    }
+    return $count
+}
+
 proc eco_route {step} {
     global build output reports
+    puts "$output: congestion marks taken off the guides of [clear_congested_guides] nets"
     write_db $build/${output}_droute_$step.odb
     detailed_route \
         -output_drc $reports/${output}_drc.rpt \
