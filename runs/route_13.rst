@@ -60,3 +60,12 @@ routed and extracted design and the ECO route that follows it, is not
 known. The scan paths lose 0.33 ns of setup on the placement estimate,
 which was not studied. The stage is rebuilt from branch route-repair-2
 for the next run of the route stage.
+
+4. Later
+========
+
+This global stage was detail-routed in signoff-13, as its route-14 (run
+record "signoff-13, whole run of route-repair-2 and the full ECO guides",
+section 2): no violation after fourteen iterations, and 190 pins over the
+slew limit at ss on the route stage's extraction, against 1,116 on
+route-12.

@@ -1,0 +1,144 @@
+.. ----------------------------------------------------------------------------
+.. signoff_13.rst    whole run of route-repair-2 and the full ECO guides
+.. ----------------------------------------------------------------------------
+
+===========================================================================
+Run record: signoff-13, whole run of route-repair-2 and the full ECO guides
+===========================================================================
+
+1. Run
+======
+
+signoff-13 is not a clean-checkout run. Its build folder was a copy of
+signoff-12's stages up to the tree (equal stamps, from a clean checkout
+of e8bae5e), with route-13's global stage in place of signoff-12's (run
+record "route-13, slew repair at global route"). That global stage is the
+repair on the router's estimate of branch route-repair-2 (7d8ec70), whose
+content is the same at every later commit of this run. ``make signoff
+THREADS=10 ROUTE_THREADS=11`` was started at 06:53 UTC with an empty
+``HOME``, pinned to eleven of the fifteen cores, on commit b0fd37f (main
+at b17efab merged into route-repair-2). make found the stamps up to the
+global route equal and began at the clock route.
+
+When the route stage had written its database, its first ECO pass was
+stopped in its repairs and make was started again on commit d358bb7,
+which gives the ECO route the guides of a full global route (run record
+"eco-16, ECO guides from a full global route"). That pass ended with an
+error in its first antenna round (section 3), and was finished by a
+scratch resume on commit b6b4eaa (section 4).
+
+==================  ========  ===================================================
+Stage               Time (s)  Result
+==================  ========  ===================================================
+grt (route-13)         1,568  at 4 threads; 72 slew and 11 capacitance pins on
+                              the router's estimate, against 455 and 55
+route_clock              230  653 branch nets, 0 violations after six iterations
+route                  4,289  0 violations after fourteen iterations
+eco, first pass        4,432  ECO route clean; stopped with DRT-0352 in its
+                              first antenna round (section 3)
+==================  ========  ===================================================
+
+2. Route stage (route-14)
+=========================
+
+The violations after each iteration of the main route were::
+
+    40334 15409 11825 2035 684 338 223 135 115 115 11 1 1 0
+
+route-12 needed ten iterations (39,662 to 0) and 3,092 s; route-14
+spent four more on a last cluster of 115. On the stage's extraction the
+functional setup is +0.435 ns at ss and the worst hold +0.11 ns (route-12:
++0.391 and +0.11). The ECO reads that extraction on entry, and there the
+repair at global route shows: 190 pins are over the 0.75 ns slew limit
+at ss and 1,938 over the ECO's target of 0.60 ns, against 1,116 and
+3,416 on route-12. The layer check of the clock branch nets finds 30 nets
+with 310 um of met1 and met2 beyond their pins (route-11: 29 and 326 um).
+
+3. First ECO pass
+=================
+
+=======================================  =================  =================
+Step                                     signoff-12         signoff-13
+=======================================  =================  =================
+functional setup at ss on entry (ns)     +1.413             +0.860
+delay cells, core/media/host clock       512/93/1           432/111/1
+predicted core_clk sinks at ss (ns)      2.994 to 3.256     2.972 to 3.229
+nets cut on their routed path            378                136
+buf_8 repeaters on those paths           544                158
+shorter nets left to sizing              348                249
+repair_design, slew and load pins        617 and 3          320 and 3
+repair_design, resized, buffers (nets)   536, 61 (266)      262, 47 (83)
+hold endpoints found before route        3                  2
+new or resized cells                     1,877              1,131
+branch nets held                         648 of 653         649 of 653
+nets routed again                        3,585 and 57,967   2,305 and 60,784
+                                         from the guides    from the guides
+guides of those nets                     incremental route  full global route,
+                                                            55 overflows
+ECO route, iterations to 0 violations    over 10, stopped   10, 43 min
+=======================================  =================  =================
+
+The ECO route's violations after each iteration were::
+
+    38631 13607 10163 1669 384 97 47 3 3 0
+
+against 58,059 34,271 28,658 ... 1,688 after ten iterations on signoff-12
+with the incremental guides. The pass took 4,432 s to this point.
+
+After the route, ``check_antennas`` found 324 nets over the antenna rule,
+against 73 after the route stage: the route stage's diodes were placed for
+its own guides, and the full global route gives many nets a new path.
+The first antenna round inserted 667 diodes and routed 380 nets again in
+the session's global router. Because that router still held the 55
+overflows of the full route, it marked all 5,992 guides of those 380 nets
+congested (none was marked before the round), and ``detailed_route``
+stopped with DRT-0352 ("Input route guides are congested"). Commit b6b4eaa
+takes the marks off before each ECO route.
+
+4. Resume of the first pass
+===========================
+
+The pass was finished from the database written before its first antenna
+round (``eco_first_droute_1.odb``) by a scratch copy of the ECO script of
+b6b4eaa, whose only change is that it resumes without a DRT-1231 pin to
+route again. It took the marks off the 380 nets' guides, routed the 667
+diodes' nets to no violation in eight iterations (6,926 1,235 968 149 31 4
+4 0), found 6 nets over the antenna rule, repaired them in the second
+round (340 26 18 0) and then found none. The resume took 1,838 s at
+eleven threads. Before it ended, the stamp of the ECO stage was brought to
+the sources of b6b4eaa, so that make took the resumed database as the
+first pass's. It is the one stage of the run that make did not build.
+
+At the end of the first pass, on its extraction: functional setup +0.619
+ns at ss, worst hold +0.015 ns at ff (media_clk; core_clk +0.019 ns), no
+hold miss by the flow's count. 164 pins are over the 0.75 ns slew limit at
+ss and 886 over the 0.60 ns target: the repairs were made on route-14's
+wires, and the full global route gave every net a new path. The layer
+check finds 61 branch nets with 494 um of met1 and met2 beyond their pins.
+
+5. Second ECO pass
+==================
+
+make went on at 10:21 UTC on b6b4eaa with the second pass.
+
+=======================================  =================
+Step                                     signoff-13
+=======================================  =================
+core_clk sinks at ss on entry (ns)       2.958 to 3.252, skew 0.294
+media_clk sinks at ss on entry (ns)      2.527 to 2.869, skew 0.342
+delay cells, core/media/host clock       230/55/0 set, 7/9/0 taken out
+nets cut on their routed path            77, with 120 buf_8
+shorter nets left to sizing              137
+repair_design, slew, load, fanout pins   171, 11, 1
+repair_design, resized, buffers (nets)   139, 28 (71)
+hold endpoints found before route        5, 5 buffers
+new or resized cells                     312 (incremental route)
+nets routed again                        654
+branch nets held                         1,256 (with the delay cells' nets)
+ECO route, violations by iteration       4083 745 627 90 7 0
+first antenna round                      237 34 18 0; then none over
+pass time                                1,807 s
+=======================================  =================
+
+At its end, on its extraction: functional setup +0.611 ns at ss, worst
+hold +0.050 ns at ff (media_clk; core_clk +0.064 ns).

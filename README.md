@@ -10,9 +10,9 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of signoff-9, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of signoff-13, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the final database of signoff-9, the latest whole run that reached a final database: the
+The picture shows the final database of signoff-13, the latest whole run that reached a final database: the
 L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch where
 the PHY sits), the line buffer macros at the bottom, the parity store in the
 middle and the pointer table along the top. The loop (red) and the media
@@ -20,30 +20,31 @@ link (blue) sit around the inside corner. `scripts/layout_picture.py` draws
 it from a final database.
 
 The design is **not signed off**. The table gives each target against its
-newest measured figure and the run that made it. signoff-9 is the latest
-whole run measured by the sign-off command and the only one so far on the
-current RTL. signoff-10 to signoff-12 were stopped in their ECO passes,
-before their sign-off runs. eco-10 carries the current ECO delay step on
-the RTL of 1ddffd3 and is not a whole run.
+newest measured figure and the run that made it. signoff-13 is the latest
+whole run measured by the sign-off command. It is not a clean-checkout run:
+it started from signoff-12's stages up to the tree and route-13's global
+stage, and one stage was finished by a scratch resume (run record
+"signoff-13, whole run of route-repair-2 and the full ECO guides").
+signoff-9 is the latest whole run whose sign-off run reached its DRC.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +1.421 ns on an SRAM read path (typical-only SRAM model, an estimate); +0.831 ns at the ECO stage with the current delay step on the RTL of 1ddffd3 | signoff-9; eco-10 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-9 |
-| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner (worst +0.076 ns at ff); with the repeater step and the delay step of the current flow, -0.001 ns at ff (**miss**), and -0.147 ns on the flow's count after signoff-10's first ECO pass | signoff-9; eco-11; signoff-10 |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.611 ns in func at ss (typical-only SRAM model, an estimate on SRAM paths); +1.421 ns on signoff-9 | signoff-13; signoff-9 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-13 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.047 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-13; eco-11 |
 | port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; port registers within 0.18 ns of their mean arrival | signoff-9 |
-| skew per domain, with the OCV derates | <= 0.6 ns | current step: core_clk 0.555, media_clk 0.434, host_clk 0.461, apb_clk 0.086 ns at ss; current RTL with the earlier window: core_clk 0.694 (**miss**), media_clk 0.676 (**miss**), host_clk 0.409, apb_clk 0.076 ns; first whole run of the current step, after its first ECO pass: core_clk 0.950 (**miss**), media_clk 0.563, host_clk 0.409 ns | eco-10 (RTL of 1ddffd3); signoff-9; signoff-10 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.365, media_clk 2.773, host_clk 2.331, apb_clk 1.009 ns at ss; 3.178, 2.784, 2.193 and 1.035 ns on the current RTL; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10, under a branch net that the ECO rerouted | eco-10; signoff-9; signoff-10 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 56 nets with 1,731 um (**miss**); with the current step 57 nets with 728 um (**miss**); 78 nets with 2,957 um after signoff-10's first ECO pass (**miss**), 47 nets with 248 um on route-10; 29 nets with 326 um on route-11, the route stage of the current flow (**miss**) | clock report on signoff-9; eco-10; signoff-10; route-11 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner (least removal +0.100 ns at ff) | signoff-9 |
+| skew per domain, with the OCV derates | <= 0.6 ns | met on the current flow: core_clk 0.563, media_clk 0.533, host_clk 0.400, apb_clk 0.085 ns at ss (0.248, 0.223, 0.146 and 0.040 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-13's ECO database; signoff-9; signoff-10 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.238, media_clk 2.822, host_clk 2.212, apb_clk 1.043 ns at ss on the current flow; 3.178, 2.784, 2.193 and 1.035 ns on signoff-9; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-13's ECO database; signoff-9; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 63 nets with 514 um (**miss**) after signoff-13's ECO, 30 nets with 310 um after its route stage (route-14); 56 nets with 1,731 um on signoff-9 (**miss**) | clock report on signoff-13's ECO database; signoff-13; signoff-9 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-13 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL (run record "bench runs at LINES 1 and 3", section 10.3) |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL (same record) |
 | utilization over the L | 45% | 45.3% | check-routed on signoff-9 |
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-9; die area goal on signoff-8 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-9 |
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, LVS passes; DRC passes on signoff-8 | signoff-9 (its DRC did not finish); signoff-8 |
-| slew, capacitance | Liberty's and the SDC's limits | 110 slew and 2 capacitance pins over at ss (**miss**), worst 1.484 ns; clock pin slew 124.75 ps at tt, met; with the repeater step now in the flow, 19 slew and 1 capacitance pins in one ECO pass on signoff-9's first pass (**miss**) | signoff-9; eco-11 |
-| antennas | no violation | none | signoff-9 |
+| slew, capacitance | Liberty's and the SDC's limits | 23 slew pins over at ss (**miss**), worst 2.719 ns, 8 at tt and 2 at ff; no capacitance pin over; 110 slew and 2 capacitance pins at ss on signoff-9 | signoff-13; signoff-9 |
+| antennas | no violation | none | signoff-13 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.38% worst rail (6.90 mV on VGND), fed at the met5 strap ends | signoff-9 (ir check's tool log) |
 | lines per media iteration | >= 1.9 | 2.649 | signoff-9 bench |
 | scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-9's final netlist |
@@ -92,76 +93,48 @@ of core_clk, and the clock branch nets off met3 and met4) and lines_stress
 
 ## Closed and open
 
-Closed, each on its newest run: setup in both modes at every corner, hold
-on signoff-9's flow, the port budgets, recovery and removal, LVS, routing,
-antennas, IR drop, power, the benches on RTL and netlists, coverage,
-mutants, equivalence, crossings, the floorplan rules and the scan chains
-(signoff-9), DRC (signoff-8), and the loop bound and resume time on the
-current RTL. The skew and insertion caps were met in every domain by the
-current delay step on eco-10, but not in its first whole run (signoff-10).
+Closed, each on its newest run: setup and hold in both modes at every
+corner, recovery and removal, the clock skew with the derates and the
+insertion in every domain, antennas and capacitance (signoff-13, not a
+clean-checkout run); the port budgets, LVS, routing, IR drop, power, the
+benches on RTL and netlists, coverage, mutants, equivalence, crossings,
+the floorplan rules and the scan chains (signoff-9, and on signoff-13 as
+far as its sign-off run went); DRC (signoff-8); and the loop bound and
+resume time on the current RTL.
 
-Open, with the four rows of `signoff/pending` first:
+Open, with the three rows of `signoff/pending` first:
 
-- Slew and load: 110 slew and 2 capacitance pins over at ss on signoff-9.
-  44 of its 46 nets kept their routed wire, detoured round the macros,
-  while the ECO's repair priced them by their Steiner tree and only sized
-  their drivers. The ECO now cuts every net over the slew or SRAM load
-  target with buf_8 repeaters placed on its own routed path before
-  repair_design. One pass of it on signoff-9's first pass left 19 slew and 1
-  capacitance pins at ss in the sign-off command (eco-11), and 6 slew pins
-  by the flow's own count with the drivers of cut nets sized again (eco-12).
-  Its first whole run, signoff-11, cut 731 nets with 895 repeaters, and
-  its ECO route started from 49,464 violations against 24,564 without the
-  step; it was stopped before the pass ended (run record "signoff-11,
-  whole run of 4f3b4bd"). The step now cuts only nets with at least 300 um
-  of routed path or a macro driver, and leaves shorter ones to sizing
-  (run record "eco-14, cut step on long nets"), which no finished pass has
-  measured yet. The ECO's detailed route now limits closure. After a large
-  pass it routes every net again from its guides, which avoided the
-  DRT-1231 restart but not the slow convergence: signoff-12's first pass
-  still had 1,688 violations after ten iterations, with the excess markers
-  crowded in the loop's slot logic north of the ps macro (run records
-  "signoff-12, whole run of e8bae5e and 19cde8f" and "eco-15, ECO route
-  from the guides"). The repair on the global router's estimate, carried
-  onto the current flow, leaves 72 slew pins on that estimate against 455
-  (route-13), and its detailed route has not run. Earlier attempts priced the repair at the extraction's RC
-  (eco-6) or at the routed length (eco-7), or repaired on the global
-  router's estimate (branch route-repair), and none of them is in the flow
-  (run records "eco-6, slew and load repair of the ECO", "eco-7, slew and
-  load repair on routed length" and "slew and load repair on the global
-  route").
-- Hold at ff: eco-11 misses by 1 ps in the sign-off command, on a scan
-  stitch whose capture clock passes two delay cells of the clock step.
-  signoff-10's first ECO pass ends at -0.147 ns by the flow's own count,
-  because its hold repair ran on the placement estimate of the new
-  delay-cell nets before they were routed.
-- Clock trees: signoff-9 ends at 0.694 ns on core_clk and 0.676 ns on
-  media_clk with the derates. The delay step from the skew with the
-  derates gave 0.555 ns in two passes on eco-8 (eco-10), but in its first
-  whole run (signoff-10) the first ECO pass ends at core_clk 2.947 to
-  3.616 ns, 0.950 ns with the derates and over the insertion cap. The ECO's
-  incremental global route had rerouted 305 of the 653 branch nets, among
-  them core_clk_branch2_2_net with 862 um of met1 and met2, which made the
-  stage below it 0.28 ns slower than the step had predicted (run record
-  "signoff-10, whole run of aef4c7c").
-- Clock branch nets: 47 nets keep 248 um of met1 and met2 beyond their pins
-  on route-10 (as on route-9), because the detailed router takes short
-  met1 and met2 runs over the guides' via stacks. The route stage now
-  routes them alone on met3 and met4 in a session of its own before the
-  main route. That session passes the check, but the main route reroutes
-  107 of them and route-11 leaves 29 nets with 326 um (run record
-  "route-11, clock branch nets routed first"). The ECO now holds
-  the branch nets through its incremental global route (eco-13: 532 um
-  after the ECO route against 2,206 um without it). The antenna rounds and
-  the input nets of new delay cells still add misses (run record "eco-13,
-  branch nets held in the ECO's route").
+- Slew: 23 pins over the 0.75 ns limit at ss on signoff-13, against 110 on
+  signoff-9. The worst, place22840/A and its diode at 2.719 ns, and six
+  pins behind the long-wire buffer wire31736 at 1.409 ns are the two nets
+  that matter; the other 15 pins lie at 0.751 to 0.819 ns. The route stage
+  now repairs slew and load on the global router's estimate, which leaves
+  190 pins over the limit on its extraction against 1,116 before
+  (route-14). The ECO cuts long nets with buf_8 on their routed path
+  before repair_design, and after a pass of more than 500 cells routes
+  every net again from the guides of a full global route, which took its
+  route from over 1,688 violations after ten iterations to none in ten
+  (run records "signoff-13, whole run of route-repair-2 and the full ECO
+  guides" and "eco-16, ECO guides from a full global route"). Those new
+  paths left 164 pins over the limit for the second pass, which repaired
+  all but the 23. Why the second pass left these few was not studied.
+- Clock branch nets: 63 nets keep 514 um of met1 and met2 beyond their
+  pins after signoff-13's ECO, and 30 nets with 310 um after its route
+  stage. The detailed router rips up a branch net in a violation and
+  routes it again on any layer, and the antenna rounds and the delay
+  cells' new nets add more. The skew and insertion caps pass all the same
+  (core_clk 0.563 ns and 3.238 ns at ss).
 - The stress run at LINES = 1 misses its quiet point outside CI
   (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
   since the READ release change (1.329, 2.649 and 3.961).
-- The committed hand-off views are those of signoff-9's database. The
-  ECO changed after it, so the next whole run builds them again, and its
-  rebuilt check will fail until that run's views are committed. signoff-10
-  was stopped before its views were written.
+- signoff-13 is not a clean-checkout run: it started from signoff-12's
+  stages and route-13's global stage, and its first ECO pass was finished
+  by a scratch resume after a DRT-0352 stop that the flow now avoids.
+  Release 1.0 needs a clean-checkout `make signoff`, which takes about
+  five and a half hours on this machine.
+- The committed hand-off views are those of signoff-13's database (see
+  below); a later run's rebuilt check fails until its own views are
+  committed.
 
 ## Source of the figures
 
