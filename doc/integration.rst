@@ -19,17 +19,16 @@ for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
 The block is not signed off. Each figure below is the newest measurement
-of it and names the run that made it. The latest whole run that reached
-its sign-off run, signoff-9, is a clean-checkout ``make signoff`` of commit 0cbe6f8, with the RTL of commit
-6ccf872. It was stopped in the DRC check of its sign-off run after 25 checks
-had passed, LVS among them, and its figures come from the tool logs of those
-checks, from the sign-off command run beside it on the same files, and from
-the own checks run on its final database afterwards. The flow changed after
-signoff-9. The ECO's delay step now derives its window from the skew with
-the OCV derates, and it has only run as further ECO passes on the RTL of
-1ddffd3. The newest of these, eco-10, gives the clock figures of section 3.
-The later whole runs signoff-10 to signoff-12 were stopped in their ECO
-passes and give no figure here.
+of it and names the run that made it. The latest whole run measured by the
+sign-off command is signoff-13, on the RTL of commit 6ccf872 and the flow
+of commit b6b4eaa. It is not a clean-checkout run: it started from the
+stages of signoff-12 up to the tree, and one ECO stage was finished by a
+scratch resume (run record "signoff-13, whole run of route-repair-2 and the
+full ECO guides"). It gives the clock figures of section 3 and the
+hand-off views of section 9. The latest whole run whose
+sign-off run passed LVS and reached its DRC is signoff-9, a clean-checkout
+``make signoff`` of commit 0cbe6f8 on the same RTL, which gives the other
+figures unless a section names a later run.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -109,42 +108,25 @@ path.
 The current flow builds the trees with inverting top levels and a balance of
 early branches, and its ECO puts delay cells after early leaves within a
 window derived from the skew with the derates (PVCE specification, sections
-10.1 and 10.2). The newest figures of that flow come from eco-10, the clock
-report on a second pass of the step on the RTL of 1ddffd3. eco-10 is an ECO
-pass on the routed database of an earlier run, not a whole run. The table
-gives the earliest and latest arrival at a register or SRAM clock pin, and
-the skew with the derates.
+10.1 and 10.2). The table gives the clock report on signoff-13's ECO
+database: the earliest and latest arrival at a register or SRAM clock pin,
+and the skew with the derates. Every figure meets its cap.
 
 =========  =====  ======================  =====  ======================  =====
 Clock      Sinks  ss_100C_1v60,           Skew   ff_n40C_1v95,           Skew
                   earliest to latest      (ns)   earliest to latest      (ns)
                   (ns)                           (ns)
 =========  =====  ======================  =====  ======================  =====
-core_clk   7,805  3.103 to 3.365          0.555  1.145 to 1.284          0.248
-host_clk   1,157  1.986 to 2.331          0.461  0.738 to 0.851          0.154
-media_clk  2,355  2.479 to 2.773          0.434  0.905 to 1.033          0.177
-apb_clk       91  0.952 to 1.009          0.086  0.366 to 0.394          0.039
+core_clk   7,808  2.956 to 3.238          0.563  1.101 to 1.246          0.248
+host_clk   1,157  1.930 to 2.212          0.400  0.725 to 0.828          0.146
+media_clk  2,355  2.525 to 2.822          0.533  0.936 to 1.070          0.223
+apb_clk       91  0.989 to 1.043          0.085  0.380 to 0.408          0.040
 =========  =====  ======================  =====  ======================  =====
 
-The newest whole run, signoff-9, has the current RTL and the earlier form of
-the step, which delayed early leaves to within 0.48 ns of the latest sink on
-the late arrivals only. The clock report on its final ECO database gives the
-figures below. Figures in bold miss the caps.
-
-=========  =====  ======================  =========  ======================  =====
-Clock      Sinks  ss_100C_1v60,           Skew       ff_n40C_1v95,           Skew
-                  earliest to latest      (ns)       earliest to latest      (ns)
-                  (ns)                               (ns)
-=========  =====  ======================  =========  ======================  =====
-core_clk   7,808  2.723 to 3.178          **0.694**  1.035 to 1.199          0.256
-host_clk   1,157  1.901 to 2.193          0.409      0.713 to 0.821          0.151
-media_clk  2,355  2.314 to 2.784          **0.676**  0.876 to 1.027          0.234
-apb_clk       91  0.990 to 1.035          0.076      0.382 to 0.405          0.035
-=========  =====  ======================  =========  ======================  =====
-
-Every insertion meets its cap in both runs. The next whole run will carry the
-current step on the current RTL, and the figures of both tables will change
-with it.
+signoff-9, with the earlier form of the step, missed the skew cap on
+core_clk (0.694 ns) and media_clk (0.676 ns) at ss. The clock branch nets
+of signoff-13 still keep 514 um of met1 and met2 on 63 nets, which the
+project's layer check fails; the figures above include that wire.
 
 The clock report covers the slow and fast corners only, so the insertion and
 skew at tt_025C_1v80 were not measured. At tt, signoff-9 gives only the mean
@@ -377,8 +359,7 @@ The following figures are estimates, for the reasons given.
 
 Some figures were not measured at all. The insertion and skew at
 tt_025C_1v80, the clock power of the current delay step, dynamic drop and
-current density have no run, and the clock figures of the current flow on
-the current RTL wait for its first whole run.
+current density have no run.
 
 9. Hand-off views
 =================
@@ -390,9 +371,10 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of the whole run signoff-9 (commit 0cbe6f8), whose sign-off run was stopped
-in its DRC check. The ECO's delay step changed after that run, so the next
-whole run will build them again. The views of release 3 are those of commit 490d028.
+of the whole run signoff-13 (flow of commit b6b4eaa), which is not a
+clean-checkout run and whose sign-off run was stopped by the landing. Its
+LEF equals signoff-9's. The next whole run builds them again, and its
+rebuilt check fails until its own views are committed. The views of release 3 are those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
   pins on met2 and met3 and supply pins on the met5 strap ends.
@@ -441,8 +423,9 @@ Release  Content                          Commit        Proof                   
                                                         at ss, tt and ff
 4        sign-off, release 1.0            not reached   none. signoff-7 ended SIGNOFF     none
                                                         OPEN, signoff-8 SIGNOFF FAIL,
-                                                        and signoff-9 was stopped in
-                                                        its sign-off run
+                                                        and signoff-9 and signoff-13
+                                                        were stopped in their sign-off
+                                                        runs
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
@@ -460,17 +443,12 @@ electrical limits or the clock caps, which stay listed.
 Release 4 is not reached. ``signoff run --release`` allows no open item, so
 it cannot pass while these misses stand in the pending list:
 
-* electrical. 110 slew and 2 capacitance pins are over their limits at ss in
-  signoff-9. With the repeater step now in the flow, one ECO pass (eco-11)
-  leaves 19 and 1.
-* slack. Hold at ff misses by 1 ps on eco-11 behind delay cells of the
-  clock step, and by 0.147 ns on the flow's count after the first ECO pass
-  of signoff-10.
-* clock_report. In signoff-9 the skew with the derates misses on core_clk
-  (0.694 ns) and media_clk (0.676 ns), and 56 clock branch nets carry met1
-  and met2 wire beyond their pins. eco-10 meets both caps in every domain
-  but has 57 such nets. The first ECO pass of signoff-10 misses the skew
-  (0.950 ns) and the insertion cap (3.616 ns) on core_clk, with 78 such
-  nets.
+* electrical. 23 slew pins are over the 0.75 ns limit at ss in signoff-13
+  (worst 2.719 ns), and none over its capacitance limit, against 110 slew
+  and 2 capacitance pins in signoff-9.
+* clock_report. 63 clock branch nets of signoff-13 carry 514 um of met1
+  and met2 wire beyond their pins, which the layer check fails. The skew
+  with the derates and the insertion meet their caps in every domain on
+  signoff-13 (section 3), after misses on signoff-9 and signoff-10.
 * lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
   the bench's 100 us.

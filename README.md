@@ -83,13 +83,13 @@ passes. The latest are given below.
 | signoff-10 | aef4c7c | no verdict: stopped by the landing in the antenna rounds of its second ECO pass, before its sign-off run | over 5 h 30 min, stopped |
 | signoff-11 | 4f3b4bd | no verdict: started from signoff-10's stages up to the route (equal stamps), so not a clean-checkout run; stopped by the landing in its first ECO pass, whose route started from 49,464 violations | about 5 h 40 min, stopped |
 | signoff-12 | e8bae5e, then 19cde8f from the ECO on | no verdict: built from a clean checkout, its route byte-identical to route-11; stopped by the landing in the route of its first ECO pass | about 5 h 40 min, stopped |
+| signoff-13 | b0fd37f, d358bb7 from the first ECO pass and b6b4eaa from its antenna rounds | no verdict, not a clean-checkout run (signoff-12's stages up to the tree, route-13's global stage, one stage finished by a scratch resume): its sign-off run passed slack, corners, antennas and the other checks that had ended, with electrical open and rebuilt failing on the old views, before it was stopped by the landing | about 5 h 30 min from the clock route, stopped |
 
-`signoff run --release` allows no open item, so it cannot pass while four
-misses stand in `signoff/pending`: electrical (110 slew and 2 capacitance
-pins at ss on signoff-9, 19 and 1 on eco-11), slack (hold at ff on eco-11
-and signoff-10), clock_report (the skew with the derates and the insertion
-of core_clk, and the clock branch nets off met3 and met4) and lines_stress
-(the stress run at LINES = 1).
+`signoff run --release` allows no open item, so it cannot pass while three
+misses stand in `signoff/pending`: electrical (23 slew pins at ss on
+signoff-13), clock_report (the clock branch nets off met3 and met4; the
+skew and insertion caps pass on signoff-13) and lines_stress (the stress
+run at LINES = 1).
 
 ## Closed and open
 
@@ -143,6 +143,7 @@ and `runs/runs.csv` lists every run.
 
 | Run | Commit | RTL | Flow | Figures |
 |---|---|---|---|---|
+| signoff-13 | b0fd37f, d358bb7, b6b4eaa | 6ccf872 | repair at global route, ECO from the guides of a full global route | timing, electrical, antennas, clock skew and insertion, branch-net layers, views, layout picture (run record "signoff-13, whole run of route-repair-2 and the full ECO guides") |
 | signoff-9 | 0cbe6f8 | 6ccf872 | delay cells at a window of 0.48 ns on the late arrivals | timing, ports, electrical, power, IR drop, LVS, benches, scan chains, floorplan, layout picture (run record "signoff-9, whole run of 0cbe6f8") |
 | eco-10 | delay step of 795be8e, as in the flow now | 1ddffd3 | second pass of the current step on eco-9, after route-8 | clock insertion and skew of the current flow (run record "eco-9, delay cells for the skew with OCV", section 5) |
 | signoff-8 | b2e3359 | 1ddffd3 | trees of cts-5, no delay cells | DRC, die area goal (run record "signoff-8, whole run of b2e3359") |
