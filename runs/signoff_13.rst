@@ -142,3 +142,95 @@ pass time                                1,807 s
 
 At its end, on its extraction: functional setup +0.611 ns at ss, worst
 hold +0.050 ns at ff (media_clk; core_clk +0.064 ns).
+
+6. Finish, views and sign-off run
+=================================
+
+finish, gds and the views followed (final.def 145 s). The sign-off run
+(``signoff run signoff/pvce.toml``) started at about 11:03 UTC. The
+checks that had ended when this record was written, with their figures
+from the run's log and reports:
+
+==============  =======  ====================================================
+Check           Result   Figures
+==============  =======  ====================================================
+rebuilt         FAIL     1 of 9: the committed views were signoff-9's, so
+                         the rebuilt SDC and Liberty differ; the LEF is equal
+design, size,   PASS
+structure,
+bench, equiv,
+crossings,
+coverage,
+placement,
+grid,
+parasitics,
+gatesim,
+exceptions,
+clocks,
+constrained,
+sdc, macros,
+power,
+routing,
+mutants, ir,
+rtl
+corners         PASS     12 of 12
+antenna         PASS     no violation
+slack           FAIL     48 of 49: every timing item passes, and the check
+                         fails only because the pending row pvce:slack
+                         covers nothing that fails, which the check says
+                         to remove. Worst setup +0.611 ns (func, ss),
+                         +2.823 (tt), +3.723 (ff); shift +3.893 ns at ss.
+                         Worst hold +0.047 ns at ff in both modes, +0.364
+                         ns at ss, +0.067 ns at tt
+electrical      OPEN     slew over 0.75 ns: 23 pins at ss, 8 at tt, 2 at
+                         ff, in both modes; no capacitance or fanout pin
+                         over. The 130 listed SRAM pins are held to the
+                         SDC's limits
+lock, frozen    N/A      the run's folder has no lock beside it
+==============  =======  ====================================================
+
+The 23 slew pins at ss lie on seven nets. The worst, place22840/A and the
+diode ANTENNA_3860 at 2.719 ns, are on u_loop.g_slot[1].u_slot.cells_next[13],
+driven by an inv_12 that the second pass sized up from inv_4, with two
+diodes and six pins. Four more nets are driven by buf_1 and clkbuf_1
+cells that repair_design of the second pass inserted as long-wire buffers
+(wire31736 at 1.409 ns with six pins over, wire31735 at 0.819 ns,
+wire31733 at 0.775 ns and wire31751 at 0.751 ns). Their nets were new in
+the last pass, priced on the placement estimate, and no later pass saw
+their routed wire. The rest are a slot register's Q to a scan input at
+0.812 ns and one o21ai output at 0.786 ns.
+
+The project's clock report on the ECO database passes: skew with the
+derates at ss core_clk 0.563 ns, media_clk 0.533 ns, host_clk 0.400 ns,
+apb_clk 0.085 ns, insertion 3.238, 2.822, 2.212 and 1.043 ns. Its layer
+check fails with 63 branch nets and 514 um of met1 and met2 beyond their
+pins. Both were run beside the sign-off run, at two threads, with the
+committed scripts.
+
+The project's own checks were also run beside the sign-off run, on the
+same final database, into folders of their own: check-routed passes
+(utilization 45.8% over the L, eight chains of 11,383 scan flops, signals
+on met1 to met4), scan-shift passes (the pattern flushed through every
+chain of the final netlist in 2,611 shift cycles) and reset-x passes (0
+unknown of 4,621 samples).
+
+7. Not done, and next
+=====================
+
+- The sign-off run was stopped by the landing before its DRC check ended,
+  so the run has no verdict. Its own checks in ``make signoff`` did not
+  run; those named above ran beside it.
+- The run is not a clean-checkout run, and one stage was built by a
+  scratch script. Release 1.0 needs a clean-checkout ``make signoff`` of
+  the flow as it now stands, which takes about 5 h 30 min here: about
+  2 h 10 min to the route, 1 h 45 min for the first ECO pass with its
+  antenna rounds, 30 min for the second, and an hour for the sign-off run.
+- Slew: the second pass's long-wire buffers of drive 1 should be kept out
+  of the ECO's repair, or sized on their routed wire, and the
+  cells_next[13] net, which an inv_12 drives to 2.7 ns, needs a look at its
+  routed wire.
+- Antennas: the full global route gives many nets a new path, and 324 of
+  them broke the antenna rule after the ECO route, against 73 after the
+  route stage. An antenna repair on the full route's guides before the
+  detailed route, as the route stage makes, would leave the rounds less.
+- The clock branch nets' layer check fails as before.

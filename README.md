@@ -39,16 +39,16 @@ signoff-9 is the latest whole run whose sign-off run reached its DRC.
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-13 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL (run record "bench runs at LINES 1 and 3", section 10.3) |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL (same record) |
-| utilization over the L | 45% | 45.3% | check-routed on signoff-9 |
-| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-9; die area goal on signoff-8 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-9 |
+| utilization over the L | 45% | 45.8% | check-routed on signoff-13 |
+| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-13; die area goal on signoff-8 |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-13 |
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, LVS passes; DRC passes on signoff-8 | signoff-9 (its DRC did not finish); signoff-8 |
 | slew, capacitance | Liberty's and the SDC's limits | 23 slew pins over at ss (**miss**), worst 2.719 ns, 8 at tt and 2 at ff; no capacitance pin over; 110 slew and 2 capacitance pins at ss on signoff-9 | signoff-13; signoff-9 |
 | antennas | no violation | none | signoff-13 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.38% worst rail (6.90 mV on VGND), fed at the met5 strap ends | signoff-9 (ir check's tool log) |
 | lines per media iteration | >= 1.9 | 2.649 | signoff-9 bench |
-| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-9's final netlist |
-| no control output unknown after reset | none | 0 of 4,621 samples, on the RTL of 1ddffd3 | reset-x on signoff-7 |
+| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-13's final netlist |
+| no control output unknown after reset | none | 0 of 4,621 samples, on the current RTL | reset-x, run beside signoff-13 |
 | coverage | 90% lines and branches | 99.632% and 99.393% on the current RTL; the coverage check passes on signoff-9 | `make bench` (run record "bench runs at LINES 1 and 3", section 10.3); signoff-9 |
 | cell count | about 36,000 | 51,519 synthesized for delay; 33,717 area-mapped (LINES = 2) | synthesis of signoff-9; run record "cell count and LINES" |
 
