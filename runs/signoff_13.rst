@@ -200,6 +200,15 @@ the last pass, priced on the placement estimate, and no later pass saw
 their routed wire. The rest are a slot register's Q to a scan input at
 0.812 ns and one o21ai output at 0.786 ns.
 
+The worst net has 3,382 um of routed wire between pins that lie within
+290 x 135 um, in the slot logic north of ps (x = 1,247 to 1,534 um, y =
+1,310 to 1,440 um). It had 3,399 um already after the first pass, whose
+full global route gave it that path. The second pass sized its driver from
+inv_4 to inv_12 and did not cut it, since the cut step measures the routed
+path from the driver to the farthest load, which is not known here to be
+that long; why the wire is so long was not studied. The net of wire31736 has 304 um of
+wire and five loads behind a buf_1.
+
 The project's clock report on the ECO database passes: skew with the
 derates at ss core_clk 0.563 ns, media_clk 0.533 ns, host_clk 0.400 ns,
 apb_clk 0.085 ns, insertion 3.238, 2.822, 2.212 and 1.043 ns. Its layer
@@ -225,10 +234,11 @@ unknown of 4,621 samples).
   the flow as it now stands, which takes about 5 h 30 min here: about
   2 h 10 min to the route, 1 h 45 min for the first ECO pass with its
   antenna rounds, 30 min for the second, and an hour for the sign-off run.
-- Slew: the second pass's long-wire buffers of drive 1 should be kept out
-  of the ECO's repair, or sized on their routed wire, and the
-  cells_next[13] net, which an inv_12 drives to 2.7 ns, needs a look at its
-  routed wire.
+- Slew: what the last pass changes is never measured on its own routed
+  wire. Its long-wire buffers of drive 1 should be kept out of the ECO's
+  repair, or sized on their routed wire, and a net with far more wire than
+  its pins' box (cells_next[13], 3,382 um for 290 x 135 um) needs its
+  wire routed again rather than a larger driver.
 - Antennas: the full global route gives many nets a new path, and 324 of
   them broke the antenna rule after the ECO route, against 73 after the
   route stage. An antenna repair on the full route's guides before the
