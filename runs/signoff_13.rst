@@ -221,7 +221,9 @@ same final database, into folders of their own: check-routed passes
 (utilization 45.8% over the L, eight chains of 11,383 scan flops, signals
 on met1 to met4), scan-shift passes (the pattern flushed through every
 chain of the final netlist in 2,611 shift cycles) and reset-x passes (0
-unknown of 4,621 samples).
+unknown of 4,621 samples), and loop-bound (6 core cycles over 368 pulses,
+limit 6) and resume (12 cycles over 68 events, limit 16) pass on the RTL.
+ir-figures reads the sign-off run's report, which it had not written.
 
 7. Not done, and next
 =====================

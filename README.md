@@ -37,8 +37,8 @@ signoff-9 is the latest whole run whose sign-off run reached its DRC.
 | insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.238, media_clk 2.822, host_clk 2.212, apb_clk 1.043 ns at ss on the current flow; 3.178, 2.784, 2.193 and 1.035 ns on signoff-9; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-13's ECO database; signoff-9; signoff-10 |
 | clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 63 nets with 514 um (**miss**) after signoff-13's ECO, 30 nets with 310 um after its route stage (route-14); 56 nets with 1,731 um on signoff-9 (**miss**) | clock report on signoff-13's ECO database; signoff-13; signoff-9 |
 | recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-13 |
-| pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL (run record "bench runs at LINES 1 and 3", section 10.3) |
-| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL (same record) |
+| pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on the current RTL, run beside signoff-13 |
+| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on the current RTL, run beside signoff-13 |
 | utilization over the L | 45% | 45.8% | check-routed on signoff-13 |
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-13; die area goal on signoff-8 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-13 |
