@@ -25,10 +25,11 @@ of commit b6b4eaa. It is not a clean-checkout run: it started from the
 stages of signoff-12 up to the tree, and one ECO stage was finished by a
 scratch resume (run record "signoff-13, whole run of route-repair-2 and the
 full ECO guides"). It gives the clock figures of section 3 and the
-hand-off views of section 9. The latest whole run whose
-sign-off run passed LVS and reached its DRC is signoff-9, a clean-checkout
-``make signoff`` of commit 0cbe6f8 on the same RTL, which gives the other
-figures unless a section names a later run.
+hand-off views of section 9. Its sign-off run ended SIGNOFF FAIL
+(run record, section 6). The latest clean-checkout whole run with a
+sign-off run is signoff-9, a ``make signoff`` of commit 0cbe6f8 on the
+same RTL, which gives the other figures unless a section names a later
+run.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -372,7 +373,7 @@ database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
 of the whole run signoff-13 (flow of commit b6b4eaa), which is not a
-clean-checkout run and whose sign-off run was stopped by the landing. Its
+clean-checkout run and whose sign-off run ended SIGNOFF FAIL. Its
 LEF equals signoff-9's. The next whole run builds them again, and its
 rebuilt check fails until its own views are committed. The views of release 3 are those of commit 490d028.
 
@@ -423,9 +424,10 @@ Release  Content                          Commit        Proof                   
                                                         at ss, tt and ff
 4        sign-off, release 1.0            not reached   none. signoff-7 ended SIGNOFF     none
                                                         OPEN, signoff-8 SIGNOFF FAIL,
-                                                        and signoff-9 and signoff-13
-                                                        were stopped in their sign-off
-                                                        runs
+                                                        signoff-9 was stopped in its
+                                                        sign-off run, and signoff-13,
+                                                        not a clean-checkout run,
+                                                        ended SIGNOFF FAIL
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist

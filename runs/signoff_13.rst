@@ -147,9 +147,13 @@ hold +0.050 ns at ff (media_clk; core_clk +0.064 ns).
 =================================
 
 finish, gds and the views followed (final.def 145 s). The sign-off run
-(``signoff run signoff/pvce.toml``) started at about 11:03 UTC. The
-checks that had ended when this record was written, with their figures
-from the run's log and reports:
+(``signoff run signoff/pvce.toml``) started at about 11:03 UTC and ended
+at 11:59 UTC (its DRC took 3,187 s) with::
+
+    SIGNOFF FAIL pvce (not signed off): 26 passed; failed: slack, rebuilt,
+    record; open: electrical; not applicable: lock, frozen, levels, faults
+
+The checks, with their figures from the run's log and reports:
 
 ==============  =======  ====================================================
 Check           Result   Figures
@@ -186,7 +190,17 @@ electrical      OPEN     slew over 0.75 ns: 23 pins at ss, 8 at tt, 2 at
                          ff, in both modes; no capacitance or fanout pin
                          over. The 130 listed SRAM pins are held to the
                          SDC's limits
-lock, frozen    N/A      the run's folder has no lock beside it
+lvs             PASS     11 of 11, the SRAMs as black boxes
+drc             PASS     3 of 3, the SRAMs as black boxes; density not
+                         checked
+goals           PASS     2 of 2
+record          FAIL     11 of 16: runs/signoff.csv holds signoff-7's
+                         figures; lines per iteration 2.649 (1.995), cell
+                         area 709,800 um2 (684,660), excepted endpoints
+                         5,924 (5,936), power 101.01 mW (97.625), setup
+                         slack 0.611 ns (1.568)
+lock, frozen,   N/A      no lock beside the run's folder; the configuration
+levels, faults           freezes nothing; no hardened macro; no fault listed
 ==============  =======  ====================================================
 
 The 23 slew pins at ss lie on seven nets. The worst, place22840/A and the
@@ -216,8 +230,10 @@ check fails with 63 branch nets and 514 um of met1 and met2 beyond their
 pins. Both were run beside the sign-off run, at two threads, with the
 committed scripts.
 
-The project's own checks were also run beside the sign-off run, on the
-same final database, into folders of their own: check-routed passes
+make then ran the own checks. Its clock report passed and its layer
+check failed, with the same figures as above. The own checks had also been
+run beside the sign-off run, on the same final database, into folders of
+their own: check-routed passes
 (utilization 45.8% over the L, eight chains of 11,383 scan flops, signals
 on met1 to met4), scan-shift passes (the pattern flushed through every
 chain of the final netlist in 2,611 shift cycles) and reset-x passes (0
@@ -228,9 +244,11 @@ ir-figures reads the sign-off run's report, which it had not written.
 7. Not done, and next
 =====================
 
-- The sign-off run was stopped by the landing before its DRC check ended,
-  so the run has no verdict. Its own checks in ``make signoff`` did not
-  run; those named above ran beside it.
+- Of the three failed checks, two are records: the pending row pvce:slack,
+  which nothing fails under any more, is removed, and the views of this
+  run are committed, so that rebuilt compares against them. runs/signoff.csv
+  is renewed by ``--record`` from the release run, as the record check
+  asks, and not from this run. electrical stays open.
 - The run is not a clean-checkout run, and one stage was built by a
   scratch script. Release 1.0 needs a clean-checkout ``make signoff`` of
   the flow as it now stands, which takes about 5 h 30 min here: about

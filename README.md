@@ -25,7 +25,8 @@ whole run measured by the sign-off command. It is not a clean-checkout run:
 it started from signoff-12's stages up to the tree and route-13's global
 stage, and one stage was finished by a scratch resume (run record
 "signoff-13, whole run of route-repair-2 and the full ECO guides").
-signoff-9 is the latest whole run whose sign-off run reached its DRC.
+Its sign-off run ended SIGNOFF FAIL. signoff-9 is the latest clean-checkout
+whole run with a sign-off run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -42,7 +43,7 @@ signoff-9 is the latest whole run whose sign-off run reached its DRC.
 | utilization over the L | 45% | 45.8% | check-routed on signoff-13 |
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed on signoff-13; die area goal on signoff-8 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-13 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, LVS passes; DRC passes on signoff-8 | signoff-9 (its DRC did not finish); signoff-8 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-13 |
 | slew, capacitance | Liberty's and the SDC's limits | 23 slew pins over at ss (**miss**), worst 2.719 ns, 8 at tt and 2 at ff; no capacitance pin over; 110 slew and 2 capacitance pins at ss on signoff-9 | signoff-13; signoff-9 |
 | antennas | no violation | none | signoff-13 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.38% worst rail (6.90 mV on VGND), fed at the met5 strap ends | signoff-9 (ir check's tool log) |
@@ -83,7 +84,7 @@ passes. The latest are given below.
 | signoff-10 | aef4c7c | no verdict: stopped by the landing in the antenna rounds of its second ECO pass, before its sign-off run | over 5 h 30 min, stopped |
 | signoff-11 | 4f3b4bd | no verdict: started from signoff-10's stages up to the route (equal stamps), so not a clean-checkout run; stopped by the landing in its first ECO pass, whose route started from 49,464 violations | about 5 h 40 min, stopped |
 | signoff-12 | e8bae5e, then 19cde8f from the ECO on | no verdict: built from a clean checkout, its route byte-identical to route-11; stopped by the landing in the route of its first ECO pass | about 5 h 40 min, stopped |
-| signoff-13 | b0fd37f, d358bb7 from the first ECO pass and b6b4eaa from its antenna rounds | no verdict, not a clean-checkout run (signoff-12's stages up to the tree, route-13's global stage, one stage finished by a scratch resume): its sign-off run passed slack, corners, antennas and the other checks that had ended, with electrical open and rebuilt failing on the old views, before it was stopped by the landing | about 5 h 30 min from the clock route, stopped |
+| signoff-13 | b0fd37f, d358bb7 from the first ECO pass and b6b4eaa from its antenna rounds | SIGNOFF FAIL, 26 passed (DRC and LVS among them); failed slack (only on the obsolete pending row pvce:slack, now removed), rebuilt (the old views, now replaced by its own) and record (runs/signoff.csv of signoff-7); electrical open. Not a clean-checkout run: signoff-12's stages up to the tree, route-13's global stage, one stage finished by a scratch resume | 5 h 6 min from the clock route to the verdict |
 
 `signoff run --release` allows no open item, so it cannot pass while three
 misses stand in `signoff/pending`: electrical (23 slew pins at ss on
@@ -93,14 +94,14 @@ run at LINES = 1).
 
 ## Closed and open
 
-Closed, each on its newest run: setup and hold in both modes at every
-corner, recovery and removal, the clock skew with the derates and the
-insertion in every domain, antennas and capacitance (signoff-13, not a
-clean-checkout run); the port budgets, LVS, routing, IR drop, power, the
-benches on RTL and netlists, coverage, mutants, equivalence, crossings,
-the floorplan rules and the scan chains (signoff-9, and on signoff-13 as
-far as its sign-off run went); DRC (signoff-8); and the loop bound and
-resume time on the current RTL.
+Closed, each on signoff-13 (not a clean-checkout run): setup and hold in
+both modes at every corner, recovery and removal, the clock skew with the
+derates and the insertion in every domain, antennas, capacitance, DRC,
+LVS, routing, IR drop, power, the port budgets' constraints, the benches on
+RTL and netlists, coverage, mutants, equivalence, crossings, the floorplan
+rules and the scan chains, and the loop bound and resume time on the
+current RTL. The port registers' spread from their mean arrival was last
+given on signoff-9.
 
 Open, with the three rows of `signoff/pending` first:
 
