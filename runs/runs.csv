@@ -38,4 +38,4 @@ signoff-12,2026-12-26,6ccf872,"make signoff from a clean checkout of e8bae5e, mo
 eco-15,2026-12-26,6ccf872,"ECO route from the guides (19cde8f): eco-14's checkpoint at 4 threads, stopped in iteration 3, and signoff-12's first pass at 11 threads; 14 to 32% fewer violations than signoff-11's incremental route from iteration 4 on, 1,688 after iteration 9; markers after iteration 1 in the loop's slot logic north of the ps macro 7,262 of 19,121, against 1,492 of 15,441 on the route stage",not measured,,not measured,,not measured,,,runs/eco_15.rst
 route-13,2026-12-26,6ccf872,"global stage of route-repair-2 (7d8ec70, one round of slew and load repair on the router's estimate) on signoff-12's tree: 72 slew and 11 capacitance pins on that estimate against 455 and 55; functional setup +0.583 ns at ss as before; detailed route not run",+0.583 (grt stage),0.00,+0.12 (grt stage),0,not measured,,,runs/route_13.rst
 eco-16,2026-12-26,6ccf872,"signoff-12's ECO checkpoint routed for two iterations at 4 threads from the guides of a full global route with the 648 branch nets held, in place of the incremental route's: 67 overflows, 13,220 violations after iteration 1 with 1,370 markers in the slot logic north of ps, against 34,271 and 7,262 with the incremental guides and 15,441 and 1,492 on the route stage",not measured,,not measured,67 (global),not routed,,,runs/eco_16.rst
-signoff-13,2026-12-26,6ccf872,"make signoff of route-repair-2 (b0fd37f) from signoff-12's stages up to the tree and route-13's global stage, not a clean-checkout run; route-14 clean in 14 iterations (190 slew pins at ss on its extraction against 1,116); first ECO pass on d358bb7 routed clean in 10 iterations from full-global-route guides, stopped with DRT-0352 in its first antenna round and finished by a scratch resume on b6b4eaa; second pass 312 cells, incremental; sign-off run: slack and corners pass (setup +0.611 ns, hold +0.047 ns), antennas pass, electrical open with 23 slew pins at ss and no capacitance pin, rebuilt failed on the old views; clock report passes skew and insertion (core_clk 0.563 and 3.238 ns), layer check fails with 63 nets and 514 um",+0.611,0.00,+0.047,55 (ECO global),0 (route),2394445,,runs/signoff_13.rst
+signoff-13,2026-12-26,6ccf872,"make signoff of route-repair-2 (b0fd37f) from signoff-12's stages up to the tree and route-13's global stage, not a clean-checkout run; route-14 clean in 14 iterations (190 slew pins at ss on its extraction against 1,116); first ECO pass on d358bb7 routed clean in 10 iterations from full-global-route guides, stopped with DRT-0352 in its first antenna round and finished by a scratch resume on b6b4eaa; second pass 312 cells, incremental; sign-off run SIGNOFF FAIL with 26 passed (DRC, LVS, corners, antennas, IR 0.39%), slack failed only on the obsolete pending row (setup +0.611 ns, hold +0.047 ns), rebuilt on the old views, record on signoff-7's figures, electrical open with 23 slew pins at ss and no capacitance pin; clock report passes skew and insertion (core_clk 0.563 and 3.238 ns), layer check fails with 63 nets and 514 um",+0.611,0.00,+0.047,55 (ECO global),0,2394445,45.8,runs/signoff_13.rst

@@ -46,11 +46,11 @@ whole run with a sign-off run.
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-13 |
 | slew, capacitance | Liberty's and the SDC's limits | 23 slew pins over at ss (**miss**), worst 2.719 ns, 8 at tt and 2 at ff; no capacitance pin over; 110 slew and 2 capacitance pins at ss on signoff-9 | signoff-13; signoff-9 |
 | antennas | no violation | none | signoff-13 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.38% worst rail (6.90 mV on VGND), fed at the met5 strap ends | signoff-9 (ir check's tool log) |
-| lines per media iteration | >= 1.9 | 2.649 | signoff-9 bench |
+| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.05 mV on VGND; VPWR 0.37%, 6.61 mV), fed at the met5 strap ends | ir-figures on signoff-13's sign-off report |
+| lines per media iteration | >= 1.9 | 2.649 | signoff-13 bench |
 | scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-13's final netlist |
 | no control output unknown after reset | none | 0 of 4,621 samples, on the current RTL | reset-x, run beside signoff-13 |
-| coverage | 90% lines and branches | 99.632% and 99.393% on the current RTL; the coverage check passes on signoff-9 | `make bench` (run record "bench runs at LINES 1 and 3", section 10.3); signoff-9 |
+| coverage | 90% lines and branches | 99.632% and 99.393% on the current RTL; the coverage check passes on signoff-13 | `make bench` (run record "bench runs at LINES 1 and 3", section 10.3); signoff-9 |
 | cell count | about 36,000 | 51,519 synthesized for delay; 33,717 area-mapped (LINES = 2) | synthesis of signoff-9; run record "cell count and LINES" |
 
 ## Releases
@@ -144,11 +144,10 @@ and `runs/runs.csv` lists every run.
 
 | Run | Commit | RTL | Flow | Figures |
 |---|---|---|---|---|
-| signoff-13 | b0fd37f, d358bb7, b6b4eaa | 6ccf872 | repair at global route, ECO from the guides of a full global route | timing, electrical, antennas, clock skew and insertion, branch-net layers, views, layout picture (run record "signoff-13, whole run of route-repair-2 and the full ECO guides") |
-| signoff-9 | 0cbe6f8 | 6ccf872 | delay cells at a window of 0.48 ns on the late arrivals | timing, ports, electrical, power, IR drop, LVS, benches, scan chains, floorplan, layout picture (run record "signoff-9, whole run of 0cbe6f8") |
-| eco-10 | delay step of 795be8e, as in the flow now | 1ddffd3 | second pass of the current step on eco-9, after route-8 | clock insertion and skew of the current flow (run record "eco-9, delay cells for the skew with OCV", section 5) |
-| signoff-8 | b2e3359 | 1ddffd3 | trees of cts-5, no delay cells | DRC, die area goal (run record "signoff-8, whole run of b2e3359") |
-| signoff-7 | 490d028 | 1ddffd3 | trees cut by load | release 3, reset-x (run record "signoff-7, the release run") |
+| signoff-13 | b0fd37f, d358bb7, b6b4eaa | 6ccf872 | repair at global route, ECO from the guides of a full global route | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, layout picture (run record "signoff-13, whole run of route-repair-2 and the full ECO guides") |
+| signoff-9 | 0cbe6f8 | 6ccf872 | delay cells at a window of 0.48 ns on the late arrivals | port registers' spread from their mean arrival, cell count (run record "signoff-9, whole run of 0cbe6f8") |
+| signoff-8 | b2e3359 | 1ddffd3 | trees of cts-5, no delay cells | die area goal (run record "signoff-8, whole run of b2e3359") |
+| signoff-7 | 490d028 | 1ddffd3 | trees cut by load | release 3 (run record "signoff-7, the release run") |
 
 ## Layout of the repository
 
