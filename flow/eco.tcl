@@ -245,6 +245,142 @@ proc pin_location {pin} {
     return [list [$box xCenter] [$box yCenter]]
 }
 
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# The scan flops are on the list only for synthesis, so a cell that is on
+# it may still be sized within its own family.
+proc dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Drawn length of a wire, without the line ends
+proc wire_length {wire} {
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set length 0
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                set length [expr {$length + abs([$shape getDX] - [$shape getDY])}]
+            }
+        }
+    }
+    return $length
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Sizes the driver of each net within its family to the smallest drive
+# whose pins meet the target, and returns the number of drivers sized
+proc size_drivers {nets target} {
+    global output
+    set sized 0
+    foreach net $nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || ![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+            continue
+        }
+        set restricted [dont_use $master]
+        set sizes [dict create]
+        foreach lib_cell [get_lib_cells */${family}_*] {
+            set name [get_name $lib_cell]
+            if {[regexp {_(\d+)$} $name -> size] && $name eq "${family}_$size" && $size > $drive &&
+                (![dont_use $name] || $restricted)} {
+                dict set sizes $size $name
+            }
+        }
+        set before [net_slew $net]
+        foreach size [lsort -integer [dict keys $sizes]] {
+            replace_cell $cell [dict get $sizes $size]
+            if {[net_slew $net] <= $target} {
+                break
+            }
+        }
+        if {[get_property $cell ref_name] ne $master} {
+            incr sized
+            puts [format "%s: %s driver %s sized to %s, worst pin %.3f to %.3f ns" \
+                $output [get_full_name $net] $master [get_property $cell ref_name] $before [net_slew $net]]
+        }
+    }
+    return $sized
+}
+
+# A detoured net's guides are replaced by its pins' box, widened by 7 um,
+# on every routing layer, so that the detailed router takes the direct way
+# through the crowded region that the global router went round. The guides
+# that join its pins stay.
+proc box_guides {net} {
+    set block [ord::get_db_block]
+    set tech [[$block getDb] getTech]
+    set margin [expr {7 * [$block getDbUnitsPerMicron]}]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set box [odb::Rect]
+    $box init [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+        [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]
+    set terms {}
+    foreach guide [$net getGuides] {
+        if {[$guide isConnectedToTerm]} {
+            lappend terms [list [$guide getLayer] [$guide getViaLayer] [$guide getBox]]
+        }
+    }
+    $net clearGuides
+    foreach term $terms {
+        lassign $term layer via_layer area
+        set kept [odb::dbGuide_create $net $layer $via_layer $area 0]
+        $kept setIsConnectedToTerm 1
+    }
+    set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+    foreach layer $layers next [lrange $layers 1 end] {
+        odb::dbGuide_create $net $layer $layer $box 0
+        if {$next ne ""} {
+            odb::dbGuide_create $net $layer $next $box 0
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Repairs
 # ------------------------------------------------------------------------------
@@ -365,6 +501,8 @@ if {$attempt == 0} {
     set dbu [$block getDbUnitsPerMicron]
     set index 0
     set short 0
+    set uncut {}
+    set detoured [dict create]
     dict for {key net} $cut_net {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
@@ -389,12 +527,22 @@ if {$attempt == 0} {
         set path [routed_path [sta::sta_to_db_net $net] $from $to]
         if {$path eq ""} {
             puts "$output: $key not cut, no routed path between its pins"
+            lappend uncut $key
             continue
         }
         set length [path_length $path]
         if {$length < $::env(MAX_WIRE_UM) * $dbu / 2 &&
             ![[[sta::sta_to_db_inst [get_cells -of_objects $driver]] getMaster] isBlock]} {
             incr short
+            lappend uncut $key
+            set db_net [sta::sta_to_db_net $net]
+            set wire [expr {[wire_length [$db_net getWire]] / double($dbu)}]
+            set span [expr {[half_perimeter $db_net] / double($dbu)}]
+            if {$wire > 2 * $span + $::env(MAX_WIRE_UM) / 2} {
+                dict set detoured $key $db_net
+                puts [format "%s: %s detoured, %.0f um of wire for a half perimeter of %.0f um" \
+                    $output $key $wire $span]
+            }
             continue
         }
         set count [expr {max(2, int(ceil(double($length) / ($::env(MAX_WIRE_UM) * $dbu))),
@@ -413,6 +561,19 @@ if {$attempt == 0} {
     }
     puts "$output: $index buffers on routed paths of [expr {[dict size $cut_net] - $short}] nets, $short shorter nets left to sizing"
 
+    # Sizing on the extracted wire
+    # repair_design drops the extracted wire of a net whose driver it resizes
+    # and judges the net on the estimate from then on (EST-0027), and it
+    # leaves the scan flops alone, which synthesis may not use. On
+    # signoff-13 it left an inv_12 whose far pin read 2.72 ns and an
+    # sdfxtp_1 at 0.81 ns. The drivers of the nets left to sizing are
+    # therefore sized here first, within their family, to the smallest drive
+    # whose pins meet the target on the extraction, which the timer keeps
+    # across replace_cell.
+    set target [expr {$slew_limit * (100 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
+    set sized [size_drivers [lmap key $uncut {dict get $cut_net $key}] $target]
+    puts "$output: $sized drivers sized on the extraction"
+
     # A cut net keeps its whole extracted wire in the timer, so repair_design
     # still sizes its driver. The weak gates among them need it, which eco-11
     # held out of the repair and left over the limit (a221oi_1 and nor4_1 on
@@ -421,7 +582,14 @@ if {$attempt == 0} {
     # Extracted wires load some drivers far more than the placement estimate
     # did (1,467 pins over the slew limit on route-2), so slew and load are
     # repaired first.
+    #
+    # Buffers of drive 1 and 2 are kept out of it. It prices a new net on
+    # the estimate alone, and on signoff-13 its buf_1 and clkbuf_1 on 140 to
+    # 300 um of wire read 0.75 to 1.41 ns once routed.
+    set weak {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+    set_dont_use $weak
     repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+    unset_dont_use $weak
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN_NS) \
         -skip_buffer_removal -skip_buffering -skip_gate_cloning
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 2
@@ -433,6 +601,56 @@ if {$attempt == 0} {
     read_sdc $::env(SHIFT_SDC)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 2
     read_sdc $::env(FLOW_SDC)
+
+    # A resized load drops the extracted wire of the net that drives it as
+    # well, so a weak driver can be left over the limit unseen (signoff-13:
+    # o21ai_0 at 0.786 ns on 20 um of wire, once repair_timing had sized its
+    # load up). The extraction is read again, and each net over the target
+    # whose cells all predate the pass is sized once more. A net with a new
+    # cell on it is left alone, because the old extraction does not match it.
+    #
+    # The nets and pins that the pass removed or moved are named in the
+    # extraction, and each would raise a warning.
+    foreach id {1648 1650 1651} {
+        suppress_message STA $id
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${input}_$corner.spef
+    }
+    foreach id {1648 1650 1651} {
+        unsuppress_message STA $id
+    }
+    set_max_transition $target [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits -digits 4
+    set text [sta::redirect_string_end]
+    set_max_transition $slew_limit [current_design]
+    set again [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [dict exists $cut_net [get_full_name $net]]} {
+            continue
+        }
+        set old 1
+        foreach iterm [$db_net getITerms] {
+            if {![dict exists $masters [[$iterm getInst] getName]]} {
+                set old 0
+            }
+        }
+        if {$old} {
+            dict set again [get_full_name $net] $net
+        }
+    }
+    puts "$output: [dict size $again] nets of old cells over the target on the extraction read again"
+    puts "$output: [size_drivers [dict values $again] $target] more drivers sized"
 
     # Only the new and resized cells move.
     set moved {}
@@ -457,6 +675,9 @@ if {$attempt == 0} {
 
     # The wires of every net on a new or resized cell are routed again.
     set touched [dict create]
+    dict for {key net} $detoured {
+        dict set touched [$net getName] $net
+    }
     foreach inst $moved {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -519,6 +740,11 @@ if {$attempt == 0} {
         puts "$output: full global route with [llength $held] clock branch nets held"
     }
     puts "$output: $fresh more nets routed again from their guides"
+
+    dict for {key net} $detoured {
+        box_guides $net
+    }
+    puts "$output: [dict size $detoured] detoured nets routed in their pins' box"
 }
 
 # ------------------------------------------------------------------------------
