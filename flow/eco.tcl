@@ -245,7 +245,8 @@ proc pin_location {pin} {
     return [list [$box xCenter] [$box yCenter]]
 }
 
-proc half_perimeter {net} {
+# Box of a net's pins, as x and y of its lower left and upper right corners
+proc pin_box {net} {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -260,7 +261,12 @@ proc half_perimeter {net} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc half_perimeter {net} {
+    lassign [pin_box $net] x1 y1 x2 y2
+    return [expr {$x2 - $x1 + $y2 - $y1}]
 }
 
 # The scan flops are on the list only for synthesis, so a cell that is on
@@ -348,18 +354,9 @@ proc box_guides {net} {
     set block [ord::get_db_block]
     set tech [[$block getDb] getTech]
     set margin [expr {7 * [$block getDbUnitsPerMicron]}]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
+    lassign [pin_box $net] x1 y1 x2 y2
     set box [odb::Rect]
-    $box init [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
-        [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]
+    $box init [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]
     set terms {}
     foreach guide [$net getGuides] {
         if {[$guide isConnectedToTerm]} {
