@@ -280,9 +280,12 @@ own-checks:
 	exit $$status
 
 # From a clean checkout to GDS and views, then the sign-off run and the own
-# checks. Both always run, and either one failing fails the target.
+# checks. Both always run, and either one failing fails the target. The
+# sign-off run gets every core. Without -j, signoff-13's ran the DRC deck on
+# two threads, which took 53 of its 56 minutes.
+SIGNOFF_JOBS ?= $(shell nproc)
 signoff: $(BUILD_DIR)/final.gds $(VIEW_FILES)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
