@@ -96,7 +96,30 @@ the route that net was under the target, so the second sizing of the
 committed code would not have caught it either. Its new route after the
 resize is what took it over.
 
-5. What was not checked
+5. Clock branch nets routed again alone
+=======================================
+
+The layer check of the clock report still fails on this pass's database,
+with 63 branch nets, as on signoff-13. A scratch script tried a third way
+to keep them on met3 and met4 after the ECO: it destroyed the wires of
+those 63 nets, held every other signal net (64,516 nets, their wires as
+fixed special wires), set met3 and met4 as the only signal layers, ran a
+global route (22,790 um, no overflow) and a detailed route, at four
+threads. The route did not converge and was stopped after 15 iterations.
+
+==========  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Iteration   0      1      2    3    4    5    6    7    8    9    10   11   12   13   14
+==========  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Violations  1,506  1,147  995  702  624  563  515  497  489  472  450  435  427  412  406
+==========  =====  =====  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The 406 left were 184 met3 spacing and 156 met3 shorts, with 13 met1
+spacing, 22 met1 and 30 met2 shorts at the pins. The branch nets find the
+met3 tracks along their way taken by signal wires that cannot move while
+they are held, as in the trial of route-11 that routed every branch net
+after the signal nets. Nothing of this trial is committed.
+
+6. What was not checked
 =======================
 
 The pins were counted on the pass's own extraction at ss, not by the
