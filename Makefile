@@ -281,8 +281,9 @@ own-checks:
 
 # From a clean checkout to GDS and views, then the sign-off run and the own
 # checks. Both always run, and either one failing fails the target. The
-# sign-off run gets every core. Without -j, signoff-13's ran the DRC deck on
-# two threads, which took 53 of its 56 minutes.
+# sign-off run gets every core. Its DRC deck runs on two threads either way
+# and sets the run's length: 46 min on signoff-14, against 56 without -j on
+# signoff-13.
 SIGNOFF_JOBS ?= $(shell nproc)
 signoff: $(BUILD_DIR)/final.gds $(VIEW_FILES)
 	status=0; \

@@ -20,13 +20,14 @@ protocols and registers are given in the PVCE interface and register map.
 
 The block is not signed off. Each figure below is the newest measurement
 of it and names the run that made it. The latest whole run measured by the
-sign-off command is signoff-13, on the RTL of commit 6ccf872 and the flow
-of commit b6b4eaa. It is not a clean-checkout run: it started from the
-stages of signoff-12 up to the tree, and one ECO stage was finished by a
-scratch resume (run record "signoff-13, whole run of route-repair-2 and the
-full ECO guides"). It gives the clock figures of section 3 and the
-hand-off views of section 9. Its sign-off run ended SIGNOFF FAIL
-(run record, section 6). The latest clean-checkout whole run with a
+sign-off command is signoff-14, on the RTL of commit 6ccf872 and the flow
+of commit f814316. It was built from a clean checkout of b85e1e1 and moved
+to f814316, which changes only the ECO script, when its first ECO pass
+started, so it is not a clean-checkout run of one commit (run record
+"signoff-14, whole run with the ECO sizing on the extraction"). It gives
+the clock figures of section 3 and the hand-off views of section 9. Its
+sign-off run ended SIGNOFF FAIL on the rebuilt views and the record file,
+with the electrical check open. The latest clean-checkout whole run with a
 sign-off run is signoff-9, a ``make signoff`` of commit 0cbe6f8 on the
 same RTL, which gives the other figures unless a section names a later
 run.
@@ -109,7 +110,7 @@ path.
 The current flow builds the trees with inverting top levels and a balance of
 early branches, and its ECO puts delay cells after early leaves within a
 window derived from the skew with the derates (PVCE specification, sections
-10.1 and 10.2). The table gives the clock report on signoff-13's ECO
+10.1 and 10.2). The table gives the clock report on signoff-14's ECO
 database: the earliest and latest arrival at a register or SRAM clock pin,
 and the skew with the derates. Every figure meets its cap.
 
@@ -118,15 +119,15 @@ Clock      Sinks  ss_100C_1v60,           Skew   ff_n40C_1v95,           Skew
                   earliest to latest      (ns)   earliest to latest      (ns)
                   (ns)                           (ns)
 =========  =====  ======================  =====  ======================  =====
-core_clk   7,808  2.956 to 3.238          0.563  1.101 to 1.246          0.248
-host_clk   1,157  1.930 to 2.212          0.400  0.725 to 0.828          0.146
-media_clk  2,355  2.525 to 2.822          0.533  0.936 to 1.070          0.223
-apb_clk       91  0.989 to 1.043          0.085  0.380 to 0.408          0.040
+core_clk   7,808  2.965 to 3.229          0.546  1.101 to 1.246          0.250
+host_clk   1,157  1.909 to 2.205          0.413  0.721 to 0.825          0.147
+media_clk  2,355  2.542 to 2.836          0.536  0.939 to 1.073          0.224
+apb_clk       91  0.983 to 1.032          0.080  0.377 to 0.402          0.037
 =========  =====  ======================  =====  ======================  =====
 
 signoff-9, with the earlier form of the step, missed the skew cap on
 core_clk (0.694 ns) and media_clk (0.676 ns) at ss. The clock branch nets
-of signoff-13 still keep 514 um of met1 and met2 on 63 nets, which the
+of signoff-14 still keep 701 um of met1 and met2 on 54 nets, which the
 project's layer check fails; the figures above include that wire.
 
 The clock report covers the slow and fast corners only, so the insertion and
@@ -372,9 +373,9 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of the whole run signoff-13 (flow of commit b6b4eaa), which is not a
-clean-checkout run and whose sign-off run ended SIGNOFF FAIL. Its
-LEF equals signoff-9's. The next whole run builds them again, and its
+of the whole run signoff-14 (flow of commit f814316), which is not a
+clean-checkout run of one commit and whose sign-off run ended SIGNOFF FAIL.
+Its LEF and SDC equal signoff-13's, and six Liberty views changed. The next whole run builds them again, and its
 rebuilt check fails until its own views are committed. The views of release 3 are those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
@@ -425,9 +426,10 @@ Release  Content                          Commit        Proof                   
 4        sign-off, release 1.0            not reached   none. signoff-7 ended SIGNOFF     none
                                                         OPEN, signoff-8 SIGNOFF FAIL,
                                                         signoff-9 was stopped in its
-                                                        sign-off run, and signoff-13,
-                                                        not a clean-checkout run,
-                                                        ended SIGNOFF FAIL
+                                                        sign-off run, and signoff-13
+                                                        and signoff-14, not
+                                                        clean-checkout runs of one
+                                                        commit, ended SIGNOFF FAIL
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
@@ -445,12 +447,13 @@ electrical limits or the clock caps, which stay listed.
 Release 4 is not reached. ``signoff run --release`` allows no open item, so
 it cannot pass while these misses stand in the pending list:
 
-* electrical. 23 slew pins are over the 0.75 ns limit at ss in signoff-13
-  (worst 2.719 ns), and none over its capacitance limit, against 110 slew
-  and 2 capacitance pins in signoff-9.
-* clock_report. 63 clock branch nets of signoff-13 carry 514 um of met1
+* electrical. 8 slew pins are over the 0.75 ns limit at ss in signoff-14
+  (worst 1.128 ns) and none at tt or ff, and none over its capacitance
+  limit, against 23 slew pins at ss in signoff-13 and 110 slew and 2
+  capacitance pins in signoff-9.
+* clock_report. 54 clock branch nets of signoff-14 carry 701 um of met1
   and met2 wire beyond their pins, which the layer check fails. The skew
   with the derates and the insertion meet their caps in every domain on
-  signoff-13 (section 3), after misses on signoff-9 and signoff-10.
+  signoff-14 (section 3), after misses on signoff-9 and signoff-10.
 * lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
   the bench's 100 us.
