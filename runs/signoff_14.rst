@@ -146,7 +146,10 @@ and 2.205 ns, apb_clk 0.080 ns and 1.032 ns at ss) and fails the layer
 check with 54 branch nets and 701 um of met1 and met2 beyond their pins
 (signoff-13: 63 and 514 um). check-routed (utilization 45.8%), reset-x,
 loop-bound (6 cycles over 368 pulses) and resume (12 cycles over 68
-events) pass. OWN_REST
+events) pass, as do scan-shift (eight chains, 11,383 flops flushed) and
+ir-figures (VGND 0.39%, 7.06 mV; VPWR 0.37%, 6.62 mV, against the block's
+share of 1%). ``make signoff`` exited with status 2, on the sign-off
+verdict and the clock report.
 
 6. What failed or was not checked
 =================================

@@ -47,9 +47,9 @@ clean-checkout whole run of one commit with a sign-off run.
 | signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-14 |
 | slew, capacitance | Liberty's and the SDC's limits | 8 slew pins over at ss (**miss**), worst 1.128 ns, none at tt or ff; no capacitance pin over; 23 slew pins at ss on signoff-13, 110 slew and 2 capacitance pins on signoff-9 | signoff-14; signoff-13; signoff-9 |
 | antennas | no violation | none | signoff-14 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.05 mV on VGND; VPWR 0.37%, 6.61 mV), fed at the met5 strap ends | ir-figures on signoff-13's sign-off report |
+| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.06 mV on VGND; VPWR 0.37%, 6.62 mV), fed at the met5 strap ends | ir-figures on signoff-14's sign-off report |
 | lines per media iteration | >= 1.9 | 2.649 | signoff-14 bench |
-| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-13's final netlist |
+| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-14's final netlist |
 | no control output unknown after reset | none | 0 of 4,621 samples, on the current RTL | reset-x, run beside signoff-14 |
 | coverage | 90% lines and branches | 99.632% and 99.393% on the current RTL; the coverage check passes on signoff-14 | `make bench` (run record "bench runs at LINES 1 and 3", section 10.3); signoff-9 |
 | cell count | about 36,000 | 51,519 synthesized for delay; 33,717 area-mapped (LINES = 2) | synthesis of signoff-9; run record "cell count and LINES" |
