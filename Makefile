@@ -112,6 +112,7 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.sha $(BUILD_DIR)/route_clock.odb
 # signal net again from its guides, but the clock branch nets.
 export ECO_SETUP_MARGIN_NS   ?= 0.10
 export ECO_HOLD_MARGIN_NS    ?= 0.05
+export ECO_REROUTE_MARGIN_PCT ?= 40
 export ECO_FRESH_ROUTE_CELLS ?= 500
 
 # Early clock leaves are delayed until the skew with the derates, late at

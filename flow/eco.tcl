@@ -228,6 +228,27 @@ proc path_point {path length} {
     return [lindex $path end]
 }
 
+# Length along a path to its point nearest a given point
+proc path_position {path point} {
+    lassign $point px py
+    set walked 0
+    set best 0
+    set closest -1
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set x [expr {min(max($px, min($x1, $x2)), max($x1, $x2))}]
+        set y [expr {min(max($py, min($y1, $y2)), max($y1, $y2))}]
+        set gap [expr {abs($px - $x) + abs($py - $y)}]
+        if {$closest < 0 || $gap < $closest} {
+            set closest $gap
+            set best [expr {$walked + abs($x - $x1) + abs($y - $y1)}]
+        }
+        set walked [expr {$walked + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+    return $best
+}
+
 proc path_length {path} {
     set length 0
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
@@ -491,10 +512,13 @@ if {$attempt == 0} {
         dict lappend cut_pins $key [get_full_name $pin]
     }
 
-    # A driver over its target hands every load to the first buffer, and
-    # otherwise only the loads over it. The buffers go at equal steps along
-    # the path to the farthest of these loads, in at least two pieces and at
-    # least as many as the worst pin's ratio to its target.
+    # A driver over its target hands on all its loads, and otherwise only
+    # the loads over it. The buffers go at equal steps along the path to the
+    # farthest of these loads, in at least two pieces and at least as many
+    # as the worst pin's ratio to its target. Each buffer takes the loads
+    # that lie beyond it along the path and ahead of the next one.
+    # signoff-14 gave every load to the farthest buffer, whose net then ran
+    # back past the others: 1,690 um of wire and seven pins at up to 1.13 ns.
     set dbu [$block getDbUnitsPerMicron]
     set index 0
     set short 0
@@ -544,13 +568,29 @@ if {$attempt == 0} {
         }
         set count [expr {max(2, int(ceil(double($length) / ($::env(MAX_WIRE_UM) * $dbu))),
                              int(ceil([dict get $cut_ratio $key])))}]
+        set ahead {}
+        foreach load $loads {
+            lappend ahead [list [path_position $path [pin_location $load]] $load]
+        }
+        set carried {}
         for {set step [expr {$count - 1}]} {$step >= 1} {incr step -1} {
-            lassign [path_point $path [expr {$length * $step / double($count)}]] x y
-            insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 \
+            set at [expr {$length * $step / double($count)}]
+            set pins $carried
+            set rest {}
+            foreach entry $ahead {
+                if {[lindex $entry 0] >= $at} {
+                    lappend pins [lindex $entry 1]
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set ahead $rest
+            lassign [path_point $path $at] x y
+            insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__buf_8 \
                 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
                 -buffer_name ${output}_cut_$index -net_name ${output}_cut_net_$index
-            set buffer [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
-            set loads [get_pins -of_objects [get_cells -of_objects $buffer] -filter "direction == input"]
+            set buffer [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+            set carried [get_pins -of_objects [get_cells -of_objects $buffer] -filter "direction == input"]
             incr index
         }
         puts [format "%s: %s cut by %d buffers on %.0f um of routed wire, worst pin at %.2f of its target" \
@@ -606,6 +646,12 @@ if {$attempt == 0} {
     # whose cells all predate the pass is sized once more. A net with a new
     # cell on it is left alone, because the old extraction does not match it.
     #
+    # A net with a resized cell is routed again, and its new wire can be
+    # longer than the extracted one, so it is held to a lower target
+    # (ECO_REROUTE_MARGIN_PCT below the limit). On signoff-14 the nor3_1 on
+    # _11924_ read 0.59 ns once its load was sized to a2111oi_4, and 0.76 ns
+    # after the net was routed again on 24.6 um of wire instead of 5.7 um.
+    #
     # The nets and pins that the pass removed or moved are named in the
     # extraction, and each would raise a warning.
     foreach id {1648 1650 1651} {
@@ -617,14 +663,16 @@ if {$attempt == 0} {
     foreach id {1648 1650 1651} {
         unsuppress_message STA $id
     }
-    set_max_transition $target [current_design]
+    set reroute_target [expr {$slew_limit * (100 - $::env(ECO_REROUTE_MARGIN_PCT)) / 100.0}]
+    set_max_transition $reroute_target [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators -no_line_splits -digits 4
     set text [sta::redirect_string_end]
     set_max_transition $slew_limit [current_design]
     set again [dict create]
+    set rerouted [dict create]
     foreach line [split $text \n] {
-        if {![regexp {^\s*(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        if {![regexp {^\s*(\S+)\s+[0-9.e-]+\s+([0-9.e-]+)\s+\S+\s+\(VIOLATED\)} $line -> name value]} {
             continue
         }
         set pin [get_pins -quiet $name]
@@ -637,17 +685,25 @@ if {$attempt == 0} {
             continue
         }
         set old 1
+        set resized 0
         foreach iterm [$db_net getITerms] {
-            if {![dict exists $masters [[$iterm getInst] getName]]} {
+            set inst [$iterm getInst]
+            if {![dict exists $masters [$inst getName]]} {
                 set old 0
+            } elseif {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+                set resized 1
             }
         }
-        if {$old} {
+        if {$old && $resized} {
+            dict set rerouted [get_full_name $net] $net
+        } elseif {$old && $value > $target} {
             dict set again [get_full_name $net] $net
         }
     }
     puts "$output: [dict size $again] nets of old cells over the target on the extraction read again"
     puts "$output: [size_drivers [dict values $again] $target] more drivers sized"
+    puts "$output: [dict size $rerouted] nets of old cells with a resized cell over [format %.3f $reroute_target] ns"
+    puts "$output: [size_drivers [dict values $rerouted] $reroute_target] of their drivers sized"
 
     # Only the new and resized cells move.
     set moved {}
