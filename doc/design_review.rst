@@ -73,11 +73,14 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
      - The core_clk pin is placed at the head of the ptr0 to ptr1 channel
        with the root in the central band, and no clock gate sits on the
        farthest leaves.
-     - ``make clock-report`` at both corners (runs/cts_2.rst,
-       runs/signoff_4.rst): core_clk misses the cap at the slow corner after
-       six different trees (4.50 ns on the placement estimate, 6.10 ns and
-       skew 2.34 ns after routing on eco-3) and meets it at the fast corner
-       (2.22 ns); listed as a miss in signoff/pending
+     - ``make clock-report`` at both corners: on signoff-15, the final
+       whole run, core_clk reaches 3.238 ns at ss and 1.237 ns at ff, within
+       the 3.5 ns cap, with a skew of 0.550 ns with the derates (run record
+       "signoff-15, clean-checkout whole run of 9dd660d", section 5). The
+       earlier trees missed the cap at the slow corner (4.50 ns on the
+       placement estimate of cts-2, 6.10 ns and skew 2.34 ns after routing
+       on eco-3; runs/cts_2.rst, runs/signoff_4.rst). The layer check of the
+       same report still fails (signoff/pending)
    * - R5
      - A Gray beat pointer published only at each line's last beat moves by
        eight, so a sample in flight decodes to a wrong count.
@@ -142,7 +145,11 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
      - Channels of 80 um, outline recomputed with taps, SRAM read budget
        with the 10% derate for typical-only views.
      - scripts/check_floorplan.py in CI on the placed database, and
-       ``make check-routed`` on the final one
+       ``make check-routed`` on the final one: on signoff-15, channels of
+       80 um or more, 45.8% over the L core of 5.230 mm2 with taps
+       (target 45 +- 6), no cell within 10 um of a macro; the slack check
+       passes on the SRAM read paths with the derate, worst +0.629 ns at ss
+       (an estimate on the typical-only model)
    * - R13
      - A host reset clears the host copy of the read pointer while the FIFO
        is full, and the next beat overwrites a committed line. A response
@@ -237,8 +244,12 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
      - Open. The tree is to split below one shared trunk, so that the shared
        path counts as common, and the clock report is to give the spread
        with the early derate on the earliest sink as well.
-     - not yet covered. The clock report of signoff-6 gives the spread of
-       late arrivals only.
+     - clock report on signoff-15: the skew with the early derate on the
+       earliest sink is 0.550 ns on core_clk at ss, within the cap. The
+       split below one shared trunk was not made: the extreme sinks still
+       share only the port, and the delay cells of the ECO (E1 to E11)
+       bring the skew under the cap instead. The clock report of signoff-6
+       gave the spread of late arrivals only.
    * - C2
      - A diode beside each branch-net sink more than 150 um from its driver
        does not meet the met3 side-area ratio at a clock gate, whose clock
@@ -292,8 +303,9 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        port, the pin inverter and branch 3 (1.04 ns), and the spread with
        the early derate on the earliest chain's own part is 0.57 ns on the
        estimate. The clock report still gives the late spread only.
-     - not yet covered. Specification section 10.2 gives the figure of
-       cts-4 on the estimate.
+     - clock report on signoff-15 (0.550 ns with the derates on core_clk,
+       0.517 ns on media_clk, at ss). Specification section 10.2 gives the
+       figure of cts-4 on the estimate beside signoff-15's.
    * - D2
      - The balance leaves stepped-down cells on the latest path. In the
        trial, branch 1 (clkinv_8) and the gate copy (sdlclkp_2) of the
@@ -336,9 +348,11 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        on their common path, and prints the late spread beside it. On
        eco-8 that reads 0.742 ns on core_clk, whose extreme sinks share
        only the port, and the report fails. The window that would meet
-       the cap is 0.31 ns (specification section 10.2). Open, with C1
-       and D1.
-     - clock report on eco-8 (``runs/eco_clock.rst``)
+       the cap is 0.31 ns (specification section 10.2), and the window of
+       the current step is derived from the skew with the derates (E6).
+     - clock report on eco-8 (``runs/eco_clock.rst``); on signoff-15 it
+       reads 0.550 ns on core_clk and 0.517 ns on media_clk at ss and
+       passes
    * - E2
      - At 0.18 ns of slew at ss, a fully loaded leaf (0.085 pF) takes only
        clkbuf_16 after it, which raises it by about 0.20 ns. An early leaf
@@ -358,8 +372,9 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
      - The step chooses again every delay cell over the slew limit or
        within the guard of the target, as the specification now says (the
        code did so). On eco-8 the worst clock pin slew at tt is 75.7 ps.
-       Both passes with the current step from route-8 are open.
-     - eco-8 (``runs/eco_clock.rst``)
+       signoff-15 made both passes with the current step from its route.
+     - eco-8 (``runs/eco_clock.rst``); signoff-15, whose clocks check gives
+       a worst clock pin slew of 115.28 ps at tt against 150 ps
    * - E4
      - A raised leaf loses hold slack at ff (s18 raises a 0.02 pF leaf by
        0.39 ns at ss and 0.16 ns at ff), and no hold check after the step
@@ -389,8 +404,9 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        hold, else its fastest choice is kept, and a cell in front that no
        choice keeps short of the target is taken out (branch clock-ocv,
        795be8e). Routed on eco-9 (eco-10): core_clk 3.103 to 3.365 ns,
-       0.555 ns. Not yet in a whole run.
-     - eco-10 (``runs/eco_ocv.rst``)
+       0.555 ns.
+     - eco-10 (``runs/eco_ocv.rst``); the whole run signoff-15: core_clk
+       2.952 to 3.238 ns at ss, 0.550 ns with the derates
    * - E7
      - The cell in front adds at least 0.203 ns, wider than the 0.164 ns
        band between the window's start and the guard, so a leaf short of
@@ -418,7 +434,8 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
      - medium
      - Open with the layer check's pending row. The specification now says
        that the layer check of ``make clock-report`` lists them.
-     - layer check on eco-9
+     - layer check on eco-9; on signoff-15 the check fails with 55 branch
+       nets and 680 um of met1 and met2 beyond their pins
    * - E10
      - The early ratio was given as 0.905, which widens the window by
        0.9 ps against 0.95 / 1.05.

@@ -19,18 +19,18 @@ for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
 The block is not signed off. Each figure below is the newest measurement
-of it and names the run that made it. The latest whole run measured by the
-sign-off command is signoff-14, on the RTL of commit 6ccf872 and the flow
-of commit f814316. It was built from a clean checkout of b85e1e1 and moved
-to f814316, which changes only the ECO script, when its first ECO pass
-started, so it is not a clean-checkout run of one commit (run record
-"signoff-14, whole run with the ECO sizing on the extraction"). It gives
-the clock figures of section 3 and the hand-off views of section 9. Its
-sign-off run ended SIGNOFF FAIL on the rebuilt views and the record file,
-with the electrical check open. The latest clean-checkout whole run with a
-sign-off run is signoff-9, a ``make signoff`` of commit 0cbe6f8 on the
-same RTL, which gives the other figures unless a section names a later
-run.
+of it and names the run that made it. The latest whole run is signoff-15,
+a clean-checkout ``make signoff`` of commit 9dd660d on the RTL of commit
+6ccf872, run through without a stop (run record "signoff-15,
+clean-checkout whole run of 9dd660d"). It gives the figures below unless a
+section names an earlier run. Its sign-off run ended SIGNOFF FAIL only on
+checks that compare with committed files: the views and record figures of
+earlier runs, both since renewed from it, and the electrical check's
+pending row, which had nothing left to hold and is removed. A sign-off
+run of commit 7553982, which holds those renewed files, on signoff-15's
+build ended SIGNOFF PASS, but it is not a clean-checkout run of that
+commit. Of the project's own checks, only the layer check of the clock
+report fails.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -88,7 +88,7 @@ media_wr_ready, media_wr_valid     notch, y = 842       met2   x 2,895.0, 2,902.
 
 Signals inside the block route on met1 to met4 only, and met5 carries only the
 block's horizontal supply straps across the whole L. check-routed on the final
-database and the sign-off routing check both pass on signoff-9. The abstract
+database and the sign-off routing check both pass on signoff-15. The abstract
 obstructs li1 to met5 over the whole L, so no chip wire crosses the block.
 The notch is free of shapes and holds the PHY, which faces the media pins on
 both notch edges.
@@ -110,7 +110,7 @@ path.
 The current flow builds the trees with inverting top levels and a balance of
 early branches, and its ECO puts delay cells after early leaves within a
 window derived from the skew with the derates (PVCE specification, sections
-10.1 and 10.2). The table gives the clock report on signoff-14's ECO
+10.1 and 10.2). The table gives the clock report on signoff-15's ECO
 database: the earliest and latest arrival at a register or SRAM clock pin,
 and the skew with the derates. Every figure meets its cap.
 
@@ -119,21 +119,21 @@ Clock      Sinks  ss_100C_1v60,           Skew   ff_n40C_1v95,           Skew
                   earliest to latest      (ns)   earliest to latest      (ns)
                   (ns)                           (ns)
 =========  =====  ======================  =====  ======================  =====
-core_clk   7,808  2.965 to 3.229          0.546  1.101 to 1.246          0.250
-host_clk   1,157  1.909 to 2.205          0.413  0.721 to 0.825          0.147
-media_clk  2,355  2.542 to 2.836          0.536  0.939 to 1.073          0.224
-apb_clk       91  0.983 to 1.032          0.080  0.377 to 0.402          0.037
+core_clk   7,808  2.952 to 3.238          0.550  1.100 to 1.237          0.240
+host_clk   1,157  1.930 to 2.206          0.394  0.723 to 0.825          0.146
+media_clk  2,355  2.535 to 2.826          0.517  0.939 to 1.069          0.220
+apb_clk       91  0.985 to 1.035          0.080  0.378 to 0.403          0.037
 =========  =====  ======================  =====  ======================  =====
 
 signoff-9, with the earlier form of the step, missed the skew cap on
 core_clk (0.694 ns) and media_clk (0.676 ns) at ss. The clock branch nets
-of signoff-14 still keep 701 um of met1 and met2 on 54 nets, which the
+of signoff-15 still keep 680 um of met1 and met2 on 55 nets, which the
 project's layer check fails; the figures above include that wire.
 
 The clock report covers the slow and fast corners only, so the insertion and
-skew at tt_025C_1v80 were not measured. At tt, signoff-9 gives only the mean
+skew at tt_025C_1v80 were not measured. At tt, signoff-15 gives only the mean
 arrival at the port registers (section 4) and a worst clock pin slew of
-124.75 ps against the 150 ps limit. The chip tree takes each clock pin as one
+115.28 ps against the 150 ps limit. The chip tree takes each clock pin as one
 sink with the insertion above. Host and APB ports are timed from the mean
 arrival at their port registers, so the fabric registers that face them must
 be balanced to the block's clock pin plus that mean. The PHY times the media
@@ -173,7 +173,7 @@ clkbuf_8, resets and the host, APB and scan inputs by buf_2, and media inputs
 by buf_4. Media outputs drive 10 fF and every other output 20 fF.
 
 The mean arrival is taken over the port registers of each clock. The sign-off
-clocks check of signoff-9 measured it as below, together with the register
+clocks check of signoff-15 measured it as below, together with the register
 furthest from the mean at the slow corner and the check's bar for it. The
 chip's registers that face host, APB and scan ports (and media ports in
 shift) are balanced against these means.
@@ -182,17 +182,15 @@ shift) are balanced against these means.
 Clock      Port registers  ss (ns)   tt (ns)   ff (ns)   Furthest from the
                                                          mean at ss (ns)
 =========  ==============  ========  ========  ========  ====================
-core_clk   10              2.813     1.599     1.069     0.135 (at most 0.5)
-host_clk   1,137           1.993     1.108     0.739     0.181 (at most 0.5)
-media_clk  254             2.461     1.382     0.920     0.152 (at most 0.6)
-apb_clk    78              0.969     0.556     0.377     0.026 (at most 1.2)
+core_clk   10              2.950     1.672     1.116     0.103 (at most 0.5)
+host_clk   1,137           2.018     1.120     0.745     0.178 (at most 0.5)
+media_clk  254             2.564     1.437     0.955     0.112 (at most 0.6)
+apb_clk    78              0.967     0.552     0.375     0.029 (at most 1.2)
 =========  ==============  ========  ========  ========  ====================
 
-Every port meets its budget in both modes at every corner in signoff-9. The
-worst output setup slack is +1.984 ns (scan_out[0] in func at ss) and the
-worst output hold slack +0.209 ns (media_wr_mask[7] in shift at ff). The
-means were measured with the earlier delay step, and eco-10 did not run the
-sign-off command, so the means of the current flow are not measured.
+Every port meets its budget in both modes at every corner in signoff-15. The
+worst output setup slack is +2.049 ns (scan_out[0] in func at ss) and the
+worst output hold slack +0.222 ns (apb_prdata[23] in func and shift at ff).
 
 5. Resets
 =========
@@ -229,21 +227,22 @@ as the block.
 
 The bench run minreset asserts each reset at its minimum length, alone and
 together, from random starts (PVCE specification, section 13.3). It passed
-in the bench and gate-level checks of signoff-9's sign-off run, on the
+in the bench and gate-level checks of signoff-15's sign-off run, on the
 current RTL and on its synthesized and final netlists. Recovery and removal
-are met on every reset tree in both modes at every corner in signoff-9,
-with the least removal slack +0.100 ns at ff_n40C_1v95 (the release register
+are met on every reset tree in both modes at every corner in signoff-15,
+with the least removal slack +0.104 ns at ff_n40C_1v95 (the release register
 of core region 1 to cfg_bank[9]). The four-state check that no control
-output is unknown after reset (reset-x, 0 of 4,621 samples) last ran in
-signoff-7, on the RTL of 1ddffd3, and has not run on the current RTL.
+output is unknown after reset (reset-x) passed in signoff-15 on the
+current RTL, with 0 of 4,621 samples unknown.
 
 6. Scan
 =======
 
 The eight chains are each within one clock domain, so no lockup latch is
 needed. The lengths below come from the scan-shift check on the final
-netlist of signoff-9, run after the whole run on its files, and the pin
-positions from its final DEF. The chains hold 11,383 scan flops (core_clk
+netlist of signoff-15, and the pin positions from the final DEF of
+signoff-9 (the floorplan scripts are unchanged since, and signoff-15's LEF
+equals signoff-9's). The chains hold 11,383 scan flops (core_clk
 7,780, host_clk 1,157, media_clk 2,355, apb_clk 91), and the four core region
 release registers are the only storage off the chains. The check traced every
 chain and flushed a pattern through each, and check-routed found the same
@@ -307,22 +306,21 @@ of the notch edge and carry no pin.
 7.2 Power and static drop
 -------------------------
 
-The sign-off power check of signoff-9 passed on the bench's workload run
+The sign-off power check of signoff-15 passed on the bench's workload run
 (seed 1) in func at tt_025C_1v80, and its drop analysis took the block at
-97.7 mW. The six SRAMs take 62.3 mW of it, of which 36 mW is the
+100.9 mW. The six SRAMs take 62.3 mW of it, of which 36 mW is the
 specification's 6 mW per SRAM and 26.3 mW what the typical SRAM Liberty
-gives. signoff-9 wrote no ``report.json``, so the split of the rest was not
-reported. In signoff-8, on the RTL of 1ddffd3 and without clock delay cells,
-the block took 96.7 mW, of which the clock network took 15.4 mW and leakage
-0.1 mW. The delay cells of the current ECO step add clock power that no run
-has measured.
+gives. Of the rest, the clock network takes 19.1 mW (the delay cells of the
+ECO step among it), sequential cells 14.6 mW, combinational cells 4.8 mW
+and leakage 0.1 mW. signoff-8, on the RTL of 1ddffd3 and without clock
+delay cells, gave 96.7 mW with 15.4 mW in the clock network.
 
 The specification limits the static drop to 3% of the supply on each rail,
 from the chip supply to any cell or macro pin. The drops of the levels add,
 so the limit is shared between the block's grid and the controller grid that
 feeds the strap ends. The block takes 1%, about 2.6 times its measured drop,
 so its share holds for a block current up to 2.6 times the estimate, and it
-leaves 2% to the controller. The shares and the drop of signoff-9, with ideal
+leaves 2% to the controller. The shares and the drop of signoff-15, with ideal
 supplies at the 122 VPWR and 123 VGND strap ends, are given below.
 
 ==================================  ===========  ===========
@@ -331,17 +329,16 @@ Item                                VPWR         VGND
 limit, chip supply to cell pin      3% (54 mV)   3% (54 mV)
 controller grid, to the strap ends  2% (36 mV)   2% (36 mV)
 block grid, from the strap ends     1% (18 mV)   1% (18 mV)
-measured in signoff-9               0.36%        0.38%
-                                    (6.46 mV)    (6.90 mV)
+measured in signoff-15              0.37%        0.39%
+                                    (6.61 mV)    (7.05 mV)
 ==================================  ===========  ===========
 
-signoff-8 measured the same drop, 6.46 and 6.90 mV, with the worst point of
-both rails at lb1, near (1,205, 310). The sign-off's ir check holds the block
-to the whole 3%, the locked limit. The own check ``make ir-figures`` holds
-the sign-off figures to the block's 1% share. It passed in
-signoff-7 (0.39%), and its script passed on the report of signoff-8 (0.38%).
-It has not run on signoff-9, which has no report. Dynamic drop and current
-density were not analysed.
+The worst point of both rails lies at lb1, near (1,205, 310), as in
+signoff-8 and signoff-9 (6.46 and 6.90 mV). The sign-off's ir check holds
+the block to the whole 3%, the locked limit. The own check ``make
+ir-figures`` holds the sign-off figures to the block's 1% share, and it
+passed on signoff-15 (0.39%). Dynamic drop and current density were not
+analysed.
 
 8. Estimates
 ============
@@ -350,8 +347,8 @@ The following figures are estimates, for the reasons given.
 
 * Every path that touches an SRAM, at every corner. The SRAMs have
   typical-corner Liberty views only, taken with a 10% derate on their own
-  delays. This includes the worst setup path of signoff-9 at ss (+1.421 ns,
-  from lb0's dout1[3] to its read register) and the SRAM arcs inside the
+  delays. This includes the worst setup path of signoff-15 at ss
+  (+0.629 ns, from ptr0's dout0[24] to its read register) and the SRAM arcs inside the
   block's own Liberty views.
 * Power and static drop. Each SRAM is taken at the specification's 6 mW on
   top of what its typical Liberty gives, and the activity comes from a
@@ -373,10 +370,12 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of the whole run signoff-14 (flow of commit f814316), which is not a
-clean-checkout run of one commit and whose sign-off run ended SIGNOFF FAIL.
-Its LEF and SDC equal signoff-13's, and six Liberty views changed. The next whole run builds them again, and its
-rebuilt check fails until its own views are committed. The views of release 3 are those of commit 490d028.
+of the whole run signoff-15, a clean-checkout run of commit 9dd660d, whose
+sign-off run compared them with signoff-14's: the LEF was equal, both SDC
+views differ in the reference pins of the mean-arrival port budgets, and
+the six Liberty views in their figures. A clean-checkout run of a commit
+that holds them is the next proof (section 10). The views of release 3 are
+those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
   pins on met2 and met3 and supply pins on the met5 strap ends.
@@ -426,34 +425,35 @@ Release  Content                          Commit        Proof                   
 4        sign-off, release 1.0            not reached   none. signoff-7 ended SIGNOFF     none
                                                         OPEN, signoff-8 SIGNOFF FAIL,
                                                         signoff-9 was stopped in its
-                                                        sign-off run, and signoff-13
-                                                        and signoff-14, not
-                                                        clean-checkout runs of one
-                                                        commit, ended SIGNOFF FAIL
+                                                        sign-off run, signoff-13 and
+                                                        signoff-14, not clean-checkout
+                                                        runs of one commit, ended
+                                                        SIGNOFF FAIL, and signoff-15
+                                                        ended SIGNOFF FAIL only on the
+                                                        views, record and pending row
+                                                        renewed after it
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again in every whole run since, and in signoff-9 on the
+checks passed again in every whole run since, and in signoff-15 on the
 current RTL.
 
 Release 3 went with the LEF, the func SDC and the func Liberty at slow and
 fast of commit 490d028, which signoff-7 rebuilt equal. The shift-mode and
 typical-corner views of the same database were added by a later commit.
 Release 3 closes timing in both modes at every corner, but not the
-electrical limits or the clock caps, which stay listed.
+electrical limits or the clock caps, which were closed later (signoff-15).
 
-Release 4 is not reached. ``signoff run --release`` allows no open item, so
-it cannot pass while these misses stand in the pending list:
+Release 4 is not reached. It needs a clean-checkout ``make signoff`` of
+a commit that holds signoff-15's views and record figures. ``signoff run
+--release`` allows no open item, so it cannot pass while these misses stand
+in the pending list:
 
-* electrical. 8 slew pins are over the 0.75 ns limit at ss in signoff-14
-  (worst 1.128 ns) and none at tt or ff, and none over its capacitance
-  limit, against 23 slew pins at ss in signoff-13 and 110 slew and 2
-  capacitance pins in signoff-9.
-* clock_report. 54 clock branch nets of signoff-14 carry 701 um of met1
+* clock_report. 55 clock branch nets of signoff-15 carry 680 um of met1
   and met2 wire beyond their pins, which the layer check fails. The skew
   with the derates and the insertion meet their caps in every domain on
-  signoff-14 (section 3), after misses on signoff-9 and signoff-10.
+  signoff-15 (section 3), after misses on signoff-9 and signoff-10.
 * lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
   the bench's 100 us.

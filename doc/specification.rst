@@ -1014,6 +1014,17 @@ host_clk 0.461 ns, which meets the caps. The ECO's detailed route moved two core
 met2 (section 10.1), and the nets into the new cells add short wire there,
 which the layer check of ``make clock-report`` lists.
 
+The final whole run, signoff-15, built the tree of the budget above and
+made both ECO passes with the window and the delay cells described here.
+Its clock report on the routed and extracted database gives core_clk 2.952
+to 3.238 ns at ss (late spread 0.285 ns, 0.550 ns with the derates) and
+1.100 to 1.237 ns at ff (0.240 ns), against the budget's 3.02 ns latest
+and 2.58 ns earliest on the placement estimate. The latest arrival is
+0.22 ns over the budget's, which the 0.48 ns left to the insertion cap
+takes, and the skew keeps 0.05 ns to its cap. The clock branch nets keep
+680 um of met1 and met2 on 55 nets after the ECO, which the layer check
+fails (section 10.1); the figures include that wire.
+
 The budget of media_clk is given in the same way.
 
 =====  ==============  =========  ========  ========  ==============  =========  ========
@@ -1030,6 +1041,11 @@ port   clkbuf_8 drive  0.038      0.107     0.107     clkbuf_8 drive  0.038     
 The latest chain sums to 2.46 ns against the 3.0 ns cap, and 2.56 ns with
 the tree routed globally. Its spread of 0.38 ns (0.40 ns routed globally)
 meets the skew cap.
+
+On signoff-15, routed, extracted and after both ECO passes, media_clk
+reaches 2.535 to 2.826 ns at ss (late spread 0.291 ns, 0.517 ns with the
+derates) and 0.939 to 1.069 ns at ff (0.220 ns), 0.27 ns over the budget's
+latest chain on the global route and 0.17 ns short of the 3.0 ns cap.
 
 10.3 Power grid
 ---------------
