@@ -135,6 +135,17 @@ Open, with the two rows of `signoff/pending` first:
   landing.
 - Seven mutants survive the mutant draws, each with its reason in the run
   record "bench runs at LINES 1 and 3"; the mutant check passes its bars.
+- Weaknesses listed without a failing check: the loop bound is met at its
+  limit of 6 cycles with no margin; the release of apb_rst_n takes 17 APB
+  cycles, which no limit binds (run record "loop bound and resume time"); the
+  AND of the raw media_rst_n pin and the core region reset ahead of the
+  media FIFOs' core-side synchronizer, settled in the PVCE design review,
+  section 2; and repeated code that `duplicates` reports, among it the
+  port lists of the benches' instances of `pvce`, the two SRAM wrappers
+  and the list of non-branch signal nets that both `flow/route.tcl` and
+  `flow/route_clock.tcl` build. The flow's repeat is left until those
+  scripts next change, so that the release run builds what signoff-15
+  built.
 
 ## Source of the figures
 
