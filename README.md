@@ -133,8 +133,14 @@ Open, with the two rows of `signoff/pending` first:
   takes about three and a half hours on this machine and was not started
   in the session that made signoff-15, for want of time before the
   landing.
-- Seven mutants survive the mutant draws, each with its reason in the run
-  record "bench runs at LINES 1 and 3"; the mutant check passes its bars.
+- Seven mutants survive the mutant draws of signoff-15, which pass their
+  bars. Four (pvce_remap.sv:158, pvce_async_fifo.sv:134,
+  pvce_loop_queue.sv:44, pvce_reset_sync.sv:27) have a reason found by
+  reading why no port can show them (run record "bench and mutants",
+  section 4). The three in control logic (the spare-value update of
+  pvce_loop_slot.sv:294, the clash term of pvce_ptr_port.sv:49 and the
+  compare register without reset of pvce_fetch.sv:183) have neither a
+  written reason nor a test that catches them yet.
 - Weaknesses listed without a failing check: the loop bound is met at its
   limit of 6 cycles with no margin; the release of apb_rst_n takes 17 APB
   cycles, which no limit binds (run record "loop bound and resume time"); the
