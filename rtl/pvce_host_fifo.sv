@@ -47,7 +47,6 @@ module pvce_host_fifo (
     logic [1:0] rd_lines_gray_at_wr;
     logic [1:0] rd_lines_at_wr;
     logic [1:0] lines_held_next;
-    logic       commit_pending;
     logic [2:0] wr_beat;
     logic       dropping;
     logic       wr_slot;
@@ -74,11 +73,11 @@ module pvce_host_fifo (
 
     assign wr_lines        = to_bin(wr_lines_gray);
     assign rd_lines_at_wr  = to_bin(rd_lines_gray_at_wr);
-    assign wr_slot         = wr_lines[0] ^ commit_pending;
+    assign wr_slot         = wr_lines[0];
     assign accept          = wr_valid & wr_ready;
     assign beat_write      = accept & ~dropping;
     assign commit          = beat_write & wr_last & (wr_beat == 3'd7);
-    assign lines_held_next = wr_lines + {1'b0, commit_pending} + {1'b0, commit} - rd_lines_at_wr;
+    assign lines_held_next = wr_lines + {1'b0, commit} - rd_lines_at_wr;
 
     // beat position and line acceptance
     always_ff @(posedge host_clk or negedge host_side_rst_n) begin
@@ -98,24 +97,11 @@ module pvce_host_fifo (
         end
     end
 
-    // The line count moves one cycle after the last beat is written. A host
-    // reset that lands on the last beat then clears commit_pending before the
-    // count can move, so a torn last-beat write is never published.
     always_ff @(posedge host_clk or negedge host_side_rst_n) begin
         if (!host_side_rst_n) begin
-            commit_pending <= 1'b0;
-            wr_ready       <= 1'b0;
+            wr_ready <= 1'b0;
         end else begin
-            commit_pending <= commit;
-            wr_ready       <= lines_held_next != 2'd2;
-        end
-    end
-
-    always_ff @(posedge host_clk or negedge core_rst_host_n) begin
-        if (!core_rst_host_n) begin
-            wr_lines_gray <= '0;
-        end else if (commit_pending) begin
-            wr_lines_gray <= gray_next(wr_lines_gray);
+            wr_ready <= lines_held_next != 2'd2;
         end
     end
 
@@ -146,6 +132,24 @@ module pvce_host_fifo (
         end
 
         assign words[i] = word;
+
+        // Each slot's bit of the Gray line count toggles on the clock of its
+        // eighth word. A host reset at that edge therefore either writes the
+        // word and commits the line or does neither, and one after it keeps
+        // the line.
+        if (i % 8 == 7) begin : g_commit
+            logic committed;
+
+            always_ff @(posedge word_clk or negedge core_rst_host_n) begin
+                if (!core_rst_host_n) begin
+                    committed <= 1'b0;
+                end else if (wr_last) begin
+                    committed <= ~committed;
+                end
+            end
+
+            assign wr_lines_gray[i / 8] = committed;
+        end
     end
 
     for (genvar i = 0; i < 2; i++) begin : g_row

@@ -50,7 +50,15 @@ module pvce_media_link #(
     logic        link_rst_n;
     /* verilator lint_on SYNCASYNCNET */
     logic        core_side_rst_in_n;
-    logic        core_side_rst_n;
+    // Sampled as data by the clear synchronizer, which is its purpose
+    /* verilator lint_off SYNCASYNCNET */
+    logic        media_seen_n;
+    /* verilator lint_on SYNCASYNCNET */
+    logic        core_live;
+    logic        core_clear;
+    logic        core_clean;
+    logic        core_ready;
+    logic        link_seen;
 
     logic        fifo_clear;
     logic        link_ready;
@@ -96,15 +104,43 @@ module pvce_media_link #(
     // raw pins is not re-evaluated by the simulator when the bench drives them.
     assign link_rst_n = media_side_rst_n & core_rst_media_n;
 
-    // The core halves also reset with the media pin, so both halves of every
-    // FIFO start from zero after a media reset.
+    // A media reset reaches the core halves only as a synchronous clear, so
+    // the loop sees it at a core_clk edge. The first synchronizer asserts
+    // asynchronously and holds the reset until core_clk runs, so a media
+    // reset while core_clk is stopped takes effect when it restarts.
     assign core_side_rst_in_n = media_rst_n & core_region_rst_n;
 
     pvce_reset_sync u_core_reset (
         .clk       (core_clk),
         .rst_in_n  (core_side_rst_in_n),
         .scan_mode (scan_mode),
-        .rst_out_n (core_side_rst_n)
+        .rst_out_n (media_seen_n)
+    );
+
+    pvce_sync #(.WIDTH(1)) u_clear_sync (
+        .clk   (core_clk),
+        .rst_n (core_region_rst_n),
+        .d     (media_seen_n),
+        .q     (core_live)
+    );
+
+    assign core_clear = ~core_live;
+
+    // Tells the media side that the core halves have been cleared since the
+    // last reset. It falls with the reset at once, even with core_clk stopped.
+    always_ff @(posedge core_clk or negedge media_seen_n) begin
+        if (!media_seen_n) begin
+            core_clean <= 1'b0;
+        end else begin
+            core_clean <= core_live;
+        end
+    end
+
+    pvce_sync #(.WIDTH(1)) u_clean_sync (
+        .clk   (media_clk),
+        .rst_n (link_rst_n),
+        .d     (core_clean),
+        .q     (core_ready)
     );
 
     // ------------------------------------------------------------------------
@@ -122,27 +158,30 @@ module pvce_media_link #(
 
     pvce_sync #(.WIDTH(1)) u_link_sync (
         .clk   (core_clk),
-        .rst_n (core_side_rst_n),
+        .rst_n (core_region_rst_n),
         .d     (media_up),
-        .q     (link_up)
+        .q     (link_seen)
     );
+
+    assign link_up = link_seen & core_live;
 
     pvce_sync #(.WIDTH(1)) u_unexpected_sync (
         .clk   (core_clk),
-        .rst_n (core_side_rst_n),
+        .rst_n (core_region_rst_n),
         .d     (unexpected_toggle),
         .q     (unexpected_seen)
     );
 
-    always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-        if (!core_side_rst_n) begin
+    // A media reset returns the toggle to 0, which is not a beat.
+    always_ff @(posedge core_clk or negedge core_region_rst_n) begin
+        if (!core_region_rst_n) begin
             unexpected_last <= 1'b0;
         end else begin
             unexpected_last <= unexpected_seen;
         end
     end
 
-    assign rd_unexpected = unexpected_seen ^ unexpected_last;
+    assign rd_unexpected = (unexpected_seen ^ unexpected_last) & link_up;
 
     // ------------------------------------------------------------------------
     // Command FIFO
@@ -158,8 +197,8 @@ module pvce_media_link #(
     ) u_cmd_fifo (
         .scan_en  (scan_en),
         .wr_clk   (core_clk),
-        .wr_rst_n (core_side_rst_n),
-        .wr_clear (1'b0),
+        .wr_rst_n (core_region_rst_n),
+        .wr_clear (core_clear),
         .wr_valid (cmd_push),
         .wr_ready (cmd_space),
         .wr_data  ({cmd_op, cmd_row}),
@@ -187,8 +226,8 @@ module pvce_media_link #(
     ) u_beat_fifo (
         .scan_en  (scan_en),
         .wr_clk   (core_clk),
-        .wr_rst_n (core_side_rst_n),
-        .wr_clear (1'b0),
+        .wr_rst_n (core_region_rst_n),
+        .wr_clear (core_clear),
         .wr_valid (beat_push),
         .wr_ready (beat_space),
         .wr_data  ({wr_mask, wr_data}),
@@ -224,8 +263,8 @@ module pvce_media_link #(
         .wr_data  (back_data),
         .wr_level (),
         .rd_clk   (core_clk),
-        .rd_rst_n (core_side_rst_n),
-        .rd_clear (1'b0),
+        .rd_rst_n (core_region_rst_n),
+        .rd_clear (core_clear),
         .rd_flush (back_drop),
         .rd_valid (rd_valid),
         .rd_ready (rd_ready),
@@ -242,6 +281,7 @@ module pvce_media_link #(
         .clk               (media_clk),
         .rst_n             (media_side_rst_n),
         .link_rst_n        (link_rst_n),
+        .core_ready        (core_ready),
         .cmd_valid         (cmd_out_valid),
         .cmd_pop           (cmd_pop),
         .cmd_op            (cmd_out[33:32]),

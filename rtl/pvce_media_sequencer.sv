@@ -6,6 +6,7 @@ module pvce_media_sequencer (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        link_rst_n,
+    input  logic        core_ready,
 
     // command FIFO read side
     input  logic        cmd_valid,
@@ -104,7 +105,7 @@ module pvce_media_sequencer (
             hold <= 1'b1;
         end else if (core_hold) begin
             hold <= 1'b1;
-        end else if ((settle == 2'd3) && idle) begin
+        end else if ((settle == 2'd3) && idle && core_ready) begin
             hold <= 1'b0;
         end
     end

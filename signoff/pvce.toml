@@ -107,10 +107,10 @@ from   = ["u_host_link.u_request.rd_lines*", "u_host_link.u_request.u_wr_lines_s
           "u_media_link.u_back_fifo.rd_gray", "u_media_link.u_back_fifo.u_wr_gray_sync.d",
           "u_media_link.u_beat_fifo.rd_gray", "u_media_link.u_beat_fifo.u_wr_gray_sync.d",
           "u_media_link.u_cmd_fifo.rd_gray", "u_media_link.u_cmd_fifo.u_wr_gray_sync.d",
-          "u_media_link.media_up", "u_regs.irq_level", "u_regs.u_bridge.ack", "u_regs.u_bridge.req",
+          "u_media_link.media_up", "u_media_link.core_clean", "u_regs.irq_level", "u_regs.u_bridge.ack", "u_regs.u_bridge.req",
           "u_host_link.u_response.rd_bin[3]", "u_media_link.u_back_fifo.rd_bin[5]",
           "u_media_link.u_beat_fifo.rd_bin[4]", "u_media_link.u_cmd_fifo.rd_bin[2]"]
-reason = "Gray FIFO pointers and line counts, the media link state, the interrupt level and the APB four-phase request and acknowledge, each through a two-stage synchronizer; a Gray pointer's top bit equals the binary one, so synthesis keeps one register for both"
+reason = "Gray FIFO pointers and line counts, the media link state, the core halves' clear state, the interrupt level and the APB four-phase request and acknowledge, each through a two-stage synchronizer; a Gray pointer's top bit equals the binary one, so synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
