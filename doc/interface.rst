@@ -88,24 +88,25 @@ and after every beat that carries host_req_last. A line is committed when its
 eighth beat carries host_req_last. The beats are dropped, and no response is
 given, in these cases:
 
-* host_req_last arrives on beat 1 to 7 of the count (the rest of a line that a
-  reset interrupted always ends this way);
+* host_req_last arrives on any of the first seven beats (the rest of a line
+  that a reset interrupted always ends this way);
 * the eighth beat arrives without host_req_last. Beats are then dropped up to
   and including the next beat that carries host_req_last.
 
 host_req_ready is 0 while the host or the core domain is in reset, and while
 the request FIFO holds two lines. A beat offered in the first host_clk cycle
-after both resets have ended, with room in the FIFO, is accepted within
-3 host_clk cycles.
+after both resets have ended, with room in the FIFO, is taken at the latest on
+the fourth rising edge of host_clk after the release.
 
 3.2 Responses
 -------------
 
 Each committed line gets exactly one response, unless a core reset clears the
-engine before the line retires. A response is transferred when host_rsp_valid
-and host_rsp_ready are both 1. While host_rsp_valid is 1 and host_rsp_ready is
-0, host_rsp_addr and host_rsp_status hold their values. The response status is
-given in the table below.
+engine before the line retires or a host reset drops it (section 6). A
+response is transferred when host_rsp_valid and host_rsp_ready are both 1.
+While host_rsp_valid is 1 and host_rsp_ready is 0, host_rsp_addr and
+host_rsp_status hold their values. The response status is given in the table
+below.
 
 =====  =========  ===============================================================
 Code   Status     Meaning
@@ -140,7 +141,9 @@ The block sends a PROGRAM command only when all ten of its write beats are
 ready inside the block, so the write beats of one PROGRAM follow with no gap
 caused by the block. A write beat is transferred when media_wr_valid and
 media_wr_ready are both 1. media_wr_mask bit i set to 1 pulses cell 64b + i of
-beat b toward media_wr_data bit i; a 0 leaves the cell untouched.
+beat b toward media_wr_data bit i; a 0 leaves the cell untouched. While
+media_cmd_valid or media_wr_valid is 1 and its ready is 0, the command or beat
+holds its value, also through a core reset.
 
 Read beats have no back-pressure. The block posts a READ only when it has room
 for every beat of all READs already posted, so the PHY may return beats at any
@@ -168,14 +171,12 @@ The PHY must keep to these rules, which the block relies on:
 * while media_rst_n is asserted, the PHY abandons every accepted command and
   burst; after the release it returns no beat of a command accepted before the
   reset;
-* media_clk may stop at any clock boundary and restart later. Transfers resume
-  within 16 media_clk cycles of the restart;
+* media_clk may stop at any clock boundary and restart later (section 6);
 * the PHY takes exactly ten write beats for each PROGRAM and returns exactly
   ten read beats for each READ.
 
-After a core reset alone, the block completes a PROGRAM that the PHY has
-already accepted with write beats of mask 0, and absorbs the read beats still
-owed to READs that the PHY has accepted, so the PHY's framing is kept.
+After a core reset alone, the block keeps the PHY's framing as given in
+section 6.
 
 5. Registers
 ============
@@ -187,14 +188,18 @@ The register block is an APB3 slave. Every access takes wait states while it
 crosses into the core domain, and apb_pready rises when the core has answered.
 An access to an unmapped offset completes with apb_pslverr = 1, reads 0 and
 has no effect. Every access made while the core domain is in reset completes
-with apb_pslverr = 1, reads 0 and has no effect. While core_clk is stopped, an
+with apb_pslverr = 1, reads 0 and has no effect. An access that starts within
+four apb_clk cycles after core_rst_n rises may still complete with PSLVERR. An
+access in flight when core_rst_n falls completes normally or with PSLVERR, and
+a write of it may have taken effect either way. While core_clk is stopped, an
 access waits until the clock runs again.
 
 5.2 Register map
 ----------------
 
 The registers are listed below at their byte offsets. Reserved bits read 0
-and ignore writes.
+and ignore writes. A write to an RO register and a read of FAIL_POP complete
+without error, have no effect and read 0.
 
 ======  ===========  ======  ==========  ========================================
 Offset  Name         Access  Reset       Fields
@@ -236,7 +241,8 @@ The fields behave as follows.
 * BANK holds row bits 31:9 of the rows whose pointers are loaded. A line whose
   bank differs waits at the head of the queue, and admission stops.
 * STATUS.LOOP_EMPTY is 1 when no line is in the loop. BANK_WAIT is 1 while the
-  head line waits for its bank. LINK_UP is 1 while the media link is up.
+  head line's bank differs from BANK, whether or not a slot is free and ENABLE
+  is 1. LINK_UP is 1 while the media link is up.
   LINES_STORED counts the lines held in the line buffer, 0 to 64.
 * IRQ_STATUS.BANK_MISS is set when BANK_WAIT rises. FAILED is 1 while the fail
   log holds an entry; writing 1 to it has no effect. FAIL_OVERFLOW is set when
@@ -249,7 +255,11 @@ The fields behave as follows.
 * PTR_WORD0 to PTR_WORD2 access the pointer table directly. A read returns the
   table word. A write stores the word at once. Pointer k of a row occupies
   bits 11k+10 to 11k: bit 10 is valid and bits 9:0 the code bit index. The
-  index 1023 marks a retired spare cell.
+  index 1023 marks a retired spare cell. PTR_WORD2 bits 31:24 are stored and
+  read back. The engine ignores them, and a remap writes them 0.
+* The pointer table keeps its contents through every reset and holds no
+  defined value after power-up, so firmware writes the 512 rows of BANK before
+  the first line is sent.
 
 5.3 Bank change
 ---------------
@@ -271,11 +281,12 @@ The minimum lengths hold with every clock of the affected domains running.
 ===========  ==========  ====================================================
 Reset        Minimum     Effect when asserted alone
 ===========  ==========  ====================================================
-core_rst_n   400 ns      clears the whole engine: line buffer contents, the
-                         loop, the registers and the core halves of every
-                         link. Lines in the engine are lost and get no
-                         response. The host link counts beats from zero
-                         after the release.
+core_rst_n   400 ns      clears the whole engine except the pointer table
+                         (section 5.2): line buffer contents, the loop, the
+                         registers and the core halves of every link. Lines
+                         in the engine are lost and get no response. The
+                         host link counts beats from zero after the release
+                         (section 3.1).
 host_rst_n   100 ns      drops the line being received and the responses
                          not yet taken, including those of lines that retire
                          before 4 host_clk cycles after the release.
@@ -286,22 +297,27 @@ media_rst_n  200 ns      clears the three media FIFOs. Each line in the
 apb_rst_n    200 ns      abandons the access in flight. Configuration in the
                          core domain keeps its values. The first access after
                          the release waits until the core side has completed
-                         a no-operation exchange.
+                         a no-operation exchange. An access offered in the
+                         first apb_clk cycle after the release completes at
+                         most 17 apb_clk cycles after the release, with
+                         core_clk running.
 ===========  ==========  ====================================================
 
 During a core reset the engine's outputs behave as follows. host_rsp_valid
 may fall without the response being taken, because the response is cleared
-with the engine. media_cmd_valid, media_cmd_op and media_cmd_row may change,
-and commands sent up to 6 media_clk cycles after core_rst_n falls may still
-belong to cleared lines. A PROGRAM that the PHY accepted before the reset is
-finished with write beats of mask 0 from the sixth media_clk cycle on, and
-media_wr_valid stays 1 until its tenth beat. A beat offered on host_req in
-the first host_clk cycle after a host or core reset ends is taken within
-3 host_clk cycles.
+with the engine. A command first offered up to the sixth rising edge of
+media_clk after core_rst_n falls may belong to a cleared line, and a command
+or write beat that the PHY has not taken is held unchanged until it does
+(section 4.1). A PROGRAM of a cleared line is finished with write beats of
+mask 0 from the first beat offered at or after that edge, media_wr_valid stays
+1 until its tenth beat, and the beats of a READ of a cleared line are dropped.
+The edges are counted on media_clk, so with media_clk stopped they can come
+after the release.
 
 Any clock may be stopped at any time and restarted later. The other domains
-stall on full or empty FIFOs and resume, and traffic resumes within 16 cycles
-of the restarted domain.
+stall on full or empty FIFOs and resume, and a transfer that waits on the
+restarted domain moves at its ports or into or out of one of its crossings
+within 16 of its cycles.
 
 7. Requests that meet
 =====================
@@ -322,7 +338,7 @@ of that row remaps                          either the APB value or the remap's
                                             writing rows only while LOOP_EMPTY
 APB access and a remap write in one cycle   the remap write goes first, the APB
                                             access one cycle later
-APB access during a core reset              completes with PSLVERR, no effect
+APB access during a core reset              as given in section 5.1
 APB access with core_clk stopped            waits until core_clk runs
 bank change with lines in flight            lines in the loop finish with the
                                             rows already loaded. BANK takes
@@ -330,6 +346,10 @@ bank change with lines in flight            lines in the loop finish with the
 FAIL_POP and a new failed line together     both take effect. The new entry is
                                             kept
 W1C of IRQ_STATUS and a new event together  the bit stays set
+BUDGET or LIMIT write and a decision        the write applies to every decision
+                                            after its access completes, and a
+                                            decision during the access uses
+                                            either value
 ==========================================  =====================================
 
 8. Scan

@@ -61,7 +61,7 @@ The code is systematic and shortened to 592 bits. Code bits are numbered from
 the highest degree, so code bit i (0 to 591) is the coefficient of x^(591-i).
 Line bit k, which is bit k mod 64 of host beat k/64, is code bit k. With d(x)
 the data polynomial placed at degrees 591 down to 80, the parity is
-r(x) = d(x) x^80 mod g(x), and parity bit m (m = 0 to 79) is code bit 512 + m,
+r(x) = d(x) mod g(x), and parity bit m (m = 0 to 79) is code bit 512 + m,
 the coefficient of x^(79-m) of r(x).
 
 2.2 Row layout
@@ -88,8 +88,8 @@ first, the syndrome Horner step runs in the order in which the beats arrive.
 
 Each row has a 96-bit pointer row in the pointer table. Pointer k (k = 0 to 7)
 occupies bits 11k+10 to 11k, with bit 10 the valid bit and bits 9:0 a code bit
-index. Bits 95:88 are written 0 and ignored. A pointer is in one of the states
-below.
+index. Bits 95:88 are ignored (PVCE interface and register map, section 5.2).
+A pointer is in one of the states below.
 
 =======  =============  ====================================================
 Valid    Index          Meaning
@@ -213,6 +213,9 @@ the cells to pulse.
   target sets bit k of beat 0 instead. The code cell is left alone.
 * Unused cells and every other cell have mask 0.
 
+The data and mask of the spare cell of a valid pointer that a lower-numbered
+pointer with the same index shadows are free.
+
 3.4 Remap
 ---------
 
@@ -282,11 +285,23 @@ entries of a and b (two PROGRAMs of 11 entries each, less what has drained)
 and push it to cycle 8 to 12, beyond the bound.
 
 Two lines are planned because a READ and a PROGRAM each hold the PHY for ten
-media beats (200 ns). With one line, the PHY waits after every READ for the
-readback crossing (about 36 ns), the loop bound (72 ns) and the command
-crossing (about 60 ns), about 168 ns of a 568 ns iteration. With two lines the
-decision for a and its command land within about 168 ns of a's last beat,
-while READ b still returns for 200 ns.
+media beats (200 ns). At the nominal clocks, with the PHY always ready, the
+PROGRAM is offered about 360 ns after the last read beat of the verify, made
+up as below.
+
+==========================================================  ===========
+Step                                                        Time
+==========================================================  ===========
+last read beat leaves the readback FIFO                     about 55 ns
+PROGRAM command pushed in cycle 5 (section 3.6)             60 ns
+tenth write beat enters its FIFO, the first about six       about 180 ns
+cycles after the push
+write-beat crossing and command register                    about 65 ns
+==========================================================  ===========
+
+With one line the PHY therefore waits about 360 ns of a 760 ns iteration.
+With two lines READ b holds the PHY for 200 ns of the 360 ns before PROGRAM a
+is offered, so the PHY waits about 160 ns of a 960 ns iteration.
 
 The testbench measures ``lines_per_iteration``, the number of READ commands
 divided by the number of maximal runs of consecutive READ commands, over the
@@ -504,7 +519,8 @@ and scan_mode are 0. In ``shift`` all four clock ports carry the 25 MHz
 -----------------------
 
 Each domain has one reset input, active low. Each reset asserts
-asynchronously and is released through a two-stage synchronizer in every
+asynchronously, except media_rst_n in the core half of the media link
+(section 6.5), and is released through a two-stage synchronizer in every
 domain that it reaches. In scan_mode the synchronizer is bypassed and the
 reset pin drives the tree. The table lists the synchronizers of each input.
 
@@ -552,24 +568,27 @@ of another domain (the committed line count, the link state seen by the loop)
 changes only in one-bit steps and is never loaded in the cycle in which that
 reset clears its source.
 
-**core_rst_n** clears the whole engine and the core halves of every link.
+**core_rst_n** clears the whole engine except the pointer table (PVCE
+interface and register map, section 5.2), and the core halves of every link.
 Lines held in the engine are lost without a response. The effects outside the
 core domain are these.
 
 * Media. The core reset is synchronized into media_clk. The PHY sequencer
   belongs to the media reset alone, so it keeps the PHY's burst framing. It
-  finishes a PROGRAM already accepted by the PHY with zero-mask beats and drops
-  by count the read beats still owed to posted READs. It clears the media
-  halves of the three media FIFOs synchronously and holds them clear until the
-  core reset has ended, its pointer synchronizers have flushed for three
-  media cycles and the PHY port is idle. link_up stays 0 meanwhile.
+  finishes the PROGRAMs of cleared lines as given in the PVCE interface and
+  register map, section 6. It clears the media halves of the three media FIFOs
+  synchronously and holds them clear, with link_up at 0, until the core reset
+  has ended, its pointer synchronizers have flushed for three media cycles and
+  no command or write burst is in progress on the PHY port. Read beats still
+  owed to READs from before the reset are dropped by count ahead of the beats
+  of later READs.
 * Host. host_req_ready is 0. The host FIFO pointers, which are in the core
   reset domain, are cleared, and the beat count starts from zero after the
   release. The rest of a line interrupted by the reset is dropped, because it
   ends with host_req_last at a count other than 8.
-* APB. Accesses complete with PSLVERR while the core is in reset. After the
-  release the APB side completes one no-operation exchange with the core
-  before it takes the next access.
+* APB. Accesses complete as given in the PVCE interface and register map,
+  section 5.1. After the release the APB side completes one no-operation
+  exchange with the core before it takes the next access.
 
 **host_rst_n** drops the line being received. Every pointer and pointer
 synchronizer of the host FIFO, on both sides, belongs to the core reset
@@ -580,19 +599,23 @@ synchronized write pointer, never by resetting it. The flush lasts until four
 host_clk cycles after the release, and a response that reaches the host side
 before it ends is dropped too.
 
-**media_rst_n** clears both halves of the three media FIFOs. Each half is
-asserted asynchronously and released in its own domain. link_up falls, and
-every active slot discards its step in flight. Its pulse count is set back to
-the PROGRAMs that a completed verify has seen, and it replays from a verify
-READ once link_up is 1 again. The replay READ decides again, so a lost pulse
-is sent again. A slot in a remap step sends its remap PROGRAM (the spare cells
-that differ) after the replay READ and then its final verify. The loop acts
-on the link state only through its synchronizer, and a decision made after
-the link went down is discarded by the replay. No accepted line is lost,
-duplicated or corrupted. The PHY must keep its port rule (PVCE interface and
-register map, section 4.3): while media_rst_n is asserted it abandons every
-accepted command and burst and returns no beat of a command accepted before
-the reset.
+**media_rst_n** clears both halves of the three media FIFOs. The media halves
+clear asynchronously and are released in the media domain. The core halves
+clear at a core_clk edge two or three cycles after media_rst_n falls and stay
+clear until four core_clk edges after it rises, and the media side keeps the
+link down until it has seen them clear. link_up falls, and every active slot
+discards its step in flight. Its pulse count is set back to the PROGRAMs that
+a completed verify has seen, and it replays from a verify READ once link_up is
+1 again. The replay READ decides again, so a lost pulse is sent again. A slot
+in a remap step sends its remap PROGRAM (the spare cells that differ) after
+the replay READ and then its final verify. The loop acts on the link state
+only through its synchronizer, and a decision made after the link went down is
+discarded by the replay. No accepted line is lost, duplicated or corrupted.
+The PHY must keep its port rule (PVCE interface and register map, section
+4.3): while media_rst_n is asserted it abandons every accepted command and
+burst and returns no beat of a command accepted before the reset. A media
+reset that begins and ends while core_clk is stopped takes effect when
+core_clk restarts, and every line replays as after any media reset.
 
 **apb_rst_n** abandons the APB side and any access in flight. The request and
 acknowledge synchronizers reset to busy in both domains, so a stale
@@ -645,9 +668,9 @@ edges after the release, so the sequencer takes it when the clock restarts.
 ---------------
 
 A stopped clock needs no action. The other domains stall on full or empty
-FIFOs and resume, and traffic resumes within 16 cycles of the restarted
-domain. A stopped core clock with READs posted is safe, because the readback
-FIFO has room for every posted beat.
+FIFOs and resume within the bound of the PVCE interface and register map,
+section 6. A stopped core clock with READs posted is safe, because the
+readback FIFO has room for every posted beat.
 
 7. Crossings
 ============
@@ -663,8 +686,9 @@ Crossing                   Scheme
 =========================  ===================================================
 host to core, line beats   asynchronous FIFO of two lines. The host side
                            publishes a 2-bit Gray line count, whose upper bit
-                           is the wrap bit, one cycle after each line's last
-                           beat, and each side keeps its beat offset locally
+                           is the wrap bit, at the edge that writes each
+                           line's last beat, and each side keeps its beat
+                           offset locally
 core to host, responses    asynchronous FIFO of 8 entries, Gray pointers
 core to media, commands    asynchronous FIFO (section 3.5)
 core to media, write       asynchronous FIFO of data and mask (section 3.5)
