@@ -138,7 +138,7 @@ module pvce_media_link #(
 
     pvce_sync #(.WIDTH(1)) u_clean_sync (
         .clk   (media_clk),
-        .rst_n (link_rst_n),
+        .rst_n (media_side_rst_n),
         .d     (core_clean),
         .q     (core_ready)
     );
