@@ -253,8 +253,14 @@ include model/murphi/model.mk
 include scripts/sim_checks.mk
 include scripts/scan_checks.mk
 
+# Registers that survive a reset but are loaded, in their own clock domain,
+# from a register that this reset clears
+.PHONY: reset-crossings
+reset-crossings:
+	python3 scripts/reset_crossings.py --out $(BUILD_DIR)/checks/reset_crossings
+
 # What CI runs on every landing.
-ci: model-test bench media-reset ci-flow lines-range
+ci: model-test bench media-reset reset-crossings ci-flow lines-range
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -275,7 +281,7 @@ ir-figures:
 # The project's own checks, each of which the sign-off command does not make
 own-checks:
 	status=0; \
-	for check in clock-report check-routed reset-x loop-bound resume scan-shift ir-figures; do \
+	for check in clock-report check-routed reset-x reset-crossings loop-bound resume scan-shift ir-figures; do \
 	    $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status
