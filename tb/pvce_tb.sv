@@ -544,6 +544,22 @@ module pvce_tb;
     committed_total++;
   endfunction
 
+  // Takes back a line that the monitor counted as committed but that never
+  // reached the engine, so that no later check reports it again.
+  function automatic void withdraw_line(input int id);
+    if (ln_state[id] != ST_LIVE)
+      return;
+    for (int i = 0; i < outstanding.size(); i++) begin
+      if (outstanding[i] == id) begin
+        outstanding.delete(i);
+        break;
+      end
+    end
+    ln_state[id] = ST_NEW;
+    live_count--;
+    committed_total--;
+  endfunction
+
   function automatic void host_accept_beat(input beat_t b);
     bit same;
     host_transfers++;
@@ -3721,7 +3737,8 @@ module pvce_tb;
     endtask
 
     // =========================================================================
-    // review_host: host FIFO full, responses pending, APB reset, line rule
+    // review_host: host FIFO full, responses pending, APB reset, line rule,
+    // host reset after the last beat
     // =========================================================================
 
     task host_fifo_full();
@@ -3927,6 +3944,100 @@ module pvce_tb;
       wait_answered(z, 60000.0);
     endtask
 
+    // Host reset OFFSET ns after edge E, which takes the last beat
+    task reset_after_last_beat(input int id, input real offset);
+      host_gap_pct = 0;
+      send_line(id);
+      do
+        @(host_beat_event);
+      while (!(host_beat_event_line == id && host_beat_event_index == 7));
+
+      // The event comes from the strobe LEAD before E, after the monitor has
+      // taken the beat, so an offset of -LEAD falls there and no earlier.
+      if (offset >= 0.0) begin
+        @(posedge host_clk);
+        if (offset > 0.0)
+          #(offset);
+      end
+
+      // The fall keeps its offset from E rather than moving to x.75 ns. Host
+      // edges lie on x.2 ns, where no other clock has an edge or a strobe.
+      host_rst_n = 1'b0;
+      #(reset_minimum(1));
+      set_reset(1, 1'b1);
+      host_gap_pct = 5;
+    endtask
+
+    // First media command of the row
+    task wait_row_started(input int id, input real limit_ns, output bit started);
+      realtime start;
+      logic [31:0] row;
+      row = ln_row[id];
+      start = $realtime;
+      started = 0;
+      while (!started && $realtime - start <= limit_ns) begin
+        @(posedge media_smp);
+        #(0.01);
+        started = row_last_cmd_t.exists(row) && row_last_cmd_t[row] > ln_commit_t[id];
+      end
+    endtask
+
+    // Row programmed and verified, response delivered or dropped
+    task expect_line_retired(input int id, input string step);
+      logic [31:0] row;
+      int count;
+      row = ln_row[id];
+      wait_quiet(40000.0);
+      if (!row_program_accepts.exists(row)) begin
+        fail($sformatf("%s: line %0d row 0x%08x was never programmed", step, id, row));
+        return;
+      end
+      if (!row_verified[row])
+        fail($sformatf("%s: row 0x%08x has no verify READ after its last PROGRAM", step, row));
+      count = residual_count(phy_cells[row], ptr_shadow[row], ln_code[id]);
+      if (count > ln_budget[id])
+        fail($sformatf("%s: row 0x%08x holds line %0d with %0d differing code bits, budget %0d", step, row, id, count,
+                       ln_budget[id]));
+      if (ln_state[id] != ST_ANSWERED)
+        fail($sformatf("%s: line %0d row 0x%08x did not retire", step, id, row));
+      if (ln_lost_ok[id])
+        note($sformatf("%s: line %0d row 0x%08x programmed %0d times, response dropped", step, id, row, ln_programs[id]));
+      else
+        note($sformatf("%s: line %0d row 0x%08x programmed %0d times, response DONE", step, id, row, ln_programs[id]));
+    endtask
+
+    // Host reset from the edge of the last beat to the next edge, in 1 ns
+    // steps. From E + 1 ns on the line is committed and must be programmed.
+    // At E itself, or LEAD before it, the line may be kept or lost, but a kept
+    // line must carry its own eighth word.
+    task commit_edge_sweep();
+      int id;
+      bit started;
+      string step;
+      logic [31:0] row;
+      wait_quiet(60000.0);
+
+      // Budget 0 makes a retired row hold exactly the code word
+      set_budget(0);
+      for (int k = -1; k <= 16; k++) begin
+        fresh_row(row, 1);
+        id = new_line(row, DONE);
+        step = $sformatf("host_rst_n at E %s %0.1f ns", k < 0 ? "-" : "+", k < 0 ? LEAD : real'(k));
+        reset_after_last_beat(id, k < 0 ? -LEAD : real'(k));
+        wait_row_started(id, 20000.0, started);
+        if (!started) begin
+          if (k >= 1)
+            fail($sformatf("%s: line %0d row 0x%08x got no media command within 20 us", step, id, row));
+          else
+            note($sformatf("%s: line %0d row 0x%08x dropped", step, id, row));
+          withdraw_line(id);
+        end else begin
+          expect_line_retired(id, step);
+        end
+      end
+      restore_config();
+    endtask
+
     task test_review_host();
       fail_reader_on = 1;
       host_fifo_full();
@@ -3934,6 +4045,7 @@ module pvce_tb;
       apb_reset_core_stopped();
       line_after_reset(1);
       line_after_reset(0);
+      commit_edge_sweep();
       host_gap_pct = 5;
       settle_and_check(60000.0);
     endtask
