@@ -54,7 +54,7 @@ lines-range:
 # Media resets in every step of a link transfer. Each seed must pass, and each
 # fault that the bench exists to catch must fail it.
 MEDIA_RESET_SEEDS  ?= $(shell seq 1 20)
-MEDIA_RESET_FAULTS ?= no_and core_only split late
+MEDIA_RESET_FAULTS ?= no_and core_only split async late no_wait
 MEDIA_RESET_RTL     = pvce_core_reset pvce_media_link pvce_async_fifo pvce_reset_sync pvce_sync \
                       pvce_media_sequencer pvce_clock_gate
 

@@ -30,6 +30,9 @@ module pvce_media_reset_tb;
     int          zero_beats;
     int          read_beats;
     int          old_commands;
+    int          pin_beats;
+    int          pin_commands;
+    int          loop_changes;
     int          checks;
 
     function automatic int unsigned random_below(input int unsigned limit);
@@ -86,9 +89,11 @@ module pvce_media_reset_tb;
     logic pin_media_rst_n = 1'b0;
     logic pin_scan_mode   = 1'b0;
 
-    always @(posedge core_rst_n or negedge core_rst_n) pin_core_rst_n = core_rst_n;
-    always @(posedge media_rst_n or negedge media_rst_n) pin_media_rst_n = media_rst_n;
-    always @(posedge scan_mode or negedge scan_mode) pin_scan_mode = scan_mode;
+    // The copies are nonblocking, so a pin that moves in the time step of a
+    // clock edge acts after that edge, for the design and the checks alike.
+    always @(posedge core_rst_n or negedge core_rst_n) pin_core_rst_n <= core_rst_n;
+    always @(posedge media_rst_n or negedge media_rst_n) pin_media_rst_n <= media_rst_n;
+    always @(posedge scan_mode or negedge scan_mode) pin_scan_mode <= scan_mode;
 
     logic [3:0]  region_rst_n;
 
@@ -157,6 +162,10 @@ module pvce_media_reset_tb;
         .media_rd_data     (media_rd_data)
     );
 
+    // media reset as seen by the core half
+    wire core_live  = dut.core_live;
+    wire core_clear = dut.core_clear;
+
     // =========================================================================
     // Beat contents
     // =========================================================================
@@ -177,10 +186,13 @@ module pvce_media_reset_tb;
     // Reset epochs
     // =========================================================================
 
-    // Every assertion of either pin starts a new epoch. A media reset also
-    // starts a new media epoch, after which no older command may reach the PHY.
+    // Epochs follow the loop's view of a reset, so one starts at every fall of
+    // link_up. A media epoch starts at the fall of link_up that follows a
+    // media reset, or at the pin if link_up is already 0. No command pushed in
+    // an older media epoch may reach the PHY.
     int epoch       = 0;
     int media_epoch = 0;
+    bit media_due   = 1'b0;
 
     // Op 0 marks an id never pushed.
     localparam int IDS = 65536;
@@ -194,15 +206,25 @@ module pvce_media_reset_tb;
     int          accepted_old;
     int          accepted_since;
 
-    always @(negedge pin_core_rst_n or negedge pin_media_rst_n) begin
+    always @(negedge link_up) begin
         epoch++;
-        if (!pin_media_rst_n)
+        if (media_due)
             media_epoch++;
+        media_due = 1'b0;
         read_expect.delete();
-        read_beat      = 0;
-        accepted_old   = 0;
-        accepted_since = 0;
+        read_beat    = 0;
+        accepted_old = 0;
     end
+
+    always @(negedge pin_media_rst_n) begin
+        if (link_up)
+            media_due = 1'b1;
+        else
+            media_epoch++;
+    end
+
+    // commands counted by the sequence from its own reset
+    always @(negedge pin_core_rst_n or negedge pin_media_rst_n) accepted_since = 0;
 
     // =========================================================================
     // Core side driver
@@ -229,6 +251,8 @@ module pvce_media_reset_tb;
             pushed_op[op_id]    = op_code;
             pushed_epoch[op_id] = op_epoch;
             pushed_media[op_id] = media_epoch;
+            if (media_due)
+                pin_commands++;
             if (op_code == OP_READ)
                 read_credit += BEATS;
         end
@@ -303,6 +327,8 @@ module pvce_media_reset_tb;
         if (rd_valid && rd_ready) begin
             checks++;
             read_beats++;
+            if (media_due)
+                pin_beats++;
             read_credit -= 1;
             if (read_expect.size() == 0)
                 fail($sformatf("readback beat 0x%016x with no READ of this epoch", rd_data));
@@ -317,6 +343,10 @@ module pvce_media_reset_tb;
                 end
             end
         end
+
+        // The PHY returns only beats owed to READs.
+        if (rd_unexpected !== 1'b0 && region_rst_n[2] === 1'b1)
+            fail("rd_unexpected with no unexpected beat from the PHY");
     end
 
     // =========================================================================
@@ -446,13 +476,18 @@ module pvce_media_reset_tb;
     // Half state checks
     // =========================================================================
 
-    // Pointers and pointer synchronizers of each half
-    function automatic bit core_half_clear();
+    // pointers of the core half, which core_clear zeroes
+    function automatic bit core_pointers_clear();
         return dut.u_cmd_fifo.wr_bin == 0 && dut.u_cmd_fifo.wr_gray == 0
-            && dut.u_cmd_fifo.u_rd_gray_sync.meta == 0 && dut.u_cmd_fifo.u_rd_gray_sync.q == 0
             && dut.u_beat_fifo.wr_bin == 0 && dut.u_beat_fifo.wr_gray == 0
+            && dut.u_back_fifo.rd_bin == 0 && dut.u_back_fifo.rd_gray == 0;
+    endfunction
+
+    // everything that the region 2 reset clears in the core half
+    function automatic bit core_half_clear();
+        return core_pointers_clear()
+            && dut.u_cmd_fifo.u_rd_gray_sync.meta == 0 && dut.u_cmd_fifo.u_rd_gray_sync.q == 0
             && dut.u_beat_fifo.u_rd_gray_sync.meta == 0 && dut.u_beat_fifo.u_rd_gray_sync.q == 0
-            && dut.u_back_fifo.rd_bin == 0 && dut.u_back_fifo.rd_gray == 0
             && dut.u_back_fifo.u_wr_gray_sync.meta == 0 && dut.u_back_fifo.u_wr_gray_sync.q == 0
             && dut.u_link_sync.meta == 0 && dut.u_link_sync.q == 0
             && dut.u_unexpected_sync.meta == 0 && dut.u_unexpected_sync.q == 0
@@ -482,13 +517,43 @@ module pvce_media_reset_tb;
         return int'(6'(dut.u_back_fifo.wr_bin - dut.u_back_fifo.rd_bin));
     endfunction
 
+    function automatic string pointer_pairs();
+        return $sformatf("write/read %0d/%0d, %0d/%0d, %0d/%0d", dut.u_cmd_fifo.wr_bin, dut.u_cmd_fifo.rd_bin,
+                         dut.u_beat_fifo.wr_bin, dut.u_beat_fifo.rd_bin, dut.u_back_fifo.wr_bin,
+                         dut.u_back_fifo.rd_bin);
+    endfunction
+
+    // core_clk edge bookkeeping, from values before the edge
+    realtime core_edge_time;
+    bit      clear_taken;
+    bit      clear_due = 1'b1;
+
+    always @(posedge core_clk) begin
+        core_edge_time = $realtime;
+        clear_taken    = core_clear === 1'b1;
+        if (clear_taken)
+            clear_due = 1'b0;
+    end
+
+    always @(negedge pin_media_rst_n) clear_due = 1'b1;
+
+    // The pin resets the media half at once, while the core half keeps its
+    // pointers until link_up has fallen. Their distance is not checked in
+    // that window.
+    bit media_reset_since_up = 1'b0;
+
+    always @(negedge pin_media_rst_n) media_reset_since_up = 1'b1;
+    always @(posedge link_up) media_reset_since_up = 1'b0;
+
     task automatic check_halves(input string where);
         checks++;
-        if (!dut.core_side_rst_n && !core_half_clear())
-            fail($sformatf("%s: core half not clear with its reset asserted", where));
+        if (region_rst_n[2] === 1'b0 && !core_half_clear())
+            fail($sformatf("%s: core half not clear with region 2 in reset", where));
+        if (region_rst_n[2] === 1'b1 && clear_taken && !core_pointers_clear())
+            fail($sformatf("%s: core pointers not zero after a core_clk edge with core_clear at 1", where));
         if (!dut.media_side_rst_n && !media_half_clear())
             fail($sformatf("%s: media half not clear with its reset asserted", where));
-        if (link_up && (cmd_held() > 4 || beat_held() > 16 || back_held() > 32))
+        if (link_up && !media_reset_since_up && (cmd_held() > 4 || beat_held() > 16 || back_held() > 32))
             fail($sformatf("%s: link up with pointers apart (command %0d, beat %0d, readback %0d held)", where,
                            cmd_held(), beat_held(), back_held()));
     endtask
@@ -496,24 +561,27 @@ module pvce_media_reset_tb;
     always @(negedge core_clk) check_halves("core_clk");
     always @(negedge media_clk) check_halves("media_clk");
 
-    // Every FIFO is empty, with equal pointers, when the link comes up.
+    // Every FIFO is empty from both sides, with equal pointers, when the link
+    // comes up.
     always @(posedge link_up) begin
         #0.001;
         checks++;
         if (dut.u_cmd_fifo.wr_bin != dut.u_cmd_fifo.rd_bin || dut.u_beat_fifo.wr_bin != dut.u_beat_fifo.rd_bin
                 || dut.u_back_fifo.wr_bin != dut.u_back_fifo.rd_bin)
-            fail($sformatf("link up with write and read pointers %0d/%0d, %0d/%0d, %0d/%0d",
-                           dut.u_cmd_fifo.wr_bin, dut.u_cmd_fifo.rd_bin, dut.u_beat_fifo.wr_bin,
-                           dut.u_beat_fifo.rd_bin, dut.u_back_fifo.wr_bin, dut.u_back_fifo.rd_bin));
+            fail($sformatf("link up with pointers %s", pointer_pairs()));
+        if (dut.u_cmd_fifo.wr_level != 0 || dut.u_cmd_fifo.rd_level != 0 || dut.u_beat_fifo.wr_level != 0
+                || dut.u_beat_fifo.rd_level != 0 || dut.u_back_fifo.wr_level != 0
+                || dut.u_back_fifo.rd_level != 0)
+            fail($sformatf("link up with levels %0d/%0d, %0d/%0d, %0d/%0d seen by the write/read sides",
+                           dut.u_cmd_fifo.wr_level, dut.u_cmd_fifo.rd_level, dut.u_beat_fifo.wr_level,
+                           dut.u_beat_fifo.rd_level, dut.u_back_fifo.wr_level, dut.u_back_fifo.rd_level));
     end
 
-    // Both halves take a media reset at once, with no clock edge.
     always @(negedge pin_media_rst_n) begin
         #0.001;
         checks++;
-        if (dut.core_side_rst_n !== 1'b0 || dut.media_side_rst_n !== 1'b0)
-            fail($sformatf("media reset reached the halves as core %b, media %b", dut.core_side_rst_n,
-                           dut.media_side_rst_n));
+        if (dut.media_side_rst_n !== 1'b0)
+            fail($sformatf("media reset reached the media half as %b", dut.media_side_rst_n));
         check_halves("media reset");
     end
 
@@ -522,81 +590,135 @@ module pvce_media_reset_tb;
         check_halves("core reset");
     end
 
-    // The core half leaves reset on the second core_clk edge after its
-    // synchronizer input rises, and only on an edge.
-    int      core_edges;
-    bit      core_input_high;
-    realtime core_edge_time;
+    // =========================================================================
+    // Media reset on the core side
+    // =========================================================================
 
-    always @(posedge dut.core_side_rst_in_n) begin
-        core_input_high = 1'b1;
-        core_edges      = 0;
+    // Counted from the pin, in core_clk edges, so a reset taken while core_clk
+    // is stopped counts from the restart. link_up must fall by the second edge
+    // and the core half clear on the third, not before.
+    int media_edges;
+    bit media_counting = 1'b0;
+    bit clear_at_fall;
+
+    always @(negedge pin_media_rst_n) begin
+        media_counting = 1'b1;
+        media_edges    = 0;
+        clear_at_fall  = core_clear === 1'b1;
     end
-
-    always @(negedge dut.core_side_rst_in_n) core_input_high = 1'b0;
 
     always @(posedge core_clk) begin
-        core_edge_time = $realtime;
-        if (core_input_high)
-            core_edges++;
-    end
-
-    always @(posedge dut.core_side_rst_n) begin
-        checks++;
-        if (!pin_scan_mode && (core_edges != 2 || $realtime != core_edge_time))
-            fail($sformatf("core half released %0d core edges after its input, %0.3f ns after the edge",
-                           core_edges, $realtime - core_edge_time));
-        if (pin_scan_mode && !(pin_media_rst_n && pin_core_rst_n))
-            fail("core half released in scan mode with a reset pin low");
-    end
-
-    // =========================================================================
-    // Injected faults and release spread
-    // =========================================================================
-
-    // no_and     the core halves ignore media_rst_n
-    // core_only  a media pulse reaches the core halves and not the media halves
-    // split      the command FIFO write pointer misses a media reset that the
-    //            rest of its half takes
-    // late       the core half leaves reset one core_clk edge late
-    // late_part  the command FIFO write side leaves reset one core_clk edge
-    //            after the rest of the core half
-
-    // Forced again at each change, because a simulator may evaluate the
-    // right-hand side of a force only once.
-    bit inject_no_and = 1'b0;
-
-    always @(region_rst_n[2] or inject_no_and)
-        if (inject_no_and)
-            force dut.core_side_rst_in_n = region_rst_n[2];
-
-    logic [2:0] cmd_wr_bin_seen;
-
-    always @(dut.u_cmd_fifo.wr_bin)
-        if (dut.core_side_rst_n)
-            cmd_wr_bin_seen = dut.u_cmd_fifo.wr_bin;
-
-    always @(posedge dut.core_side_rst_n) begin
-        if (inject == "late" && pin_scan_mode == 1'b0) begin
-            #0.001;
-            force dut.core_side_rst_n = 1'b0;
-            @(posedge core_clk);
-            #0.001;
-            release dut.core_side_rst_n;
-        end else if (inject == "late_part" && pin_scan_mode == 1'b0) begin
-            #0.001;
-            force dut.u_cmd_fifo.wr_bin = '0;
-            force dut.u_cmd_fifo.wr_gray = '0;
-            force dut.u_cmd_fifo.u_rd_gray_sync.meta = '0;
-            force dut.u_cmd_fifo.u_rd_gray_sync.q = '0;
-            @(posedge core_clk);
-            #0.001;
-            release dut.u_cmd_fifo.wr_bin;
-            release dut.u_cmd_fifo.wr_gray;
-            release dut.u_cmd_fifo.u_rd_gray_sync.meta;
-            release dut.u_cmd_fifo.u_rd_gray_sync.q;
+        if (media_counting && region_rst_n[2] !== 1'b1) begin
+            media_counting = 1'b0;
+        end else if (media_counting) begin
+            media_edges++;
+            if (media_edges < 3 && core_clear && !clear_at_fall)
+                fail($sformatf("core half cleared on core_clk edge %0d after media_rst_n fell", media_edges));
+            if (media_edges == 3) begin
+                checks++;
+                if (link_up)
+                    fail("link_up still 1 two core_clk edges after media_rst_n fell");
+                if (!core_clear)
+                    fail("core half not cleared on the third core_clk edge after media_rst_n fell");
+                media_counting = 1'b0;
+            end
         end
     end
+
+    // core_clear ends on the fourth core_clk edge after the input of the core
+    // reset synchronizer rises (two synchronizer stages, then two clear
+    // stages), and on the second in scan mode, where the first pair is bypassed.
+    int release_edges;
+    bit release_input_high = 1'b0;
+
+    always @(posedge dut.core_side_rst_in_n) begin
+        release_input_high = 1'b1;
+        release_edges      = 0;
+    end
+
+    always @(negedge dut.core_side_rst_in_n) release_input_high = 1'b0;
+
+    always @(posedge core_clk)
+        if (release_input_high)
+            release_edges++;
+
+    always @(posedge core_live) begin
+        checks++;
+        if (release_edges != (pin_scan_mode ? 2 : 4) || $realtime != core_edge_time)
+            fail($sformatf("core_clear ended %0d core_clk edges after its input rose, %0.3f ns after the edge",
+                           release_edges, $realtime - core_edge_time));
+    end
+
+    // The media side must not raise the link until the core half has been
+    // cleared after the last media reset, with every pointer at zero.
+    always @(posedge dut.link_ready) begin
+        #0.001;
+        checks++;
+        if (clear_due)
+            fail("link_ready rose before the core half was cleared after the media reset");
+        if (!core_pointers_clear() || !(dut.u_cmd_fifo.rd_bin == 0 && dut.u_beat_fifo.rd_bin == 0
+                                        && dut.u_back_fifo.wr_bin == 0))
+            fail($sformatf("link_ready rose with pointers %s", pointer_pairs()));
+        if (dut.u_cmd_fifo.rd_level != 0 || dut.u_beat_fifo.rd_level != 0 || dut.u_back_fifo.wr_level != 0)
+            fail($sformatf("link_ready rose with the media side seeing levels %0d, %0d, %0d",
+                           dut.u_cmd_fifo.rd_level, dut.u_beat_fifo.rd_level, dut.u_back_fifo.wr_level));
+    end
+
+    // =========================================================================
+    // Loop-facing outputs
+    // =========================================================================
+
+    // Every output that the loop reads moves only in the time step of a
+    // core_clk rising edge, except when region 2 enters reset with the loop.
+    // rd_data counts only while rd_valid is 1.
+    wire  [68:0] loop_view = {link_up, cmd_ready, wr_ready, rd_valid, rd_unexpected, rd_valid ? rd_data : 64'd0};
+    logic [68:0] loop_view_last;
+
+    function automatic string view_changes(input logic [68:0] was, input logic [68:0] now);
+        string names;
+        names = "";
+        if (was[68] !== now[68])
+            names = {names, " link_up"};
+        if (was[67] !== now[67])
+            names = {names, " cmd_ready"};
+        if (was[66] !== now[66])
+            names = {names, " wr_ready"};
+        if (was[65] !== now[65])
+            names = {names, " rd_valid"};
+        if (was[64] !== now[64])
+            names = {names, " rd_unexpected"};
+        if (was[63:0] !== now[63:0])
+            names = {names, " rd_data"};
+        return names.substr(1, names.len() - 1);
+    endfunction
+
+    always @(loop_view) begin
+        checks++;
+        loop_changes++;
+        if (region_rst_n[2] === 1'b1 && $realtime != core_edge_time)
+            fail($sformatf("%s changed %0.3f ns after the last core_clk rising edge",
+                           view_changes(loop_view_last, loop_view), $realtime - core_edge_time));
+        loop_view_last = loop_view;
+    end
+
+    // =========================================================================
+    // Injected faults
+    // =========================================================================
+
+    // no_and     the core side ignores media_rst_n
+    // core_only  a media pulse reaches the core side and not the media halves
+    // split      the command FIFO write pointer misses the clear that the rest
+    //            of the core half takes
+    // async      u_clear_sync is reset by media_seen_n, so the loop sees the
+    //            media reset at the pin, as before the clear was synchronous
+    // late       core_clear ends one core_clk edge late
+    // no_wait    the sequencer does not wait for core_ready
+
+    // Forced again at each change, because Icarus evaluates the right-hand
+    // side of a force only once.
+    always @(region_rst_n[2])
+        if (inject == "no_and")
+            force dut.core_side_rst_in_n = region_rst_n[2];
 
     always @(negedge pin_media_rst_n) begin
         if (inject == "core_only" && pin_scan_mode == 1'b0) begin
@@ -605,12 +727,51 @@ module pvce_media_reset_tb;
             repeat (4) @(posedge media_clk);
             #1.0;
             release dut.media_side_rst_n;
-        end else if (inject == "split" && pin_scan_mode == 1'b0) begin
-            force dut.u_cmd_fifo.wr_bin = cmd_wr_bin_seen;
-            @(posedge dut.core_side_rst_n);
-            #0.001;
-            release dut.u_cmd_fifo.wr_bin;
         end
+    end
+
+    logic [2:0] split_bin;
+    logic [2:0] split_gray;
+
+    always @(posedge core_clear) begin
+        if (inject == "split" && region_rst_n[2] === 1'b1) begin
+            #0.001;
+            split_bin  = dut.u_cmd_fifo.wr_bin;
+            split_gray = dut.u_cmd_fifo.wr_gray;
+            force dut.u_cmd_fifo.wr_bin  = split_bin;
+            force dut.u_cmd_fifo.wr_gray = split_gray;
+            @(negedge core_clear);
+            release dut.u_cmd_fifo.wr_bin;
+            release dut.u_cmd_fifo.wr_gray;
+        end
+    end
+
+    always @(negedge dut.media_seen_n) begin
+        if (inject == "async") begin
+            force dut.u_clear_sync.meta = 1'b0;
+            force dut.u_clear_sync.q    = 1'b0;
+            @(posedge dut.media_seen_n);
+            release dut.u_clear_sync.meta;
+            release dut.u_clear_sync.q;
+        end
+    end
+
+    // Held through one more edge, then released before the next, so q takes
+    // meta on that edge.
+    always @(posedge dut.u_clear_sync.meta) begin
+        if (inject == "late") begin
+            force dut.u_clear_sync.q = 1'b0;
+            @(posedge core_clk);
+            @(negedge core_clk);
+            release dut.u_clear_sync.q;
+        end
+    end
+
+    // set after the plusargs are read
+    initial begin
+        #1.0;
+        if (inject == "no_wait")
+            force dut.core_ready = 1'b1;
     end
 
     // =========================================================================
@@ -656,9 +817,27 @@ module pvce_media_reset_tb;
         #(offset < 0.0 ? MEDIA_PERIOD + offset : offset);
     endtask
 
+    // A media reset taken while core_clk is stopped leaves the loop's view
+    // alone and keeps the media side waiting. Three core_clk edges after the
+    // restart link_up has fallen and the core half is clear.
+    task automatic restart_core_clock(input logic link_at_stop);
+        checks++;
+        if (link_up !== link_at_stop)
+            fail("link_up moved while core_clk was stopped");
+        if (dut.link_ready || dut.media_up)
+            fail("media side raised the link while core_clk was stopped");
+        core_run = 1'b1;
+        repeat (3) @(posedge core_clk);
+        #0.001;
+        if (link_up || !core_pointers_clear())
+            fail($sformatf("three core_clk edges after the restart, link_up %b and pointers %s", link_up,
+                           pointer_pairs()));
+    endtask
+
     real short_lengths [8] = '{0.3, 1.0, 2.5, 6.0, 11.9, 19.9, 50.0, 120.0};
     real edge_offsets  [4] = '{0.01, -0.01, 0.5, -0.5};
     int  steps;
+    bit  stop_link_up;
 
     task automatic step_done(input string name);
         steps++;
@@ -673,7 +852,6 @@ module pvce_media_reset_tb;
             inject = "none";
         if (!$value$plusargs("max_errors=%d", max_errors))
             max_errors = 10;
-        inject_no_and = inject == "no_and";
         errors = 0;
         checks = 0;
         steps  = 0;
@@ -791,9 +969,10 @@ module pvce_media_reset_tb;
             #(random_phase());
             core_run = 1'b0;
             #(100.0 + random_phase());
+            stop_link_up = link_up;
             media_pulse(k == 0 ? MEDIA_MIN : short_lengths[2]);
             #(100.0 + random_phase());
-            core_run = 1'b1;
+            restart_core_clock(stop_link_up);
             step_done("media reset with core_clk stopped");
         end
 
@@ -831,6 +1010,9 @@ module pvce_media_reset_tb;
         $display("FIGURE zero_mask_beats %0d", zero_beats);
         $display("FIGURE read_beats %0d", read_beats);
         $display("FIGURE commands_after_core_reset %0d", old_commands);
+        $display("FIGURE commands_after_media_pin %0d", pin_commands);
+        $display("FIGURE read_beats_after_media_pin %0d", pin_beats);
+        $display("FIGURE loop_output_changes %0d", loop_changes);
         $display("FIGURE checks %0d", checks);
         if (errors == 0)
             $display("BENCH PASS");
