@@ -47,6 +47,7 @@ module pvce_host_fifo (
     logic [1:0] rd_lines_gray_at_wr;
     logic [1:0] rd_lines_at_wr;
     logic [1:0] lines_held_next;
+    logic       host_up;
     logic [2:0] wr_beat;
     logic       dropping;
     logic       wr_slot;
@@ -79,9 +80,24 @@ module pvce_host_fifo (
     assign commit          = beat_write & wr_last & (wr_beat == 3'd7);
     assign lines_held_next = wr_lines + {1'b0, commit} - rd_lines_at_wr;
 
-    // beat position and line acceptance
+    // Only wr_ready, which gates every word and count write, falls at once
+    // with the host reset. The beat position is cleared at clock edges until
+    // the release, so a reset between edges can withhold a write but never
+    // steer it to another word.
     always_ff @(posedge host_clk or negedge host_side_rst_n) begin
         if (!host_side_rst_n) begin
+            host_up <= 1'b0;
+        end else begin
+            host_up <= 1'b1;
+        end
+    end
+
+    // beat position and line acceptance
+    always_ff @(posedge host_clk or negedge core_rst_host_n) begin
+        if (!core_rst_host_n) begin
+            wr_beat  <= '0;
+            dropping <= 1'b0;
+        end else if (!host_up) begin
             wr_beat  <= '0;
             dropping <= 1'b0;
         end else if (accept) begin

@@ -32,9 +32,14 @@ FUNCTIONAL = {"scan_mode": 0, "scan_en": 0}
 # destination pattern, source pattern, reset pin, reason
 ALLOWED = [
     ("u_host_link.u_request.g_word[[]*[]].g_commit.committed",
-     "u_host_link.u_request.*", "host_rst_n",
-     "the line count bit and the eighth word take one pulse of one clock gate, so a host reset "
-     "at that edge writes both or neither"),
+     "u_host_link.u_request.wr_ready", "host_rst_n",
+     "the host reset only withdraws wr_ready, and the line count bit and the eighth word take "
+     "one pulse of one clock gate, so a reset at that edge writes both or neither"),
+    ("u_host_link.u_request.wr_beat", "u_host_link.u_request.*", "host_rst_n",
+     "the beat position can take a wrong value at the edge where the host reset falls, and is "
+     "cleared at every edge until host_up rises, while wr_ready holds every write off"),
+    ("u_host_link.u_request.dropping", "u_host_link.u_request.*", "host_rst_n",
+     "as wr_beat, of which it is a part"),
     ("u_host_link.u_response.rd_*", "u_host_link.*", "host_rst_n",
      "a pop cut by the host reset moves rd_gray by one bit or not at all, and the flush, "
      "sampled through u_flush_sync, rewrites both pointer copies before rsp_open rises"),
