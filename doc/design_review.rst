@@ -14,19 +14,21 @@ in it and were given only the requirements and the plan. Each finding below
 was worked as a concrete case, the plan was fixed, and the fix is covered by
 the test or run named in the last column. Bench runs are named by their
 ``+test`` argument (PVCE specification, section 13). Findings R1 to R14 come
-from the first review and N1 to N5 from a second reading of the plan. F1 was
-found by reading the frozen RTL and needed no change (section 2). C1 to C6
-come from the review of the changed clock plan (hand-built trees with cloned
-clock gates, branch nets held on met3 and met4, core_clk pin moved to the
-ptr1 to ptr2 gap), made in the same way by a reviewer who had no part in it.
-D1 to D4 come from the review, made in the same way, of the next change of
-the clock plan (inverters at the top levels and the balance of early
-branches, specification section 10.1). E1 to E5 come from the review, made
-in the same way, of the delay cells that the ECO puts after early clock
-leaves (specification section 10.2). E6 to E11 come from the review, made
-in the same way, of the delay window derived from the skew with the
-derates and of the second cell in front of heavy leaves, on branch
-clock-ocv (run record "delay cells for the skew with OCV, eco-9").
+from the first review and N1 to N5 from a second reading of the plan. F1 and
+F2 were found by reading the RTL against the reset rule of the PVCE
+specification, section 6.5, and were fixed in the RTL (section 2). G1 to G4
+come from the review of those fixes, made in the same way by a reviewer who
+had no part in them. C1 to C6 come from the review of the changed clock plan
+(hand-built trees with cloned clock gates, branch nets held on met3 and
+met4, core_clk pin moved to the ptr1 to ptr2 gap), made in the same way by a
+reviewer who had no part in it. D1 to D4 come from the review, made in the
+same way, of the next change of the clock plan (inverters at the top levels
+and the balance of early branches, specification section 10.1). E1 to E5
+come from the review, made in the same way, of the delay cells that the ECO
+puts after early clock leaves (specification section 10.2). E6 to E11 come
+from the review, made in the same way, of the delay window derived from the
+skew with the derates and of the second cell in front of heavy leaves, on
+branch clock-ocv (run record "delay cells for the skew with OCV, eco-9").
 
 .. list-table:: Findings, fixes and cover
    :header-rows: 1
@@ -214,25 +216,65 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        resets to busy through the APB reset.
      - bench ``review_host`` (APB reset with core_clk stopped)
    * - F1
-     - The core halves of the three media FIFOs reset through an AND of the
-       raw media_rst_n pin and the region 2 reset, ahead of their own
-       synchronizer. A glitch of that gate, or a media pulse that clears one
-       half and not the other, would let the media side read old entries as
-       in N2. No sequence was found in which this happens (section 2).
-     - none
-     - None needed. In functional mode the AND is one gate whose two inputs
-       reach it on one path each, so it pulses low only when an input does,
-       and a high runt only releases the synchronizer's clear while its
-       second stage holds 0. Both halves clear without a clock edge, and no pointer moves until
-       link_up rises with every FIFO empty. A runt narrower than the
-       flip-flops' minimum pulse width is excluded by the minimum length of
-       media_rst_n, as for every reset pin.
-     - bench ``pvce_media_reset_tb``: 69 reset steps, seeds 1 to 20 pass in
-       Icarus and in Verilator, and the run fails with the AND removed, with
-       a pulse that reaches the core halves alone, with one pointer that
-       misses the reset and with a late release; the gate traced in the
-       synthesized and final netlists of eco-3; sign-off crossings check of
-       signoff-5 (structure only)
+     - A media reset reached the core halves of the media FIFOs and the
+       link_up synchronizer asynchronously, so the loop's registers, which
+       the media reset does not clear, could each see link_up fall at a
+       different time and a slot could take a mix of two next states.
+     - high
+     - The core halves are cleared synchronously after a second
+       synchronizer, link_up is gated by it, and the media side waits for
+       the core half to report itself clear (section 2).
+     - ``make media-reset`` (edge check and fault ``async``),
+       ``make reset-crossings``
+   * - F2
+     - A host reset in the cycle after a line's eighth beat cleared the
+       commit before the line count published it, and the committed line was
+       never programmed.
+     - high
+     - Each slot's line count bit toggles on the clock of its eighth word,
+       in the core reset domain (section 2).
+     - bench ``review_host`` (host reset in 1 ns steps after the eighth
+       beat), ``make reset-crossings``
+   * - G1
+     - With the beat position on the host reset's asynchronous clear, a
+       reset a few hundred picoseconds before the eighth beat's edge can
+       clear the position while host_req_ready is still 1. The eighth beat
+       is then written to word 0 of its slot while the count bit toggles,
+       and a torn line is published.
+     - medium
+     - Only host_req_ready falls at once with the host reset. The beat
+       position is cleared at host_clk edges until the release (section 2).
+     - delayed copy of the host FIFO with reset skews (run record "reset
+       crossings of the host FIFO and the media link", section 4), ``make
+       reset-crossings``
+   * - G2
+     - The media_clk synchronizer of core_clean was reset by the core reset
+       too, and the sequencer's hold register, which only the media reset
+       clears, was loaded from it.
+     - low
+     - The synchronizer resets with the media reset alone. The core reset
+       holds the link down through core_hold.
+     - ``make reset-crossings``
+   * - G3
+     - With scan_mode at 1 the reset synchronizers pass the pin, so a media
+       reset that begins and ends while core_clk is stopped never reaches
+       the core half, and the link comes up with old core pointers.
+     - low
+     - None. scan_mode at 1 is not a functional mode. The PVCE
+       specification, section 6.3, states that a media reset then reaches
+       the core half only while core_clk runs.
+     - ``pvce_media_reset_tb`` step ``scan mode, media reset`` (clocks
+       running)
+   * - G4
+     - A media reset inside a core_clk stop must clear the core half and
+       report it to the media side before the link comes up. The first
+       command follows the restart by 13 to 14 core_clk cycles, and by 17
+       when u_clean_sync and u_link_sync each resolve one edge late.
+     - low
+     - None. The 16-cycle resume rule applies to one stop or one media
+       reset. The PVCE specification, section 6.5, gives this case's
+       figure.
+     - ``pvce_media_reset_tb`` step ``media reset with core_clk stopped``
    * - C1
      - The clock plan of the specification's section 10 measures skew as the
        spread of late arrivals. With OCV the earliest sink takes the early
@@ -452,165 +494,135 @@ clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        report therefore matches the analysis.
      - clock report on eco-8 and eco-9
 
-2. Reset of the media FIFO halves
-=================================
+2. Resets that reach another domain's state
+===========================================
 
 2.1 Structure
 -------------
 
 The core half of each media FIFO (the write sides of the command and
-write-beat FIFOs, the read side of the readback FIFO, their pointer
-synchronizers and the link_up synchronizer) is reset by core_side_rst_n in
-pvce_media_link. That net is the output of a pvce_reset_sync on core_clk
-whose input is media_rst_n AND the reset of core region 2. The media halves
-are reset by a second pvce_reset_sync on media_clk, fed by media_rst_n alone.
-The AND is what makes a media reset clear both halves. Without it a media
-reset would zero the media read pointers while the core write pointers kept
-their values.
+write-beat FIFOs and the read side of the readback FIFO), the link_up
+synchronizer and the synchronizer of the unexpected-beat toggle are reset by
+the reset of core region 2 alone. A media reset reaches them as follows, in
+pvce_media_link.
 
-The gate as built in the synthesized and final netlists of eco-3 is listed
-below. Both netlists have the same gates. The final one adds buffers, scan
-flip-flops and some larger sizes.
+* u_core_reset, a pvce_reset_sync on core_clk, takes media_rst_n AND the
+  region 2 reset. It asserts asynchronously, so it records a media reset
+  even while core_clk is stopped, and holds it until two core_clk edges
+  after the input rises.
+* u_clear_sync, a two-stage synchronizer of that output, gives core_live.
+  core_clear (its inverse) clears the pointers of the core halves
+  synchronously, and link_up is the link_up synchronizer's output AND
+  core_live. Every output that the loop reads therefore changes only at a
+  core_clk edge. The core halves clear on the second or third core_clk edge
+  after the pin falls and stay clear until the fourth edge after it rises.
+* core_clean, cleared at once by the output of u_core_reset and loaded with
+  core_live, is synchronized into media_clk (core_ready, reset by the media
+  reset alone). The sequencer keeps the link down until core_ready is 1, so
+  after a media reset the media side never runs against core pointers from
+  before it.
 
-==================  ==========================================  ==========================================
-Net                 Driver                                      Loads
-==================  ==========================================  ==========================================
-core_side_rst_in_n  a21oi_1 ``_75959_``. A1 is nand2 of         RESET_B of u_core_reset.meta and .held
-                    not scan_mode and region_q[2], A2 is        (through one buf_2 in the final netlist),
-                    nand2 of scan_mode and core_rst_n, B1 is    and the nand2 of the scan bypass
-                    media_rst_n inverted
-region_q[2]         dfrtp_1, region release register            A1's nand2 only
-media_rst_n         inv_1                                       B1, and the bypass o21ai_4 of the media
-inverted                                                        side, where scan_mode at 0 masks it
-core_side_rst_n     nand2 of the scan bypass, from held         RESET_B of 55 flip-flops and nothing else
-                                                                (five buffers in the final netlist)
-==================  ==========================================  ==========================================
-
-Synthesis merged the AND with the bypass mux of region 2 into one complex
-gate. With scan_mode at 0, A2 is held at 1 (its nand2 also serves the bypass
-of the other regions), and the gate computes media_rst_n AND region_q[2],
-each reaching it on one path with one polarity. Only scan_mode reconverges,
-and it is constant in each mode. meta and held exist once each. The
-equivalence check proves function and not freedom from glitches, so this
-structure must be traced again after any new synthesis.
+The media halves are reset asynchronously by u_media_reset on media_clk. In
+the host FIFO, each slot's bit of the Gray line count is a register in the
+core reset domain clocked by the clock gate of that slot's eighth word, so
+the eighth word and the commit are taken by one clock pulse. The host reset
+clears only wr_ready (host_req_ready) at once. The beat position is cleared
+at each host_clk edge until the release, so a reset between edges can only
+withdraw the write enables, never steer a write to another word.
 
 2.2 Cases
 ---------
 
-Each way in which the gate's inputs can move is listed below with its outcome.
+Each way in which a reset can meet the traffic is listed below with its
+outcome.
 
 =============================  ==============================================  ==============================================
 Case                           Behaviour                                       Outcome
 =============================  ==============================================  ==============================================
-media_rst_n asserted alone,    The gate falls once. meta and held clear        Both halves clear without a clock edge.
-at any phase, with either      asynchronously and core_side_rst_n falls on
-clock stopped                  one net. u_media_reset clears the media
-                               halves in the same way.
-media_rst_n released alone     The gate rises once. held releases the core     Each half leaves reset in its own domain. No
-                               half on the second core_clk edge, one net       pointer moves before link_up rises, which
-                               whose recovery and removal are timed (met at    follows the sequencer's settle count and two
-                               every corner in signoff-5). The media half      core_clk stages, and every FIFO is empty
-                               leaves reset on the second media_clk edge.      then.
-core reset alone               region_q[2] falls and the core half clears      The core half leaves reset five core cycles
-                               asynchronously. The sequencer clears the        after core_rst_n rises, two after the other
-                               media halves synchronously (N2). region_q[2]    regions, although the PVCE specification,
-                               rises on a core_clk edge, so the synchronizer   section 6.4, gives three for every region.
-                               adds two cycles and no metastability.           Meanwhile its outputs are those of a link that
-                                                                               is down, and the loop waits.
-both resets asserted or        The gate moves once, at the first assertion     As the two cases above.
-released together              and at the last release.
-media_rst_n rising as region   The gate can pulse high for the skew between    held samples meta, which is 0, so
-2 falls, or falling as region  its inputs, which releases the synchronizer's   core_side_rst_n stays low. A low pulse needs
-2 rises                        clear for that instant.                         an input to fall and rise again, which neither
-                                                                               a register output nor a pin within its rules
-                                                                               does.
-media_rst_n shorter than the   Any pulse wider than the RESET_B minimum pulse  As the first two cases. A narrower runt can
-specification's 200 ns         width of sdfrtp_1 (under 0.4 ns at              leave either synchronizer metastable and clear
-                               ss_100C_1v60 for a sharp edge) clears both      one half, or part of one. That holds for any
-                               halves completely.                              pin that feeds two synchronizers, with or
-                                                                               without the AND, and is excluded by the
-                                                                               minimum length of media_rst_n (PVCE
-                                                                               specification, section 6.6).
-scan_mode at 1                 The gate passes media_rst_n AND core_rst_n to   Both pins are held high while shifting
-                               the tree unsynchronized, as every bypassed      (``make scan-shift``). A change of scan_mode
-                               tree does.                                      can glitch every bypass mux, so a functional
-                                                                               reset must follow it.
-sign-off crossings check       In func mode, with scan_mode at 0, media_rst_n  It passes the reset scheme. The check judges
-                               reaches only meta and held of u_core_reset      structure, not glitches, pulse widths or
-                               (core_clk) and of u_media_reset (media_clk),    reset-domain crossings, and shift mode is not
-                               4 of the 18 reset crossings of signoff-5.       searched.
+media_rst_n asserted alone,    The media halves clear at once. link_up falls   The loop sees one value of link_up and of
+core_clk running               and the core halves clear on the second or      every FIFO output in each cycle, and replays
+                               third core_clk edge after the pin falls.        every line once link_up rises again.
+media_rst_n asserted and       u_core_reset holds the reset. When core_clk     The reset takes effect when core_clk
+released with core_clk         restarts, link_up falls and the core halves     restarts. The media side has waited, since
+stopped                        clear on the third edge.                        core_ready fell with the reset.
+media_rst_n with media_clk     The media halves clear at once and leave        Traffic resumes once media_clk runs.
+stopped                        reset on media_clk edges. The core side
+                               clears on core_clk.
+core reset alone               The core halves clear asynchronously with the   As before the change. core_clean falls too,
+                               loop. The sequencer holds the link down         so the media side also waits for core_ready.
+                               (core_hold) and clears the media halves.
+media pointer seen before      At a media reset the media pointers jump to     No effect on a line. Every loop register that
+link_up falls                  zero at once, and the readback FIFO's pointer   a stale beat can reach (the readback credit,
+                               synchronizer shows the jump on the second       the compare stages before stage 4, the fetch
+                               core_clk edge, the same edge as u_clear_sync.   levels and the slot states) is cleared or
+                               If u_clear_sync resolves one edge later, the    flushed when link_up is 0 at the next edge,
+                               core side sees a wrong readback level for one   and a decision (verify_done) needs stage 4
+                               cycle while link_up is 1 and pops a stale       and link_up at 1. rd_unexpected is not used
+                               beat, which is a whole word of the FIFO.        at the top level.
+host_rst_n on the edge that    wr_ready falls, and the clock gate of the       The line is committed whole or not at all.
+takes the eighth beat          eighth word decides once. The word and the      A reset from 1 ns after that edge keeps the
+                               count bit are clocked by its pulse, or          line.
+                               neither is. The beat position does not move
+                               until the next edge.
+scan_mode at 1                 The reset synchronizers pass the pins           Both pins are held high while shifting
+                               unsynchronized, as every bypassed tree does.    (``make scan-shift``).
 =============================  ==============================================  ==============================================
 
-2.3 Bench run
--------------
+2.3 Checks
+----------
 
-The directed bench ``pvce_media_reset_tb`` drives pvce_core_reset and
-pvce_media_link with a traffic source of PROGRAMs and READs and a PHY model
-that keeps the PHY's reset rule (PVCE interface, section 4.3). Each run
-applies 69 steps: media pulses at the minimum length and of 0.3 to 120 ns at
-random phases, assertion and release 0.01 and 0.5 ns either side of a clock
-edge, both resets together, media_rst_n rising as core_rst_n falls and
-falling on the edge that releases region 2, one reset inside the other,
-either clock stopped across a media reset, and media resets with scan_mode
-at 1. It checks that each half is clear while its reset is asserted, that a
-media reset reaches both halves without a clock edge, that the core half
-leaves reset on the second core_clk edge after its synchronizer input rises,
-that every FIFO is empty when link_up rises, that the pointers of each FIFO
-are never more than its depth apart while link_up is 1, and that the PHY and
-the core side see no command lost within a reset epoch, repeated, out of
-order or older than the last media reset, and every readback beat in order
-from a READ of the current epoch. It was built from the RTL of commit
-1ddffd3 with::
+The directed bench ``pvce_media_reset_tb`` (``make media-reset``, in CI)
+drives pvce_core_reset and pvce_media_link with a traffic source of PROGRAMs
+and READs and a PHY model that keeps the PHY's reset rule (PVCE interface,
+section 4.3). Each run applies 69 steps: media pulses at the minimum length
+and of 0.3 to 120 ns at random phases, assertion and release next to a
+clock edge, both resets together and one inside the other, either clock
+stopped across a media reset, and media resets with scan_mode at 1. It
+checks that the loop-facing outputs (link_up, cmd_ready, wr_ready, rd_valid,
+rd_unexpected, and rd_data while rd_valid is 1) change only at a core_clk
+edge, that the core half clears on the third core_clk edge after the pin
+falls and leaves the clear on the fourth after it rises, that the media side
+raises the link only after the core half has been cleared, that every FIFO
+is empty when link_up rises, and that the PHY and the core side see no
+command lost, repeated, out of order or older than the last reset, and
+every readback beat in order. The results of commit 56f8618 are listed
+below. Counts are sums over the 20 seeds.
 
-    iverilog -g2012 -s pvce_media_reset_tb -o build/media_reset.vvp \
-        tb/pvce_media_reset_tb.sv tb/pvce_sim_models.sv rtl/pvce_core_reset.sv \
-        rtl/pvce_media_link.sv rtl/pvce_async_fifo.sv rtl/pvce_reset_sync.sv \
-        rtl/pvce_sync.sv rtl/pvce_media_sequencer.sv rtl/pvce_clock_gate.sv
-    vvp -n build/media_reset.vvp +seed=N
+===================================  ======================
+Run                                  Icarus 13.0
+===================================  ======================
+seeds 1 to 20                        20 pass
+commands taken by the PHY            17,374
+PROGRAM beats, of them mask 0        99,446, 258
+readback beats                       60,536
+seed 1, ``+inject=no_and``           fail
+seed 1, ``+inject=core_only``        fail
+seed 1, ``+inject=split``            fail
+seed 1, ``+inject=async``            fail
+seed 1, ``+inject=late``             fail
+seed 1, ``+inject=no_wait``          fail
+===================================  ======================
 
-and from the same files with ``verilator --binary --timing`` (5.046). The
-option ``+inject=`` adds a fault: ``no_and`` removes the AND, ``core_only``
-lets a media pulse reach the core halves alone, ``split`` keeps the command
-write pointer through a media reset that the rest of its half takes, and
-``late`` releases the core half one core_clk edge late. ``late_part``
-releases the command FIFO's write side one edge after the rest of the core
-half. The results are listed below. Counts are sums over the 20 seeds.
+``async`` is the asynchronous clear that the link had before commit 6c087be.
+It fails the edge check at the first media reset (link_up changed 4.639 ns
+after the last core_clk edge), and the bench built with that commit's parent
+fails the same way. ``no_wait`` lets the sequencer ignore core_ready. With
+core_clk stopped across a media reset, the link then rose with the command
+pointers five apart and the PHY took a command pushed before the reset.
 
-===================================  ======================  ======================
-Run                                  Icarus 13.0             Verilator 5.046
-===================================  ======================  ======================
-seeds 1 to 20                        20 pass                 20 pass
-commands taken by the PHY            17,478                  17,586
-PROGRAM beats, of them mask 0        98,820, 278             99,460, 311
-readback beats                       61,455                  61,578
-commands taken after a core reset    33                      29
-seed 1, ``+inject=no_and``           fail                    fail
-seed 1, ``+inject=core_only``        fail                    fail
-seed 1, ``+inject=split``            fail                    fail
-seed 1, ``+inject=late``             fail                    fail
-seed 1, ``+inject=late_part``        pass                    pass
-===================================  ======================  ======================
+The host reset is swept in 1 ns steps across the cycle after a line's eighth
+beat in the bench run ``review_host``. Every line from 1 to 16 ns must be
+programmed and retire, and a line kept from a reset on the edge itself must
+be its exact codeword. The run fails at 1 to 15 ns with the host FIFO before
+commit 6c087be.
 
-With the AND removed, the first media reset zeroed the media read pointers
-while the core write pointers kept theirs. After the release the PHY took
-command 13, pushed before the reset, then command 10 again, PROGRAM 10
-carried the beats of PROGRAM 14, and the core received readback beats of no
-READ (Icarus, seed 1, ``+max_errors=400``). A pulse that reached the core
-halves alone gave the same kinds of failure. A write pointer that missed the
-reset brought the link up with the command pointers five apart, and traffic
-did not resume after the next media reset. The ``late_part`` run passes with
-figures equal to those of seed 1, because until link_up rises the next state
-of every flip-flop of the core half is its reset value. A release spread
-over the half therefore shows nothing unless it lasts until link_up rises.
+``make reset-crossings`` lists every register that survives a reset but is
+loaded, in its own clock domain and without a synchronizer, from one that
+the reset clears. Before commit 6c087be it lists 53 registers, 46 of them in
+the loop (from link_up's synchronizer and the core-half pointers) and the
+host line count. Now it lists 8, each under an entry with its reason.
 
-Across the fault runs, seven checks never fired: a media half not clear while
-its reset is asserted, a release in scan mode with a pin low, a command that
-was never pushed, a command with the wrong code, a zero-mask beat with no
-reset, a masked beat after a zero-mask beat, and a command inside a burst.
-These checks have not been seen to fail.
-
-The bench is zero-delay RTL simulation, so it shows neither glitches nor
-metastability, and a 0.3 ns pulse acts as a clean one. The glitch and
-pulse-width cases rest on the netlist trace and the Liberty figure above. The
-bench was not run on a netlist, runs with LINES = 2 only, and is not part of
-``make ci``, ``make signoff`` or the sign-off bench.
+The benches are zero-delay RTL simulation, so they show neither glitches nor
+metastability. The one-edge spread of the synchronizers rests on the case
+above. ``pvce_media_reset_tb`` runs with LINES = 2 only and is not part of
+the sign-off bench.

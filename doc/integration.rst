@@ -195,9 +195,10 @@ worst output hold slack +0.222 ns (apb_prdata[23] in func and shift at ff).
 5. Resets
 =========
 
-Every reset is active low, asserts asynchronously and is released through a
-two-stage synchronizer in each domain that it reaches, so the pins need no
-timing relation to any clock. The minimum lengths hold with core_clk,
+Every reset is active low, asserts asynchronously (media_rst_n reaches the
+core half of the media link only at a core_clk edge, PVCE specification,
+section 6.5) and is released through a two-stage synchronizer in each domain
+that it reaches, so the pins need no timing relation to any clock. The minimum lengths hold with core_clk,
 host_clk and apb_clk running, and media_clk may be stopped during any reset
 (PVCE specification, section 6.6). The behaviour of each reset asserted alone
 is summarized below (PVCE specification, section 6.5).
@@ -206,9 +207,8 @@ is summarized below (PVCE specification, section 6.5).
 Reset        Minimum  Synchronized into   Effect when asserted alone
 ===========  =======  ==================  ======================================
 core_rst_n   400 ns   core, host, media,  clears the engine, and lines in it get
-                      APB                 no response. APB accesses end with
-                                          PSLVERR, and an accepted PROGRAM ends
-                                          with zero-mask beats
+                      APB                 no response (PVCE interface and
+                                          register map, sections 5.1 and 6)
 host_rst_n   100 ns   host                drops the line being received and the
                                           responses not yet taken. Committed
                                           lines are kept

@@ -94,7 +94,9 @@ given, in these cases:
   and including the next beat that carries host_req_last.
 
 host_req_ready is 0 while the host or the core domain is in reset, and while
-the request FIFO holds two lines. A beat offered in the first host_clk cycle
+the request FIFO holds two lines. A beat at the rising edge of host_clk at
+which host_rst_n falls may or may not be taken, and the line that it ends is
+then committed whole or not at all. A beat offered in the first host_clk cycle
 after both resets have ended, with room in the FIFO, is taken at the latest on
 the fourth rising edge of host_clk after the release.
 

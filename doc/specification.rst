@@ -522,7 +522,8 @@ Each domain has one reset input, active low. Each reset asserts
 asynchronously, except media_rst_n in the core half of the media link
 (section 6.5), and is released through a two-stage synchronizer in every
 domain that it reaches. In scan_mode the synchronizer is bypassed and the
-reset pin drives the tree. The table lists the synchronizers of each input.
+reset pin drives the tree. A media reset then reaches the core half of the
+media link only while core_clk runs. The table lists the synchronizers of each input.
 
 ===========  ========================================================
 Reset        Synchronized into
@@ -593,7 +594,12 @@ core domain are these.
 **host_rst_n** drops the line being received. Every pointer and pointer
 synchronizer of the host FIFO, on both sides, belongs to the core reset
 domain, and the host reset only rewinds the host write position to the
-committed line count. Committed lines survive and are never overwritten.
+committed line count. It clears host_req_ready at once, and the beat position
+at each host_clk edge until the release, so a reset between edges can hold
+off a beat's write but never steer it to another word. Each slot's bit of the
+line count is clocked by the clock gate of that slot's eighth word, so a line
+is committed at the edge that takes its eighth beat, whole or not at all.
+Committed lines survive and are never overwritten.
 Pending responses are dropped by moving the response read pointer up to the
 synchronized write pointer, never by resetting it. The flush lasts until four
 host_clk cycles after the release, and a response that reaches the host side
@@ -615,7 +621,9 @@ The PHY must keep its port rule (PVCE interface and register map, section
 4.3): while media_rst_n is asserted it abandons every accepted command and
 burst and returns no beat of a command accepted before the reset. A media
 reset that begins and ends while core_clk is stopped takes effect when
-core_clk restarts, and every line replays as after any media reset.
+core_clk restarts, and every line replays as after any media reset. The first
+command then follows the restart by about 14 core_clk cycles, and by up to 17
+when two synchronizers resolve late.
 
 **apb_rst_n** abandons the APB side and any access in flight. The request and
 acknowledge synchronizers reset to busy in both domains, so a stale
