@@ -2807,6 +2807,103 @@ module pvce_tb;
         fail($sformatf("line %0d: fail log syndromes 0x%020x, expected 0x%020x", id, fail_got_syn[fail_got_syn.size() - 1], expected));
     endtask
 
+    // A PTR_WORD write waits a core cycle when port 1 reads its row, and
+    // another when a remap write takes the port. At these clocks one wait
+    // never moves apb_pready, and two can in the APB phase of WRITE_AT, so a
+    // line is remapped right beside the admission read of the written row's
+    // line. The failing bits set the remap length and HOST_STEP the
+    // admission. Every clock edge repeats each REPEAT, and each trial starts
+    // on that grid.
+    task pointer_write_hold();
+      localparam real REPEAT    = 240.0;
+      localparam real REMAP_AT  = -416.0;
+      localparam real HOST_STEP = 16.0;
+      localparam real WRITE_AT  = 440.0;
+      logic [31:0] row;
+      logic [31:0] other;
+      logic [31:0] rdata;
+      bit          error;
+      bit          aborted;
+      int          first;
+      int          id;
+      int          lead;
+      int          held;
+      realtime     start;
+      realtime     sent;
+      real         usual;
+      real         took;
+
+      // one slot admits the second line only after the first retires
+      if (LINES < 2)
+        return;
+      host_gap_pct = 0;
+      cmd_ready_pct = 100;
+      wr_ready_pct = 100;
+      read_delay(0, 0);
+      set_budget(0);
+      set_limit(0);
+
+      // written row, its line retires on the first verify
+      fresh_row(row, 1);
+      first = new_line(row, DONE);
+      clean_row(first);
+
+      // write time with the port free
+      reg_write(REG_PTR_ROW, {23'd0, row[8:0]});
+      start = REPEAT * ($floor($realtime / REPEAT) + 2.0);
+      #(start + WRITE_AT - $realtime);
+      sent = $realtime;
+      apb_access(1'b1, REG_PTR_WORD0, ptr_shadow[row][31:0], rdata, error, aborted);
+      usual = $realtime - sent;
+
+      // admission three host cycles apart, remaps of one to five bits
+      held = 0;
+      for (int shift = 0; shift < 3; shift++) begin
+        for (int bits = 1; bits <= 5; bits++) begin
+          fresh_row(other, 1);
+          uniform_row(other, 1);
+          lead = new_line(other, REMAPPED);
+          clean_row(lead);
+          for (int b = 0; b < bits; b++)
+            cell_set(other, 8 + 50 * b + 7, !ln_code[lead][50 * b + 7], 1'b1, 1);
+          reg_write(REG_PTR_ROW, {23'd0, row[8:0]});
+          id = new_line_with(row, DONE, ln_data[first]);
+          start = REPEAT * ($floor(($realtime - REMAP_AT) / REPEAT) + 2.0);
+          fork
+            begin
+              #(start + REMAP_AT - $realtime);
+              send_line(lead);
+            end
+            begin
+              #(start + HOST_STEP * (10 + shift) - $realtime);
+              send_line(id);
+            end
+            begin
+              #(start + WRITE_AT - $realtime);
+              sent = $realtime;
+              apb_access(1'b1, REG_PTR_WORD0, ptr_shadow[row][31:0], rdata, error, aborted);
+              took = $realtime - sent;
+            end
+          join
+          if (error || aborted)
+            fail("PTR_WORD0 write during an admission ends with PSLVERR or is aborted");
+          else if (took > usual + apb_period + 1.0)
+            fail($sformatf("PTR_WORD0 write took %0.1f ns, %0.1f ns with the port free", took, usual));
+          else if (took > usual + 1.0)
+            held++;
+          wait_answered(lead, 60000.0);
+          wait_answered(id, 60000.0);
+        end
+      end
+      if (held == 0)
+        fail($sformatf("no PTR_WORD0 write was held by both the admission read of its row and a remap write (all took %0.1f ns)", usual));
+      note($sformatf("%0d of 15 PTR_WORD0 writes held by an admission read and a remap write", held));
+      host_gap_pct = 5;
+      cmd_ready_pct = 90;
+      wr_ready_pct = 90;
+      read_delay(0, 3);
+    endtask
+
     task test_remap();
       int id;
       int first;
@@ -2989,6 +3086,9 @@ module pvce_tb;
       reg_write(REG_IRQ_ENABLE, 32'h0);
       failed_answers = fail_entries_read;
       fail_reader_on = 1;
+
+      // pointer write held by an admission read and a remap write
+      pointer_write_hold();
       restore_config();
       settle_and_check(60000.0);
     endtask
