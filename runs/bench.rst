@@ -233,3 +233,53 @@ that follow the levels the class sets. Nothing else changed, and the RTL
 trace of the order run is identical with and without the change. With it,
 the gatesim check passed 22 of 22 items on the synthesized and placed
 netlists (11 runs, four starts each), and the bench check passed 17 of 17.
+
+6. Control survivors
+====================
+
+The mutant check of commit f468b0e (``--only
+lock,design,bench,mutants,coverage``, 428 s) passed its bars and left four
+control survivors. Each was worked through against the ports, as listed
+below.
+
+==============================  ====================================================
+Place                           Outcome
+==============================  ====================================================
+pvce_ptr_port.sv:49, clash      now caught by ``pointer_write_hold`` in the remap
+term stuck at 0                 run. A PTR_WORD0 write whose row is read for
+                                admission in the same cycle is held one core
+                                cycle, which the 40 ns APB cycle hides, and the
+                                memory model returns the old word to the read
+                                either way. The step places 15 writes beside the
+                                admission read of their row while a remap writes
+                                another row in the next cycle, so the two holds
+                                cost one APB cycle. With the mutant no write is
+                                held (all 261.6 ns); on the RTL 2 of 15 are
+pvce_loop_slot.sv:294, slot 1   equivalent at LINES = 2. Slot 1's spare value is
+spare value condition inverted  read only when its remap starts. The compare
+                                stage's value moves only when the last beat of a
+                                verify passes stage 1, three cycles before slot 1's
+                                verify ends, and no beat pops before slot 1's remap
+                                starts, because the only earlier remap is slot 0's,
+                                which holds slot 0's READs until it is done. A
+                                shadow register in a scratch copy agreed at all 30
+                                remap starts of the 11 runs. With three slots the
+                                mutant would show
+pvce_fetch.sv:183, f1_prog and  equivalent. Without its reset each flop loads its
+f2_cmp without reset            input at every core_clk edge in reset, and both
+                                inputs are 0 then (the stream queue and f1_cmp are
+                                reset). The region reset lasts at least three edges
+                                after core_rst_n rises, and before the first of them
+                                the stale bit reaches only terms that are masked by
+                                empty queues or overwritten before they are read. A
+                                shadow copy matched at every edge out of reset in
+                                the 11 runs
+==============================  ====================================================
+
+The step's offsets were measured on the current RTL. A change of intake,
+admission, remap or bridge latency can move the coincidence out of its 15
+trials, and the step then fails with "no PTR_WORD0 write was held". The
+mutant check of commit c22f5ba reported the clash mutant caught (test=remap,
+seed=5), 26 of 30 with 2 proved equivalent and 18 of 20 in control logic.
+The two equivalence arguments rest on reading and on the shadow registers,
+not on a proof.
