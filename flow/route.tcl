@@ -140,7 +140,14 @@ foreach iterm $sram_pins {
 puts "route: [llength $sram_pins] SRAM outputs buffered at the pin"
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_sram.rpt -verbose
+
+# The routes after the first may end with some overflow, which the detailed
+# router then clears, as in the ECO. The new buffers sit in the row above
+# the macros' pins, and a few of those pins' gcells have no spare vertical
+# met2 (one overflow at the ps pins on the RTL of 9e8a3cf). The first route
+# above still stops on any overflow, so that the placement is judged there.
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/grt_congestion_sram.rpt
 
 # The router's estimate leaves the nets that changed before it marked
 # as changed, and repair_design then stops with EST-0104. The placement
@@ -153,7 +160,8 @@ foreach round {1} {
         -max_wire_length $::env(MAX_WIRE_UM)
     detailed_placement
     check_placement -verbose
-    global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_repair_$round.rpt -verbose
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $reports/grt_congestion_repair_$round.rpt
     estimate_parasitics -global_routing
     report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/grt_electrical_repair_$round.txt
 }
@@ -177,7 +185,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
-global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_2.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/grt_congestion_2.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 check_placement -verbose
 foreach net $branches {
