@@ -133,25 +133,42 @@ Open, with the two rows of `signoff/pending` first:
   takes about three and a half hours on this machine and was not started
   in the session that made signoff-15, for want of time before the
   landing.
-- Seven mutants survive the mutant draws of signoff-15, which pass their
-  bars. Four (pvce_remap.sv:158, pvce_async_fifo.sv:134,
-  pvce_loop_queue.sv:44, pvce_reset_sync.sv:27) have a reason found by
-  reading why no port can show them (run record "bench and mutants",
-  section 4). The three in control logic (the spare-value update of
-  pvce_loop_slot.sv:294, the clash term of pvce_ptr_port.sv:49 and the
-  compare register without reset of pvce_fetch.sv:183) have neither a
-  written reason nor a test that catches them yet.
-- Weaknesses listed without a failing check: the loop bound is met at its
-  limit of 6 cycles with no margin; the release of apb_rst_n takes 17 APB
-  cycles, which no limit binds (run record "loop bound and resume time"); the
-  AND of the raw media_rst_n pin and the core region reset ahead of the
-  media FIFOs' core-side synchronizer, settled in the PVCE design review,
-  section 2; and repeated code that `duplicates` reports, among it the
-  port lists of the benches' instances of `pvce`, the two SRAM wrappers
-  and the list of non-branch signal nets that both `flow/route.tcl` and
-  `flow/route_clock.tcl` build. The flow's repeat is left until those
-  scripts next change, so that the release run builds what signoff-15
-  built.
+- Six mutants survive the mutant draws, which pass their bars. Four
+  (pvce_remap.sv:158, pvce_async_fifo.sv:134, pvce_loop_queue.sv:44,
+  pvce_reset_sync.sv:27) have a reason found by reading why no port can
+  show them (run record "bench and mutants", section 4). The spare-value
+  update of pvce_loop_slot.sv:294 at LINES = 2 and the compare registers
+  without reset of pvce_fetch.sv:183 are equivalent by the reasoning of
+  section 6 of that record, which rests on reading and shadow registers,
+  not a proof. The clash term of pvce_ptr_port.sv:49 is now caught by the
+  remap run, whose step depends on measured latencies.
+- Weaknesses listed without a failing check:
+  - the loop bound is met at its limit of 6 cycles with no margin, and the
+    release of apb_rst_n takes 17 APB cycles, which no limit binds (run
+    record "loop bound and resume time");
+  - the response FIFO's flush moves its read pointer by several Gray bits
+    at once, against the one-bit rule of the specification, section 6.5,
+    and an overwrite of an undropped response in the cycle after it has
+    not been ruled out (run record "reset crossings of the host FIFO and the
+    media link", section 5);
+  - a stale readback beat can be popped in the cycle before link_up falls
+    when the media link's clear synchronizer resolves one edge late; it is
+    flushed before any decision, by reading (PVCE design review, section
+    2.2);
+  - with scan_mode at 1, a media reset reaches the core half only while
+    core_clk runs, and after a media reset inside a core_clk stop the first
+    command can follow the restart by up to 17 core_clk cycles (design
+    review, G3 and G4);
+  - the bench's scoreboard counts a line whose row never got a media
+    command as one whose response was lost, so a run that expects any
+    status (as sweep_commit does) does not require such a line to be
+    programmed; the host reset sweep of review_host checks it directly;
+  - repeated code that `duplicates` reports, among it the port lists of the
+    benches' instances of `pvce`, the two SRAM wrappers, the list of
+    non-branch signal nets that both `flow/route.tcl` and
+    `flow/route_clock.tcl` build, the tool-call helper of
+    `scripts/reset_x.py` and `scripts/reset_crossings.py`, and host_up of
+    the host FIFO, which equals rsp_open of the host link.
 
 ## Source of the figures
 
@@ -199,9 +216,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, `signoff run signoff/pvce.toml --only
-lock,design,bench,mutants,coverage`, and the flow through detailed placement
-with the floorplan check and `signoff run --early` on the placed database
-(14 minutes on a clean clone). The flow stage by stage: `make synth`,
+lock,design,bench,mutants,coverage`, the media reset bench (`make
+media-reset`), the reset-crossing listing, the flow through detailed
+placement with the floorplan check and `signoff run --early` on the placed
+database, and the LINES 1 and 3 workload runs (`make lines-range`). The flow stage by stage: `make synth`,
 `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`
 and `views` (the hand-off LEF, netlist, SDC, and Liberty and SPEF of each
 corner). `make signoff` builds everything to GDS and views, runs
@@ -213,6 +231,7 @@ the own checks below, and fails if either fails.
 | `make clock-report` | skew and insertion of every domain at both corners, and the layers of the clock branch nets, routed database |
 | `make check-routed` | floorplan rules, utilization over the L and chains on the final database |
 | `make reset-x` | four-state Icarus simulation, no control output unknown after reset |
+| `make reset-crossings` | registers that survive a reset but are loaded, in their own clock domain, from one that the reset clears; each must have a written reason |
 | `make loop-bound` | core cycles from the last readback beat to the next PROGRAM, at most 6 |
 | `make resume` | cycles until traffic moves after a clock restart or media reset, at most 16 |
 | `make scan-shift` | a pattern flushed through every chain of the final netlist |
