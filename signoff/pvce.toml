@@ -102,7 +102,7 @@ reason = "in scan mode the reset pins bypass their synchronizers and drive the t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host_link.u_request.rd_lines*", "u_host_link.u_request.u_wr_lines_sync.d",
+from   = ["u_host_link.u_request.rd_lines*", "u_host_link.u_request.g_word[*].g_commit.committed",
           "u_host_link.u_response.rd_gray", "u_host_link.u_response.u_wr_gray_sync.d",
           "u_media_link.u_back_fifo.rd_gray", "u_media_link.u_back_fifo.u_wr_gray_sync.d",
           "u_media_link.u_beat_fifo.rd_gray", "u_media_link.u_beat_fifo.u_wr_gray_sync.d",
