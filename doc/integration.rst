@@ -18,19 +18,17 @@ and APB pin on the north edge. It has four asynchronous clocks (core_clk
 for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
-The block is not signed off. Each figure below is the newest measurement
-of it and names the run that made it. The latest whole run is signoff-15,
-a clean-checkout ``make signoff`` of commit 9dd660d on the RTL of commit
-6ccf872, run through without a stop (run record "signoff-15,
-clean-checkout whole run of 9dd660d"). It gives the figures below unless a
-section names an earlier run. Its sign-off run ended SIGNOFF FAIL only on
-checks that compare with committed files: the views and record figures of
-earlier runs, both since renewed from it, and the electrical check's
-pending row, which had nothing left to hold and is removed. A sign-off
-run of commit 7553982, which holds those renewed files, on signoff-15's
-build ended SIGNOFF PASS, but it is not a clean-checkout run of that
-commit. Of the project's own checks, only the layer check of the clock
-report fails.
+The block is not signed off. The RTL was repaired for two reset crossings
+after signoff-15 (run record "reset crossings of the host FIFO and the
+media link"), and the layout was built again from it in signoff-16 (run
+record "signoff-16, whole run of the reset repair"). The hand-off views in
+``views/`` are signoff-16's. signoff-16 misses setup by 0.188 ns on one SRAM
+read path in func at ss, the capacitance limit of one SRAM output, the slew
+limit on two pins and the antenna rule on one net, all listed in
+signoff/pending. Unless a section names signoff-16, its figures are those
+of signoff-15, a clean-checkout ``make signoff`` of commit 9dd660d on the
+RTL before the repair, whose layout passed every sign-off check in a later
+sign-off run, and they are to be measured again on the new layout.
 
 2. Outline, pins and keep-outs
 ==============================

@@ -10,9 +10,9 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of signoff-15, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of signoff-16, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the final database of signoff-15, the latest whole run:
+The picture shows the final database of signoff-16, the latest whole run:
 the L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch
 where the PHY sits), the line buffer macros at the bottom, the parity store
 in the middle and the pointer table along the top. The loop (red) and the
@@ -20,44 +20,49 @@ media link (blue) sit around the inside corner. `scripts/layout_picture.py`
 draws it from a final database.
 
 The design is **not signed off**. The table gives each target against its
-newest measured figure and the run that made it. signoff-15 is a
-clean-checkout `make signoff` of commit 9dd660d, run through without a stop
-(run record "signoff-15, clean-checkout whole run of 9dd660d"). Its
-sign-off run ended SIGNOFF FAIL on three checks that compare with committed
-files: rebuilt (the views of signoff-14), record (runs/signoff.csv of
-signoff-7) and electrical, which passed every item and failed only because
-its pending row had nothing left to hold. Its views and record figures are
-now committed and the row removed. A second sign-off run, of commit
-7553982 (those files and the row's removal) on signoff-15's build, ended
-**SIGNOFF PASS** with 30 checks passed, rebuilt and record among them. It
-is not a clean-checkout run of that commit, so it does not make release
-1.0. Of the own checks, only the clock report's layer check fails.
+newest measured figure and the run that made it. The RTL was repaired for
+two reset crossings that lost committed lines: a host reset in the cycle
+after a line's eighth beat, and a media reset that reached the loop between
+core_clk edges (run record "reset crossings of the host FIFO and the media
+link"). The layout was built again from it in signoff-16, a `make signoff`
+of commit aff1852 whose stages up to the clock tree came from an earlier
+attempt on 9e8a3cf with the same files, so it is not a clean-checkout run
+(run record "signoff-16, whole run of the reset repair"). Its sign-off run
+ended SIGNOFF FAIL. The new layout misses setup by 0.188 ns on one SRAM read
+path, one SRAM output's capacitance limit, the slew limit on two pins and
+the antenna rule on one net, which now stand in `signoff/pending`. rebuilt
+and record failed on the views and figures of signoff-15, which are now
+replaced by signoff-16's, and crossings on an entry that the repair renamed,
+now corrected and passing on the same build. The layout of signoff-15, on
+the RTL before the repair, passed every sign-off check in a later sign-off
+run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.629 ns in func at ss (SRAM paths on the typical-only model, an estimate); +0.314 ns on signoff-14 | signoff-15; signoff-14 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-15 |
-| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.054 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-15; eco-11 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | signoff-15; signoff-9 |
-| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.550, media_clk 0.517, host_clk 0.394, apb_clk 0.080 ns at ss (0.240, 0.220, 0.146 and 0.037 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-15; signoff-9; signoff-10 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.238, media_clk 2.826, host_clk 2.206, apb_clk 1.035 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-15; signoff-10 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 55 nets with 680 um (**miss**) after signoff-15's ECO, 30 nets with 310 um after its route stage; 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on signoff-15; signoff-14; signoff-9 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-15 |
-| pulse loop bound | <= 6 core cycles | 6 cycles over 368 pulses | loop-bound on signoff-15 |
-| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 68 events | resume on signoff-15 |
-| utilization over the L | 45% | 45.8% | check-routed on signoff-15 |
-| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-15 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-15 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-15 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at ss, tt and ff in both modes; 8 slew pins at ss (**miss**) on signoff-14, 23 on signoff-13, 110 slew and 2 capacitance pins on signoff-9 | signoff-15; signoff-14; signoff-13; signoff-9 |
-| antennas | no violation | none | signoff-15 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.05 mV on VGND; VPWR 0.37%, 6.61 mV), fed at the met5 strap ends | ir-figures on signoff-15's sign-off report |
-| power | none | 100.92 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | signoff-15 |
-| lines per media iteration | >= 1.9 | 2.649 | signoff-15 bench |
-| scan chains | eight, each in one domain | 1,557/1,553/1,568/1,551/1,551 core, 1,157 host, 2,355 media, 91 apb, 11,383 flops, flushed | scan-shift on signoff-15's final netlist |
-| no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-15 |
-| coverage | 90% lines and branches | 99.632% and 99.393% on the current RTL; the coverage check passes on signoff-15 | `make bench` (run record "bench runs at LINES 1 and 3", section 10.3); signoff-15 |
-| cell count | about 36,000 | 51,513 synthesized for delay; 33,717 area-mapped (LINES = 2) | synthesis of signoff-15; run record "cell count and LINES" |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | **miss**, -0.188 ns in func at ss on one endpoint (lb0's read data through 17 buffers to a capture register 700 um away; SRAM paths on the typical-only model, an estimate); +0.629 ns on signoff-15 | signoff-16; signoff-15 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-16 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.049 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-16; eco-11 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | signoff-16; signoff-9 |
+| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.540, media_clk 0.437, host_clk 0.465, apb_clk 0.098 ns at ss (0.244, 0.188, 0.154 and 0.044 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-16; signoff-9; signoff-10 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.246, media_clk 2.888, host_clk 2.309, apb_clk 1.085 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-16; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 50 nets with 680 um (**miss**) after signoff-16's ECO; 55 nets with 680 um on signoff-15, 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on signoff-16; signoff-15; signoff-14; signoff-9 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-16 |
+| pulse loop bound | <= 6 core cycles | 6 cycles over 383 pulses | loop-bound on signoff-16 |
+| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 56 events | resume on signoff-16 |
+| utilization over the L | 45% | 45.8% | check-routed on signoff-16 |
+| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-16 |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-16 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-16 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **miss**: ps.u_macro/dout1[4] at 45.5 fF against 27.56 fF at every corner, and 2 pins at 0.769 ns of slew at ss; met at every corner on signoff-15; 8 slew pins at ss on signoff-14 | signoff-16; signoff-15; signoff-14 |
+| antennas | no violation | **miss**, one net into ps.u_macro/addr1[2] (side-area ratio 12,273 against 11,137); none on signoff-15 | signoff-16; signoff-15 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.02 mV on VGND; VPWR 0.37%, 6.58 mV), fed at the met5 strap ends | ir-figures on signoff-16's sign-off report |
+| power | none | 100.27 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | signoff-16 |
+| lines per media iteration | >= 1.9 | 2.649 | signoff-16 bench |
+| scan chains | eight, each in one domain | 1,558/1,554/1,570/1,552/1,549 core, 1,156 host, 2,357 media, 91 apb, 11,387 flops, flushed | scan-shift on signoff-16's final netlist |
+| no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-16 |
+| registers loaded from one that a reset they survive clears | every one with a written reason | 10 registers, all under the 8 entries of the listing; 53 before the reset repair | reset-crossings on signoff-16; run record "reset crossings of the host FIFO and the media link" |
+| coverage | 90% lines and branches | 99.636% and 99.399% | coverage check of signoff-16 |
+| cell count | about 36,000 | 52,143 synthesized for delay (51,513 before the reset repair); 33,717 area-mapped (LINES = 2, before the repair) | synthesis of signoff-16; run record "cell count and LINES" |
 
 ## Releases
 
@@ -94,45 +99,53 @@ passes. The latest are given below.
 | signoff-14 | b85e1e1, then f814316 from the first ECO pass (only the ECO script differs) | SIGNOFF FAIL, 27 passed (DRC, LVS, slack, corners, antennas among them); failed rebuilt (the views of signoff-13) and record (runs/signoff.csv of signoff-7); electrical open with 8 slew pins at ss. Stages up to the route byte-identical to signoff-13's | 5 h 3 min to the verdict, with the sign-off run on every core (46 min) |
 | signoff-15 | 9dd660d, clean checkout, not stopped or moved | SIGNOFF FAIL, 27 passed (DRC, LVS, slack, corners, antennas, clocks among them); failed rebuilt (the views of signoff-14) and record (runs/signoff.csv of signoff-7), both now renewed from it, and electrical only on its empty pending row (no pin over any limit), now removed. Own checks: all pass but the clock report's layer check | 3 h 33 min on a new machine, the sign-off run 39 min |
 | sign-off run of 7553982 on signoff-15's build | 7553982 (signoff-15's views, record figures and pending list on 9dd660d) | SIGNOFF PASS, 30 passed; lock, frozen, levels and faults not applicable (the clone had no locked limits beside it; `signoff lock` in the project folder passes). Not a clean-checkout run | 38 min, the sign-off run alone |
-`signoff run --release` allows no open item, so it cannot pass while two
-misses stand in `signoff/pending`: clock_report (the clock branch nets off
-met3 and met4, 55 nets and 680 um on signoff-15; the skew and insertion
-caps pass) and lines_stress (the stress run at LINES = 1).
+| signoff-16 | aff1852; its stages up to the clock tree from an attempt on 9e8a3cf with the same files, which stopped in its global route (one overflow) | SIGNOFF FAIL, 25 passed (DRC, LVS, equivalence, gatesim, clocks among them): slack (-0.188 ns on one SRAM read path), electrical (one SRAM output over its capacitance limit, two slew pins), antenna (one net), crossings (an entry that the repair renamed, corrected since and passing on the same build), rebuilt and record (signoff-15's views and figures, replaced since by its own) | first attempt 36 min to its stop; the second 3 h 23 min from the global route to the verdict, the sign-off run 34 min |
+`signoff run --release` allows no open item, so it cannot pass while the
+misses of `signoff/pending` stand: pvce:slack, pvce:electrical and
+pvce:antenna of signoff-16, clock_report (the clock branch nets off met3
+and met4; the skew and insertion caps pass) and lines_stress (the stress
+run at LINES = 1).
 
 ## Closed and open
 
-Closed on signoff-15, a clean-checkout run of one commit: setup and hold in
-both modes at every corner, recovery and removal, slew, capacitance and
-fanout at every corner, the clock skew with the derates and the insertion
-in every domain, antennas, DRC, LVS, routing, IR drop, power, the port
-budgets' constraints and the clocks check, the benches on RTL and
-netlists, coverage, mutants, equivalence, crossings, the floorplan rules
-and the scan chains, and the loop bound and resume time. The slew pins
-closed by the ECO cut of 4e27f97, whose cut buffers each take only the
-loads beyond them along the routed path, and which sizes the nets that
-carry a resized cell to 0.45 ns before they are routed again (run record
-"eco-18, ECO cut by position and sizing ahead of new routes").
+Closed on signoff-16, the layout of the repaired RTL: hold in both modes
+at every corner, setup in the shift mode and on every functional path but
+one, recovery and removal, fanout, the port budgets' constraints and the
+clocks check, routing, IR drop, power, the benches on RTL and netlists,
+coverage, mutants, equivalence, crossings (with the corrected entry, run
+alone on the same build) and the reset-crossing listing. signoff-15 had
+closed the rest too, on the RTL before the repair.
 
-Open, with the two rows of `signoff/pending` first:
+Open, with the rows of `signoff/pending` first:
 
-- Clock branch nets: 55 nets keep 680 um of met1 and met2 beyond their
-  pins after signoff-15's ECO (signoff-14: 54 nets, 701 um), and 30 nets
-  with 310 um after its route stage. The detailed router rips up a branch
+- Setup (pvce:slack): -0.188 ns in func at ss on lb0.u_macro/dout1[21] to
+  lb0.p1_rdata[21]. The read data crosses 17 long-wire and ECO cut
+  buffers, because placement put the capture register's input logic about
+  700 um from the pin, and the ECO's setup repair by sizing alone left the
+  path short.
+- Electrical (pvce:electrical): ps.u_macro/dout1[4] drives 45.5 fF against
+  its 27.56 fF limit, since the route stage buffers only the SRAM outputs
+  over their limit at its global route, and two pins reach 0.769 ns of
+  slew against 0.75 ns.
+- Antenna (pvce:antenna): one net into ps.u_macro/addr1[2] is over the
+  side-area ratio after the ECO's antenna rounds.
+- Clock branch nets: 50 nets keep 680 um of met1 and met2 beyond their
+  pins after signoff-16's ECO (signoff-15: 55 nets, 680 um; signoff-14: 54
+  nets, 701 um). The detailed router rips up a branch
   net in a violation and routes it again on any layer, and the antenna
   rounds and the delay cells' new nets add more. Three approaches have
   missed it, the last a route of the failing nets alone on met3 and met4
   after the ECO, which met3 wires of the held signal nets blocked (run
   record "eco-17, ECO sizing on the extracted wire", section 5). The skew
-  and insertion caps pass all the same (core_clk 0.550 ns and 3.238 ns at
-  ss).
+  and insertion caps pass all the same (core_clk 0.540 ns and 3.246 ns at
+  ss on signoff-16).
 - The stress run at LINES = 1 misses its quiet point outside CI
   (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
   since the READ release change (1.329, 2.649 and 3.961).
-- Release 1.0 needs a clean-checkout `make signoff` of a commit that holds
-  signoff-15's views and record figures (dde32f9 or later). Such a run
-  takes about three and a half hours on this machine and was not started
-  in the session that made signoff-15, for want of time before the
-  landing.
+- Release 1.0 needs a clean-checkout `make signoff` of one commit that
+  passes. The commit that lands with signoff-16 holds its views and record
+  figures, so such a run, if it repeats signoff-16's layout, fails only
+  the three misses above and the clock report's layer check.
 - Six mutants survive the mutant draws, which pass their bars. Four
   (pvce_remap.sv:158, pvce_async_fifo.sv:134, pvce_loop_queue.sv:44,
   pvce_reset_sync.sv:27) have a reason found by reading why no port can
@@ -177,6 +190,8 @@ and `runs/runs.csv` lists every run.
 
 | Run | Commit | RTL | Flow | Figures |
 |---|---|---|---|---|
+| signoff-16 | aff1852, with the stages up to the tree from 9e8a3cf | 9e8a3cf | route stage's later global routes allow overflow for the detailed router | timing, electrical, antennas, power, IR drop, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-16, whole run of the reset repair") |
+| reset repair | 6c087be to 9e8a3cf | 9e8a3cf | none | host reset sweep, media reset bench, reset-crossing listing, skew copy of the host FIFO (run record "reset crossings of the host FIFO and the media link") |
 | signoff-15 | 9dd660d | 6ccf872 | ECO cut by position along the routed path, sizing of nets with a resized cell | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-15, clean-checkout whole run of 9dd660d") |
 | signoff-14 | b85e1e1, f814316 from the ECO | 6ccf872 | ECO sizing on the extracted wire | earlier slew and branch-net figures (run record "signoff-14, whole run with the ECO sizing on the extraction") |
 | eco-17 | f814316 | 6ccf872 | second ECO pass run again on signoff-13's first pass | causes of signoff-13's slew pins, the clock branch nets routed again alone (run record "eco-17, ECO sizing on the extracted wire") |
