@@ -80,7 +80,7 @@ power and views of the block are given in the PVCE integration notes.
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again in every whole run since, and in signoff-15 on the
+checks passed again in every whole run since, and in signoff-16 on the
 current RTL. Release 3 closes timing in both modes at every corner, but not
 the electrical limits or the clock caps, which were closed later.
 
@@ -100,6 +100,7 @@ passes. The latest are given below.
 | signoff-15 | 9dd660d, clean checkout, not stopped or moved | SIGNOFF FAIL, 27 passed (DRC, LVS, slack, corners, antennas, clocks among them); failed rebuilt (the views of signoff-14) and record (runs/signoff.csv of signoff-7), both now renewed from it, and electrical only on its empty pending row (no pin over any limit), now removed. Own checks: all pass but the clock report's layer check | 3 h 33 min on a new machine, the sign-off run 39 min |
 | sign-off run of 7553982 on signoff-15's build | 7553982 (signoff-15's views, record figures and pending list on 9dd660d) | SIGNOFF PASS, 30 passed; lock, frozen, levels and faults not applicable (the clone had no locked limits beside it; `signoff lock` in the project folder passes). Not a clean-checkout run | 38 min, the sign-off run alone |
 | signoff-16 | aff1852; its stages up to the clock tree from an attempt on 9e8a3cf with the same files, which stopped in its global route (one overflow) | SIGNOFF FAIL, 25 passed (DRC, LVS, equivalence, gatesim, clocks among them): slack (-0.188 ns on one SRAM read path), electrical (one SRAM output over its capacitance limit, two slew pins), antenna (one net), crossings (an entry that the repair renamed, corrected since and passing on the same build), rebuilt and record (signoff-15's views and figures, replaced since by its own) | first attempt 36 min to its stop; the second 3 h 23 min from the global route to the verdict, the sign-off run 34 min |
+
 `signoff run --release` allows no open item, so it cannot pass while the
 misses of `signoff/pending` stand: pvce:slack, pvce:electrical and
 pvce:antenna of signoff-16, clock_report (the clock branch nets off met3
@@ -111,9 +112,11 @@ run at LINES = 1).
 Closed on signoff-16, the layout of the repaired RTL: hold in both modes
 at every corner, setup in the shift mode and on every functional path but
 one, recovery and removal, fanout, the port budgets' constraints and the
-clocks check, routing, IR drop, power, the benches on RTL and netlists,
-coverage, mutants, equivalence, crossings (with the corrected entry, run
-alone on the same build) and the reset-crossing listing. signoff-15 had
+clocks check, DRC, LVS, routing, IR drop, power, the benches on RTL and
+netlists, coverage, mutants, equivalence, crossings (with the corrected
+entry, run alone on the same build), the clock skew and insertion, the
+floorplan rules and scan chains, the loop bound and resume time, and the
+reset-crossing listing. signoff-15 had
 closed the rest too, on the RTL before the repair.
 
 Open, with the rows of `signoff/pending` first:
