@@ -2826,7 +2826,7 @@ module pvce_tb;
       bit          aborted;
       int          first;
       int          id;
-      int          lead;
+      int          remap_line;
       int          held;
       realtime     start;
       realtime     sent;
@@ -2862,17 +2862,17 @@ module pvce_tb;
         for (int bits = 1; bits <= 5; bits++) begin
           fresh_row(other, 1);
           uniform_row(other, 1);
-          lead = new_line(other, REMAPPED);
-          clean_row(lead);
+          remap_line = new_line(other, REMAPPED);
+          clean_row(remap_line);
           for (int b = 0; b < bits; b++)
-            cell_set(other, 8 + 50 * b + 7, !ln_code[lead][50 * b + 7], 1'b1, 1);
+            cell_set(other, 8 + 50 * b + 7, !ln_code[remap_line][50 * b + 7], 1'b1, 1);
           reg_write(REG_PTR_ROW, {23'd0, row[8:0]});
           id = new_line_with(row, DONE, ln_data[first]);
           start = REPEAT * ($floor(($realtime - REMAP_AT) / REPEAT) + 2.0);
           fork
             begin
               #(start + REMAP_AT - $realtime);
-              send_line(lead);
+              send_line(remap_line);
             end
             begin
               #(start + HOST_STEP * (10 + shift) - $realtime);
@@ -2891,7 +2891,7 @@ module pvce_tb;
             fail($sformatf("PTR_WORD0 write took %0.1f ns, %0.1f ns with the port free", took, usual));
           else if (took > usual + 1.0)
             held++;
-          wait_answered(lead, 60000.0);
+          wait_answered(remap_line, 60000.0);
           wait_answered(id, 60000.0);
         end
       end

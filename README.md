@@ -182,7 +182,7 @@ Open, with the rows of `signoff/pending` first:
   - repeated code that `duplicates` reports, among it the port lists of the
     benches' instances of `pvce`, the two SRAM wrappers, the list of
     non-branch signal nets that both `flow/route.tcl` and
-    `flow/route_clock.tcl` build, the tool-call helper of
+    `flow/route_clock.tcl` build, the tool-call function of
     `scripts/reset_x.py` and `scripts/reset_crossings.py`, and host_up of
     the host FIFO, which equals rsp_open of the host link.
 
