@@ -31,7 +31,8 @@ end with overflow, which the detailed router clears, as the ECO's full
 route already does, and keeps the stop on the stage's first route.
 
 make was started again at 10:31 in a clean clone of aff1852 on the same
-build folder, and its sign-off run ended at 13:55. Its stamps of synthesis to the clock tree were equal, so
+build folder. Its sign-off run ended at 13:55, and make ended at 14:05 with
+status 2, on the sign-off verdict and the clock report's layer check. Its stamps of synthesis to the clock tree were equal, so
 those stages are the first attempt's, built from 9e8a3cf's files, which
 equal aff1852's for them. The run is therefore not a clean-checkout run of
 one commit.
@@ -152,7 +153,8 @@ synthesized cells              51,513      52,143      none
 =============
 
 The own checks were run on this build from a clone of dc11157 beside the
-sign-off run's DRC, with prerequisites held, and again by make after it.
+sign-off run's DRC, with prerequisites held, and again by make after it,
+with the same results.
 The clock report passes skew and insertion in every domain and fails the
 layer check: 50 branch nets keep 680 um of met1 and met2 beyond 10 um of
 their pins (signoff-15: 55 nets, 680 um).
