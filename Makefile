@@ -71,7 +71,7 @@ place:     $(BUILD_DIR)/place.odb
 # Clock tree, routing, finish and views
 # ------------------------------------------------------------------------------
 
-.PHONY: cts grt route-clock route eco finish gds views update-views clock-report
+.PHONY: cts grt route-clock route eco eco-patch finish gds views update-views clock-report
 
 export HOLD_MARGIN_NS       ?= 0.12
 export ROUTE_SETUP_FLOOR_NS ?= -0.10
@@ -152,7 +152,19 @@ $(BUILD_DIR)/eco_first.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/eco_first.odb
 	$(call eco_pass,eco_first,eco)
 
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/eco.odb
+# Last fixes on the ECO's routed database: detoured repeater chains on
+# setup paths, macro outputs over their load, antennas at macro inputs and
+# slew at a driver
+export PATCH_REPEATER_UM    ?= 200
+export PATCH_SLEW_GUARD_PCT ?= 5
+SOURCES_patch = flow/eco_patch.tcl flow/figures.tcl
+
+$(BUILD_DIR)/eco_patch.odb: $(STAMPS)/patch.sha $(BUILD_DIR)/eco.odb
+	$(RUN_TIME) env THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_patch.tcl 2>&1 \
+	    | tee $(LOG_DIR)/eco_patch.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(STAMPS)/finish.sha $(BUILD_DIR)/eco_patch.odb
 	$(RUN_TIME) $(OR_RUN) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD_DIR)/final.gds: $(STAMPS)/gds.sha $(BUILD_DIR)/final.def
@@ -188,6 +200,7 @@ $(VIEW_FILES) &: $(STAMPS)/hand.sha $(BUILD_DIR)/final.odb
 	done
 
 eco:         $(BUILD_DIR)/eco.odb
+eco-patch:   $(BUILD_DIR)/eco_patch.odb
 cts:         $(BUILD_DIR)/cts.odb
 grt:         $(BUILD_DIR)/grt.odb
 route-clock: $(BUILD_DIR)/route_clock.odb
@@ -206,11 +219,11 @@ update-views: $(VIEW_FILES)
 
 # Skew and insertion of every domain at each corner, and the layers of the
 # clock branch nets, from the routed database
-clock-report: $(BUILD_DIR)/eco.odb
+clock-report: $(BUILD_DIR)/eco_patch.odb
 	status=0; \
 	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 \
 	    | tee $(LOG_DIR)/clock_report.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(OPENROAD) -no_init -no_splash -exit -python scripts/clock_layers.py $(BUILD_DIR)/eco.odb 2>&1 \
+	$(OPENROAD) -no_init -no_splash -exit -python scripts/clock_layers.py $(BUILD_DIR)/eco_patch.odb 2>&1 \
 	    | tee $(LOG_DIR)/clock_layers.log; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 

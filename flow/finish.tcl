@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/figures.tcl
 
-load_stage $build/eco.odb
+load_stage $build/eco_patch.odb
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -4,7 +4,7 @@
 
 # Run in OpenROAD from the project's root with the flow's environment, as
 # 'make clock-report' does. Options come in CLOCK_REPORT_ARGS:
-#   --odb FILE          routed database (default BUILD_DIR/eco.odb)
+#   --odb FILE          routed database (default BUILD_DIR/eco_patch.odb)
 #   --spef PREFIX       PREFIX_slow.spef and PREFIX_fast.spef (default: extract)
 #   --estimate STAGE    placement or global_routing estimate, for an unrouted database
 #   --skew NS           skew limit of every domain
@@ -26,7 +26,7 @@ proc fail {message} {
     exit 1
 }
 
-set odb  $::env(BUILD_DIR)/eco.odb
+set odb  $::env(BUILD_DIR)/eco_patch.odb
 set spef ""
 set estimate ""
 set skew_limit      0.6
