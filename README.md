@@ -10,9 +10,10 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of signoff-16, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of eco-19, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the final database of signoff-16, the latest whole run:
+The picture shows the final database of eco-19, signoff-16's layout with
+the last fixes of the `eco_patch` stage:
 the L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch
 where the PHY sits), the line buffer macros at the bottom, the parity store
 in the middle and the pointer table along the top. The loop (red) and the
@@ -24,39 +25,37 @@ newest measured figure and the run that made it. The RTL was repaired for
 two reset crossings that lost committed lines: a host reset in the cycle
 after a line's eighth beat, and a media reset that reached the loop between
 core_clk edges (run record "reset crossings of the host FIFO and the media
-link"). The layout was built again from it in signoff-16, a `make signoff`
-of commit aff1852 whose stages up to the clock tree came from an earlier
-attempt on 9e8a3cf with the same files, so it is not a clean-checkout run
-(run record "signoff-16, whole run of the reset repair"). Its sign-off run
-ended SIGNOFF FAIL. The new layout misses setup by 0.188 ns on one SRAM read
-path, one SRAM output's capacitance limit, the slew limit on two pins and
-the antenna rule on one net, which now stand in `signoff/pending`. rebuilt
-and record failed on the views and figures of signoff-15, which are now
-replaced by signoff-16's, and crossings on an entry that the repair renamed,
-now corrected and passing on the same build. The layout of signoff-15, on
-the RTL before the repair, passed every sign-off check in a later sign-off
-run.
+link"). The layout was built again from it in signoff-16, whose sign-off
+run missed setup by 0.188 ns on one SRAM read path, one SRAM output's
+capacitance limit, the slew limit on two pins and the antenna rule on one
+net (run record "signoff-16, whole run of the reset repair"). The flow's
+new last stage, `eco_patch`, mends those four kinds of miss on the ECO's
+routed database by rule. On a copy of signoff-16's build (eco-19) it left
+setup at +0.109 ns, no electrical or antenna violation, and DRC, LVS and
+every other sign-off check that it ran passing (run record "eco-19, last
+fixes on the ECO's routed database"). A whole `make signoff` with the stage
+(signoff-17) is the proof that release 1.0 still needs.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | **miss**, -0.188 ns in func at ss on one endpoint (lb0's read data through 17 buffers to a capture register 700 um away; SRAM paths on the typical-only model, an estimate); +0.629 ns on signoff-15 | signoff-16; signoff-15 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-16 |
-| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.049 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-16; eco-11 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | signoff-16; signoff-9 |
-| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.540, media_clk 0.437, host_clk 0.465, apb_clk 0.098 ns at ss (0.244, 0.188, 0.154 and 0.044 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-16; signoff-9; signoff-10 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.246, media_clk 2.888, host_clk 2.309, apb_clk 1.085 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-16; signoff-10 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 50 nets with 680 um (**miss**) after signoff-16's ECO; 55 nets with 680 um on signoff-15, 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on signoff-16; signoff-15; signoff-14; signoff-9 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-16 |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.109 ns in func at ss (SRAM paths on the typical-only model, an estimate); -0.188 ns (**miss**) on signoff-16 before the patch stage, on lb0's read data through 16 repeaters | eco-19; signoff-16 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | eco-19 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.048 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | eco-19; eco-11 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | eco-19; signoff-9 |
+| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.540, media_clk 0.437, host_clk 0.465, apb_clk 0.098 ns at ss (0.244, 0.188, 0.154 and 0.044 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on eco-19; signoff-9; signoff-10 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.246, media_clk 2.888, host_clk 2.309, apb_clk 1.085 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on eco-19; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 50 nets with 680 um (**miss**) after the patch stage of eco-19, as after signoff-16's ECO; 55 nets with 680 um on signoff-15, 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on eco-19; signoff-15; signoff-14; signoff-9 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | eco-19 |
 | pulse loop bound | <= 6 core cycles | 6 cycles over 383 pulses | loop-bound on signoff-16 |
 | resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 56 events | resume on signoff-16 |
 | utilization over the L | 45% | 45.8% | check-routed on signoff-16 |
 | outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-16 |
 | pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-16 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-16 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **miss**: ps.u_macro/dout1[4] at 45.5 fF against 27.56 fF at every corner, and 2 pins at 0.769 ns of slew at ss; met at every corner on signoff-15; 8 slew pins at ss on signoff-14 | signoff-16; signoff-15; signoff-14 |
-| antennas | no violation | **miss**, one net into ps.u_macro/addr1[2] (side-area ratio 12,273 against 11,137); none on signoff-15 | signoff-16; signoff-15 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | eco-19 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; on signoff-16 before the patch stage ps.u_macro/dout1[4] drove 45.5 fF against 27.56 fF and 2 pins reached 0.769 ns (**miss**) | eco-19; signoff-16 |
+| antennas | no violation | met; one net into ps.u_macro/addr1[2] over the side-area ratio (**miss**) on signoff-16 before the patch stage | eco-19; signoff-16 |
 | static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.02 mV on VGND; VPWR 0.37%, 6.58 mV), fed at the met5 strap ends | ir-figures on signoff-16's sign-off report |
-| power | none | 100.27 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | signoff-16 |
+| power | none | 100.25 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | eco-19 |
 | lines per media iteration | >= 1.9 | 2.649 | signoff-16 bench |
 | scan chains | eight, each in one domain | 1,558/1,554/1,570/1,552/1,549 core, 1,156 host, 2,357 media, 91 apb, 11,387 flops, flushed | scan-shift on signoff-16's final netlist |
 | no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-16 |
@@ -100,40 +99,29 @@ passes. The latest are given below.
 | signoff-15 | 9dd660d, clean checkout, not stopped or moved | SIGNOFF FAIL, 27 passed (DRC, LVS, slack, corners, antennas, clocks among them); failed rebuilt (the views of signoff-14) and record (runs/signoff.csv of signoff-7), both now renewed from it, and electrical only on its empty pending row (no pin over any limit), now removed. Own checks: all pass but the clock report's layer check | 3 h 33 min on a new machine, the sign-off run 39 min |
 | sign-off run of 7553982 on signoff-15's build | 7553982 (signoff-15's views, record figures and pending list on 9dd660d) | SIGNOFF PASS, 30 passed; lock, frozen, levels and faults not applicable (the clone had no locked limits beside it; `signoff lock` in the project folder passes). Not a clean-checkout run | 38 min, the sign-off run alone |
 | signoff-16 | aff1852; its stages up to the clock tree from an attempt on 9e8a3cf with the same files, which stopped in its global route (one overflow) | SIGNOFF FAIL, 25 passed (DRC, LVS, equivalence, gatesim, clocks among them): slack (-0.188 ns on one SRAM read path), electrical (one SRAM output over its capacitance limit, two slew pins), antenna (one net), crossings (an entry that the repair renamed, corrected since and passing on the same build), rebuilt and record (signoff-15's views and figures, replaced since by its own) | first attempt 36 min to its stop; the second 3 h 23 min from the global route to the verdict, the sign-off run 34 min |
+| eco-19 | 17545e3 on a copy of signoff-16's build, from the new `eco_patch` stage on | not a whole run: `signoff run --only` of 16 checks ended with 13 passed (DRC, LVS, routing, corners, clocks, parasitics, rebuilt among them) and slack, electrical and antenna failing only on their pending rows, which found nothing left and are now removed | 19 min for the stage at eleven threads, 24 min for the checks at four |
 
 `signoff run --release` allows no open item, so it cannot pass while the
-misses of `signoff/pending` stand: pvce:slack, pvce:electrical and
-pvce:antenna of signoff-16, clock_report (the clock branch nets off met3
-and met4; the skew and insertion caps pass) and lines_stress (the stress
-run at LINES = 1).
+misses of `signoff/pending` stand: clock_report (the clock branch nets off
+met3 and met4; the skew and insertion caps pass) and lines_stress (the
+stress run at LINES = 1).
 
 ## Closed and open
 
-Closed on signoff-16, the layout of the repaired RTL: hold in both modes
-at every corner, setup in the shift mode and on every functional path but
-one, recovery and removal, fanout, the port budgets' constraints and the
-clocks check, DRC, LVS, routing, IR drop, power, the benches on RTL and
-netlists, coverage, mutants, equivalence, crossings (with the corrected
-entry, run alone on the same build), the clock skew and insertion, the
-floorplan rules and scan chains, the loop bound and resume time, and the
-reset-crossing listing. signoff-15 had
-closed the rest too, on the RTL before the repair.
+Closed on eco-19, signoff-16's layout with the patch stage: setup and
+hold in both modes at every corner, recovery and removal, slew,
+capacitance and fanout, antennas, the port budgets' constraints and the
+clocks check, DRC, LVS and routing. signoff-16 closed the benches on RTL
+and netlists, coverage, mutants, equivalence, crossings (with the corrected
+entry, run alone on the same build), IR drop and power on its layout, and
+its own checks the clock skew and insertion, the floorplan rules and scan
+chains, the loop bound and resume time, and the reset-crossing listing. The
+clock report on eco-19 repeats its skew and insertion.
 
 Open, with the rows of `signoff/pending` first:
 
-- Setup (pvce:slack): -0.188 ns in func at ss on lb0.u_macro/dout1[21] to
-  lb0.p1_rdata[21]. The read data crosses 17 long-wire and ECO cut
-  buffers, because placement put the capture register's input logic about
-  700 um from the pin, and the ECO's setup repair by sizing alone left the
-  path short.
-- Electrical (pvce:electrical): ps.u_macro/dout1[4] drives 45.5 fF against
-  its 27.56 fF limit, since the route stage buffers only the SRAM outputs
-  over their limit at its global route, and two pins reach 0.769 ns of
-  slew against 0.75 ns.
-- Antenna (pvce:antenna): one net into ps.u_macro/addr1[2] is over the
-  side-area ratio after the ECO's antenna rounds.
 - Clock branch nets: 50 nets keep 680 um of met1 and met2 beyond their
-  pins after signoff-16's ECO (signoff-15: 55 nets, 680 um; signoff-14: 54
+  pins after the patch stage of eco-19, as after signoff-16's ECO (signoff-15: 55 nets, 680 um; signoff-14: 54
   nets, 701 um). The detailed router rips up a branch
   net in a violation and routes it again on any layer, and the antenna
   rounds and the delay cells' new nets add more. Three approaches have
@@ -146,9 +134,15 @@ Open, with the rows of `signoff/pending` first:
   (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
   since the READ release change (1.329, 2.649 and 3.961).
 - Release 1.0 needs a clean-checkout `make signoff` of one commit that
-  passes. The commit that lands with signoff-16 holds its views and record
-  figures, so such a run, if it repeats signoff-16's layout, fails only
-  the three misses above and the clock report's layer check.
+  passes. The commit that lands with eco-19 holds its views, its record
+  figures and the pending list without the three rows it closed. Its
+  stages up to the ECO repeat signoff-16's byte for byte in a clean build
+  (signoff-17, from the global placement to the route), so such a run, if
+  its ECO repeats too, fails only the clock report's layer check and
+  lines_stress.
+- The patch stage's rules were tried only on this layout's three repeater
+  chains, one SRAM output, one antenna pin and one slew net (run record
+  "eco-19, last fixes on the ECO's routed database", section 4).
 - Six mutants survive the mutant draws, which pass their bars. Four
   (pvce_remap.sv:158, pvce_async_fifo.sv:134, pvce_loop_queue.sv:44,
   pvce_reset_sync.sv:27) have a reason found by reading why no port can
@@ -193,6 +187,7 @@ and `runs/runs.csv` lists every run.
 
 | Run | Commit | RTL | Flow | Figures |
 |---|---|---|---|---|
+| eco-19 | 17545e3 on signoff-16's build | 9e8a3cf | patch stage after the ECO: repeater chains, macro outputs and inputs, slew, diodes | timing, electrical, antennas, DRC, LVS, routing, power, clocks, clock skew and insertion, branch-net layers, views, record figures, layout picture (run record "eco-19, last fixes on the ECO's routed database") |
 | signoff-16 | aff1852, with the stages up to the tree from 9e8a3cf | 9e8a3cf | route stage's later global routes allow overflow for the detailed router | timing, electrical, antennas, power, IR drop, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-16, whole run of the reset repair") |
 | reset repair | 6c087be to 9e8a3cf | 9e8a3cf | none | host reset sweep, media reset bench, reset-crossing listing, skew copy of the host FIFO (run record "reset crossings of the host FIFO and the media link") |
 | signoff-15 | 9dd660d | 6ccf872 | ECO cut by position along the routed path, sizing of nets with a resized cell | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-15, clean-checkout whole run of 9dd660d") |
@@ -238,7 +233,7 @@ lock,design,bench,mutants,coverage`, the media reset bench (`make
 media-reset`), the reset-crossing listing, the flow through detailed
 placement with the floorplan check and `signoff run --early` on the placed
 database, and the LINES 1 and 3 workload runs (`make lines-range`). The flow stage by stage: `make synth`,
-`floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish`, `gds`
+`floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco-patch`, `finish`, `gds`
 and `views` (the hand-off LEF, netlist, SDC, and Liberty and SPEF of each
 corner). `make signoff` builds everything to GDS and views, runs
 `signoff run signoff/pvce.toml -j` with every core (`SIGNOFF_JOBS`) and then
