@@ -20,15 +20,15 @@ protocols and registers are given in the PVCE interface and register map.
 
 The block is not signed off. The RTL was repaired for two reset crossings
 after signoff-15 (run record "reset crossings of the host FIFO and the
-media link"), and the layout was built again from it in signoff-16 (run
-record "signoff-16, whole run of the reset repair"). The hand-off views in
-``views/`` are signoff-16's. signoff-16 misses setup by 0.188 ns on one SRAM
-read path in func at ss, the capacitance limit of one SRAM output, the slew
-limit on two pins and the antenna rule on one net, all listed in
-signoff/pending. Unless a section names signoff-16, its figures are those
-of signoff-15, a clean-checkout ``make signoff`` of commit 9dd660d on the
-RTL before the repair, whose layout passed every sign-off check in a later
-sign-off run, and they are to be measured again on the new layout.
+media link"), and the layout was built again from it in signoff-16 and
+signoff-17 (run records "signoff-16, whole run of the reset repair" and
+"signoff-17, whole run with the patch stage"). signoff-17's sign-off run
+passed every check. The block still misses the project's own layer check
+of the clock branch nets, and the stress run at ``LINES`` = 1 (section 10).
+The hand-off views in ``views/`` are signoff-17's. Unless a section names
+signoff-16 or signoff-17, its figures are those of signoff-15, a
+clean-checkout ``make signoff`` of commit 9dd660d on the RTL before the
+repair, and they are to be measured again on the new layout.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -108,30 +108,31 @@ path.
 The current flow builds the trees with inverting top levels and a balance of
 early branches, and its ECO puts delay cells after early leaves within a
 window derived from the skew with the derates (PVCE specification, sections
-10.1 and 10.2). The table gives the clock report on signoff-15's ECO
-database: the earliest and latest arrival at a register or SRAM clock pin,
-and the skew with the derates. Every figure meets its cap.
+10.1 and 10.2). The table gives the clock report on signoff-17's routed
+database after its patch stage: the earliest and latest arrival at a
+register or SRAM clock pin, and the skew with the derates. Every figure
+meets its cap.
 
 =========  =====  ======================  =====  ======================  =====
 Clock      Sinks  ss_100C_1v60,           Skew   ff_n40C_1v95,           Skew
                   earliest to latest      (ns)   earliest to latest      (ns)
                   (ns)                           (ns)
 =========  =====  ======================  =====  ======================  =====
-core_clk   7,808  2.952 to 3.238          0.550  1.100 to 1.237          0.240
-host_clk   1,157  1.930 to 2.206          0.394  0.723 to 0.825          0.146
-media_clk  2,355  2.535 to 2.826          0.517  0.939 to 1.069          0.220
-apb_clk       91  0.985 to 1.035          0.080  0.378 to 0.403          0.037
+core_clk   7,811  2.987 to 3.246          0.540  1.109 to 1.247          0.244
+host_clk   1,156  1.967 to 2.309          0.465  0.723 to 0.834          0.154
+media_clk  2,357  2.599 to 2.888          0.437  0.939 to 1.076          0.188
+apb_clk       91  1.019 to 1.085          0.098  0.391 to 0.423          0.044
 =========  =====  ======================  =====  ======================  =====
 
 signoff-9, with the earlier form of the step, missed the skew cap on
 core_clk (0.694 ns) and media_clk (0.676 ns) at ss. The clock branch nets
-of signoff-15 still keep 680 um of met1 and met2 on 55 nets, which the
+of signoff-17 still keep 680 um of met1 and met2 on 50 nets, which the
 project's layer check fails; the figures above include that wire.
 
 The clock report covers the slow and fast corners only, so the insertion and
-skew at tt_025C_1v80 were not measured. At tt, signoff-15 gives only the mean
+skew at tt_025C_1v80 were not measured. At tt, signoff-17 gives only the mean
 arrival at the port registers (section 4) and a worst clock pin slew of
-115.28 ps against the 150 ps limit. The chip tree takes each clock pin as one
+118.85 ps against the 150 ps limit. The chip tree takes each clock pin as one
 sink with the insertion above. Host and APB ports are timed from the mean
 arrival at their port registers, so the fabric registers that face them must
 be balanced to the block's clock pin plus that mean. The PHY times the media
@@ -171,7 +172,7 @@ clkbuf_8, resets and the host, APB and scan inputs by buf_2, and media inputs
 by buf_4. Media outputs drive 10 fF and every other output 20 fF.
 
 The mean arrival is taken over the port registers of each clock. The sign-off
-clocks check of signoff-15 measured it as below, together with the register
+clocks check of signoff-17 measured it as below, together with the register
 furthest from the mean at the slow corner and the check's bar for it. The
 chip's registers that face host, APB and scan ports (and media ports in
 shift) are balanced against these means.
@@ -180,10 +181,10 @@ shift) are balanced against these means.
 Clock      Port registers  ss (ns)   tt (ns)   ff (ns)   Furthest from the
                                                          mean at ss (ns)
 =========  ==============  ========  ========  ========  ====================
-core_clk   10              2.950     1.672     1.116     0.103 (at most 0.5)
-host_clk   1,137           2.018     1.120     0.745     0.178 (at most 0.5)
-media_clk  254             2.564     1.437     0.955     0.112 (at most 0.6)
-apb_clk    78              0.967     0.552     0.375     0.029 (at most 1.2)
+core_clk   10              2.954     1.676     1.115     0.101 (at most 0.5)
+host_clk   1,138           2.055     1.138     0.758     0.179 (at most 0.5)
+media_clk  253             2.597     1.450     0.954     0.101 (at most 0.6)
+apb_clk    78              1.000     0.568     0.386     0.034 (at most 1.2)
 =========  ==============  ========  ========  ========  ====================
 
 Every port meets its budget in both modes at every corner in signoff-15. The
@@ -368,12 +369,9 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of the whole run signoff-15, a clean-checkout run of commit 9dd660d, whose
-sign-off run compared them with signoff-14's: the LEF was equal, both SDC
-views differ in the reference pins of the mean-arrival port budgets, and
-the six Liberty views in their figures. A clean-checkout run of a commit
-that holds them is the next proof (section 10). The views of release 3 are
-those of commit 490d028.
+of eco-19, signoff-16's layout with the patch stage, and signoff-17 built
+them again equal (its rebuilt check passed 9 of 9 items). The views of
+release 3 are those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
   pins on met2 and met3 and supply pins on the met5 strap ends.
@@ -426,16 +424,19 @@ Release  Content                          Commit        Proof                   
                                                         sign-off run, signoff-13 and
                                                         signoff-14, not clean-checkout
                                                         runs of one commit, ended
-                                                        SIGNOFF FAIL, and signoff-15
+                                                        SIGNOFF FAIL, signoff-15
                                                         ended SIGNOFF FAIL only on the
                                                         views, record and pending row
-                                                        renewed after it
+                                                        renewed after it, and
+                                                        signoff-17 ended SIGNOFF PASS
+                                                        with the layer check of the
+                                                        clock report failing
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again in every whole run since, and in signoff-15 on the
+checks passed again in every whole run since, and in signoff-17 on the
 current RTL.
 
 Release 3 went with the LEF, the func SDC and the func Liberty at slow and
@@ -444,14 +445,14 @@ typical-corner views of the same database were added by a later commit.
 Release 3 closes timing in both modes at every corner, but not the
 electrical limits or the clock caps, which were closed later (signoff-15).
 
-Release 4 is not reached. It needs a clean-checkout ``make signoff`` of
-a commit that holds signoff-15's views and record figures. ``signoff run
---release`` allows no open item, so it cannot pass while these misses stand
-in the pending list:
+Release 4 is not reached. signoff-17's sign-off run passed every check,
+but ``make signoff`` also needs the project's own checks to pass, and
+``signoff run --release`` allows no open item, so it cannot pass while
+these misses stand in the pending list:
 
-* clock_report. 55 clock branch nets of signoff-15 carry 680 um of met1
+* clock_report. 50 clock branch nets of signoff-17 carry 680 um of met1
   and met2 wire beyond their pins, which the layer check fails. The skew
   with the derates and the insertion meet their caps in every domain on
-  signoff-15 (section 3), after misses on signoff-9 and signoff-10.
+  signoff-17 (section 3), after misses on signoff-9 and signoff-10.
 * lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
   the bench's 100 us.

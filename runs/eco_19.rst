@@ -2,9 +2,9 @@
 .. eco_19.rst    last fixes on the ECO's routed database
 .. ----------------------------------------------------------------------------
 
-====================================================================
+===========================================================
 Run record: eco-19, last fixes on the ECO's routed database
-====================================================================
+===========================================================
 
 1. Causes
 =========

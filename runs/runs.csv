@@ -46,3 +46,4 @@ signoff-15,2026-12-26,6ccf872,"make signoff from a clean checkout of 9dd660d, no
 signoff-16,2026-12-27,9e8a3cf,"make signoff of aff1852 on the reset repair's RTL, its stages up to the tree from a first attempt on 9e8a3cf (same files) that stopped in the global route stage with one overflow above the ps pins (GRT-0116); aff1852 lets the stage's later global routes carry overflow to the detailed router; route clean in 13 iterations; first ECO pass 1,014 cells, 45 global overflows, clean in 11 iterations and two antenna rounds; second pass 398 cells; sign-off run SIGNOFF FAIL with 25 passed (DRC, LVS, equivalence, gatesim, clocks), failing slack (-0.188 ns on lb0 dout1[21] to p1_rdata[21]), electrical (ps dout1[4] 45.5 fF, two pins at 0.769 ns), antenna (one net), crossings (an entry renamed by the repair, corrected in dc11157 and passing on the same build), rebuilt and record (signoff-15's files, renewed from this run); clock report passes skew and insertion (core_clk 0.540 and 3.246 ns at ss), layer check fails with 50 nets and 680 um; every other own check passes",-0.188,-0.188,+0.049,"45 (ECO global), 1 (route stage after the SRAM buffers)",0,709657,45.8,runs/signoff_16.rst
 reset-repair,2026-12-27,9e8a3cf,"RTL repair of the host FIFO's commit and the media link's core-half reset, with the host reset sweep (15 errors before, none after), the media reset bench's edge check (141 to 170 failures a seed before, none after), the reset-crossing listing (53 registers before, 10 under entries after) and a skew copy of the host FIFO (6,660 torn lines on f468b0e, none on 9e8a3cf)",,,,,,,,runs/reset_crossings.rst
 eco-19,2026-12-27,9e8a3cf,"patch stage eco_patch (17545e3) on a copy of signoff-16's eco.odb: three detoured repeater chains (16, 12 and 12 repeaters) rebuilt as 5 buf_8, one SRAM output and one SRAM input buffered at the pin, one slew net buffered at its driver, one diode; detailed route 167 violations to none in four iterations, the diode's route 11 to none in three; 19 min at eleven threads; signoff run --only of 16 checks: 13 passed (DRC, LVS, routing, corners, clocks, rebuilt), slack, electrical and antenna failing only on their now removed pending rows; clock report as signoff-16 (layer check 50 nets, 680 um)",+0.109,0.00,+0.048,not run (no global route),0,709472,not run,runs/eco_19.rst
+signoff-17,2026-12-27,9e8a3cf,"make build/pvce/eco.odb from a clean checkout of 9173744, then make signoff on c2fab41 (the patch stage, views, record figures and pending list of eco-19) on the same build; synthesized netlist and every database to the second ECO pass byte for byte equal to signoff-16's, the patch stage and the final database, DEF and netlist to eco-19's; sign-off run SIGNOFF PASS with 31 passed (frozen, levels, faults not applicable), rebuilt 9 of 9 and record 16 of 16; own checks all pass but the clock report's layer check (50 nets, 680 um), so make ended with status 2",+0.109,0.00,+0.048,"45 (ECO global), as signoff-16",0,709472,45.8,runs/signoff_17.rst

@@ -10,10 +10,10 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of eco-19, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of signoff-17, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the final database of eco-19, signoff-16's layout with
-the last fixes of the `eco_patch` stage:
+The picture shows the final database of signoff-17, the latest whole run,
+drawn from eco-19's equal database:
 the L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch
 where the PHY sits), the line buffer macros at the bottom, the parity store
 in the middle and the pointer table along the top. The loop (red) and the
@@ -30,38 +30,41 @@ run missed setup by 0.188 ns on one SRAM read path, one SRAM output's
 capacitance limit, the slew limit on two pins and the antenna rule on one
 net (run record "signoff-16, whole run of the reset repair"). The flow's
 new last stage, `eco_patch`, mends those four kinds of miss on the ECO's
-routed database by rule. On a copy of signoff-16's build (eco-19) it left
-setup at +0.109 ns, no electrical or antenna violation, and DRC, LVS and
-every other sign-off check that it ran passing (run record "eco-19, last
-fixes on the ECO's routed database"). A whole `make signoff` with the stage
-(signoff-17) is the proof that release 1.0 still needs.
+routed database by rule (run record "eco-19, last fixes on the ECO's routed
+database"). signoff-17, a `make signoff` from a clean checkout of 9173744
+up to the ECO and of c2fab41 from the patch stage on, repeated signoff-16's
+databases byte for byte and ended **SIGNOFF PASS** with 31 checks passed
+(run record "signoff-17, whole run with the patch stage"). It is not signed
+off, because the own clock report's layer check still fails (50 clock
+branch nets with 680 um of met1 and met2), the stress run at LINES = 1
+stands in `signoff/pending`, and the run spans two commits.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.109 ns in func at ss (SRAM paths on the typical-only model, an estimate); -0.188 ns (**miss**) on signoff-16 before the patch stage, on lb0's read data through 16 repeaters | eco-19; signoff-16 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | eco-19 |
-| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.048 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | eco-19; eco-11 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | eco-19; signoff-9 |
-| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.540, media_clk 0.437, host_clk 0.465, apb_clk 0.098 ns at ss (0.244, 0.188, 0.154 and 0.044 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on eco-19; signoff-9; signoff-10 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.246, media_clk 2.888, host_clk 2.309, apb_clk 1.085 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on eco-19; signoff-10 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 50 nets with 680 um (**miss**) after the patch stage of eco-19, as after signoff-16's ECO; 55 nets with 680 um on signoff-15, 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on eco-19; signoff-15; signoff-14; signoff-9 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | eco-19 |
-| pulse loop bound | <= 6 core cycles | 6 cycles over 383 pulses | loop-bound on signoff-16 |
-| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 56 events | resume on signoff-16 |
-| utilization over the L | 45% | 45.8% | check-routed on signoff-16 |
-| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-16 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-16 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | eco-19 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; on signoff-16 before the patch stage ps.u_macro/dout1[4] drove 45.5 fF against 27.56 fF and 2 pins reached 0.769 ns (**miss**) | eco-19; signoff-16 |
-| antennas | no violation | met; one net into ps.u_macro/addr1[2] over the side-area ratio (**miss**) on signoff-16 before the patch stage | eco-19; signoff-16 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.02 mV on VGND; VPWR 0.37%, 6.58 mV), fed at the met5 strap ends | ir-figures on signoff-16's sign-off report |
-| power | none | 100.25 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | eco-19 |
-| lines per media iteration | >= 1.9 | 2.649 | signoff-16 bench |
-| scan chains | eight, each in one domain | 1,558/1,554/1,570/1,552/1,549 core, 1,156 host, 2,357 media, 91 apb, 11,387 flops, flushed | scan-shift on signoff-16's final netlist |
-| no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-16 |
-| registers loaded from one that a reset they survive clears | every one with a written reason | 10 registers, all under the 8 entries of the listing; 53 before the reset repair | reset-crossings on signoff-16; run record "reset crossings of the host FIFO and the media link" |
-| coverage | 90% lines and branches | 99.636% and 99.399% | coverage check of signoff-16 |
-| cell count | about 36,000 | 52,143 synthesized for delay (51,513 before the reset repair); 33,717 area-mapped (LINES = 2, before the repair) | synthesis of signoff-16; run record "cell count and LINES" |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.109 ns in func at ss (SRAM paths on the typical-only model, an estimate); -0.188 ns (**miss**) on signoff-16 before the patch stage, on lb0's read data through 16 repeaters | signoff-17; signoff-16 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-17 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.048 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-17; eco-11 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | signoff-17; signoff-9 |
+| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.540, media_clk 0.437, host_clk 0.465, apb_clk 0.098 ns at ss (0.244, 0.188, 0.154 and 0.044 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-17; signoff-9; signoff-10 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.246, media_clk 2.888, host_clk 2.309, apb_clk 1.085 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-17; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 50 nets with 680 um (**miss**) after the patch stage of signoff-17, as after signoff-16's ECO; 55 nets with 680 um on signoff-15, 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on signoff-17; signoff-15; signoff-14; signoff-9 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-17 |
+| pulse loop bound | <= 6 core cycles | 6 cycles over 383 pulses | loop-bound on signoff-17 |
+| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 56 events | resume on signoff-17 |
+| utilization over the L | 45% | 45.8% | check-routed on signoff-17 |
+| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-17 |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-17 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-17 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; on signoff-16 before the patch stage ps.u_macro/dout1[4] drove 45.5 fF against 27.56 fF and 2 pins reached 0.769 ns (**miss**) | signoff-17; signoff-16 |
+| antennas | no violation | met; one net into ps.u_macro/addr1[2] over the side-area ratio (**miss**) on signoff-16 before the patch stage | signoff-17; signoff-16 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.02 mV on VGND; VPWR 0.37%, 6.58 mV), fed at the met5 strap ends | ir-figures on signoff-17's sign-off report |
+| power | none | 100.25 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | signoff-17 |
+| lines per media iteration | >= 1.9 | 2.649 | signoff-17 bench |
+| scan chains | eight, each in one domain | 1,558/1,554/1,570/1,552/1,549 core, 1,156 host, 2,357 media, 91 apb, 11,387 flops, flushed | scan-shift on signoff-17's final netlist |
+| no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-17 |
+| registers loaded from one that a reset they survive clears | every one with a written reason | 10 registers, all under the 8 entries of the listing; 53 before the reset repair | reset-crossings on signoff-17; run record "reset crossings of the host FIFO and the media link" |
+| coverage | 90% lines and branches | 99.636% and 99.399% | coverage check of signoff-17 |
+| cell count | about 36,000 | 52,143 synthesized for delay (51,513 before the reset repair); 33,717 area-mapped (LINES = 2, before the repair) | synthesis of signoff-17 (equal to signoff-16's); run record "cell count and LINES" |
 
 ## Releases
 
@@ -74,12 +77,12 @@ power and views of the block are given in the PVCE integration notes.
 | 1 | RTL, reference model and a passing testbench | 1ddffd3 | `signoff run --only lock,design,bench`, nine runs pass, lines_per_iteration 1.995 (run record "bench and mutants", section 1) | none |
 | 2 | floorplan, clock and reset plan, func and shift constraints | 4e0fce6 | place-1, `signoff run --early` passes lock, exceptions, constrained, sdc and taps in both modes (run record "place-1", section 2) | none |
 | 3 | routed design, both modes closed at both corners | 490d028 | signoff-7, a clean-checkout `make signoff`: slack and corners pass in func and shift at ss, tt and ff (setup +1.568 ns, hold +0.057 ns), with slew and load open and the clock caps missed | `views/` of 490d028 (LEF, func SDC, func Liberty at slow and fast), equal to the rebuilt ones; shift and typical views of the same database added later |
-| 4 | sign-off, release 1.0 | not reached | none; no clean-checkout `make signoff` has passed | none |
+| 4 | sign-off, release 1.0 | not reached | none; signoff-17 ended SIGNOFF PASS, but its own clock report failed the layer check, lines_stress is pending and the run spans two commits | none |
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again in every whole run since, and in signoff-16 on the
+checks passed again in every whole run since, and in signoff-17 on the
 current RTL. Release 3 closes timing in both modes at every corner, but not
 the electrical limits or the clock caps, which were closed later.
 
@@ -100,6 +103,7 @@ passes. The latest are given below.
 | sign-off run of 7553982 on signoff-15's build | 7553982 (signoff-15's views, record figures and pending list on 9dd660d) | SIGNOFF PASS, 30 passed; lock, frozen, levels and faults not applicable (the clone had no locked limits beside it; `signoff lock` in the project folder passes). Not a clean-checkout run | 38 min, the sign-off run alone |
 | signoff-16 | aff1852; its stages up to the clock tree from an attempt on 9e8a3cf with the same files, which stopped in its global route (one overflow) | SIGNOFF FAIL, 25 passed (DRC, LVS, equivalence, gatesim, clocks among them): slack (-0.188 ns on one SRAM read path), electrical (one SRAM output over its capacitance limit, two slew pins), antenna (one net), crossings (an entry that the repair renamed, corrected since and passing on the same build), rebuilt and record (signoff-15's views and figures, replaced since by its own) | first attempt 36 min to its stop; the second 3 h 23 min from the global route to the verdict, the sign-off run 34 min |
 | eco-19 | 17545e3 on a copy of signoff-16's build, from the new `eco_patch` stage on | not a whole run: `signoff run --only` of 16 checks ended with 13 passed (DRC, LVS, routing, corners, clocks, parasitics, rebuilt among them) and slack, electrical and antenna failing only on their pending rows, which found nothing left and are now removed | 19 min for the stage at eleven threads, 24 min for the checks at four |
+| signoff-17 | 9173744 from a clean checkout up to the ECO, then c2fab41 from the patch stage on (the same files for the earlier stages) | SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable. Every database up to the ECO equal to signoff-16's, and from the patch stage on to eco-19's. Own checks: all pass but the clock report's layer check, so make ended with status 2 | 2 h 2 min to the ECO's end, 41 min from the patch stage to the end of make |
 
 `signoff run --release` allows no open item, so it cannot pass while the
 misses of `signoff/pending` stand: clock_report (the clock branch nets off
@@ -108,20 +112,19 @@ stress run at LINES = 1).
 
 ## Closed and open
 
-Closed on eco-19, signoff-16's layout with the patch stage: setup and
-hold in both modes at every corner, recovery and removal, slew,
-capacitance and fanout, antennas, the port budgets' constraints and the
-clocks check, DRC, LVS and routing. signoff-16 closed the benches on RTL
-and netlists, coverage, mutants, equivalence, crossings (with the corrected
-entry, run alone on the same build), IR drop and power on its layout, and
-its own checks the clock skew and insertion, the floorplan rules and scan
-chains, the loop bound and resume time, and the reset-crossing listing. The
-clock report on eco-19 repeats its skew and insertion.
+Closed on signoff-17: every sign-off check, setup and hold in both modes at
+every corner, recovery and removal, slew, capacitance and fanout,
+antennas, the port budgets' constraints and the clocks check, DRC, LVS,
+routing, IR drop, power, the benches on RTL and netlists, coverage,
+mutants, equivalence and crossings, rebuilt on the committed views and
+record on the committed figures. Its own checks passed the clock skew and
+insertion, the floorplan rules and scan chains, the loop bound and resume
+time, reset-x, the reset-crossing listing and the IR figures.
 
 Open, with the rows of `signoff/pending` first:
 
 - Clock branch nets: 50 nets keep 680 um of met1 and met2 beyond their
-  pins after the patch stage of eco-19, as after signoff-16's ECO (signoff-15: 55 nets, 680 um; signoff-14: 54
+  pins after the patch stage of signoff-17, as after signoff-16's ECO (signoff-15: 55 nets, 680 um; signoff-14: 54
   nets, 701 um). The detailed router rips up a branch
   net in a violation and routes it again on any layer, and the antenna
   rounds and the delay cells' new nets add more. Three approaches have
@@ -129,17 +132,15 @@ Open, with the rows of `signoff/pending` first:
   after the ECO, which met3 wires of the held signal nets blocked (run
   record "eco-17, ECO sizing on the extracted wire", section 5). The skew
   and insertion caps pass all the same (core_clk 0.540 ns and 3.246 ns at
-  ss on signoff-16).
+  ss on signoff-17).
 - The stress run at LINES = 1 misses its quiet point outside CI
   (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
   since the READ release change (1.329, 2.649 and 3.961).
 - Release 1.0 needs a clean-checkout `make signoff` of one commit that
-  passes. The commit that lands with eco-19 holds its views, its record
-  figures and the pending list without the three rows it closed. Its
-  stages up to the ECO repeat signoff-16's byte for byte in a clean build
-  (signoff-17, from the global placement to the route), so such a run, if
-  its ECO repeats too, fails only the clock report's layer check and
-  lines_stress.
+  passes, sign-off and own checks alike. signoff-17 shows that the flow
+  repeats every database exactly at its thread counts, so a run of the
+  landing commit is expected to give signoff-17's results, failing only
+  the clock report's layer check.
 - The patch stage's rules were tried only on this layout's three repeater
   chains, one SRAM output, one antenna pin and one slew net (run record
   "eco-19, last fixes on the ECO's routed database", section 4).
@@ -187,7 +188,8 @@ and `runs/runs.csv` lists every run.
 
 | Run | Commit | RTL | Flow | Figures |
 |---|---|---|---|---|
-| eco-19 | 17545e3 on signoff-16's build | 9e8a3cf | patch stage after the ECO: repeater chains, macro outputs and inputs, slew, diodes | timing, electrical, antennas, DRC, LVS, routing, power, clocks, clock skew and insertion, branch-net layers, views, record figures, layout picture (run record "eco-19, last fixes on the ECO's routed database") |
+| signoff-17 | 9173744, then c2fab41 from the patch stage | 9e8a3cf | patch stage after the ECO | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, reset crossings, loop bound, resume, views, record figures, layout picture (run record "signoff-17, whole run with the patch stage") |
+| eco-19 | 17545e3 on signoff-16's build | 9e8a3cf | patch stage after the ECO: repeater chains, macro outputs and inputs, slew, diodes | causes of signoff-16's misses, the patch stage's first trials, views and record figures (run record "eco-19, last fixes on the ECO's routed database") |
 | signoff-16 | aff1852, with the stages up to the tree from 9e8a3cf | 9e8a3cf | route stage's later global routes allow overflow for the detailed router | timing, electrical, antennas, power, IR drop, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-16, whole run of the reset repair") |
 | reset repair | 6c087be to 9e8a3cf | 9e8a3cf | none | host reset sweep, media reset bench, reset-crossing listing, skew copy of the host FIFO (run record "reset crossings of the host FIFO and the media link") |
 | signoff-15 | 9dd660d | 6ccf872 | ECO cut by position along the routed path, sizing of nets with a resized cell | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-15, clean-checkout whole run of 9dd660d") |
