@@ -153,11 +153,13 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/eco_first.odb
 	$(call eco_pass,eco_first,eco)
 
 # Last fixes on the ECO's routed database: detoured repeater chains on
-# setup paths, macro outputs over their load, antennas at macro inputs and
-# slew at a driver
+# setup paths, macro outputs over their load, antennas at macro inputs,
+# slew at a driver, and clock branch nets on met1 and met2 away from their
+# pins. PATCH_ACCESS_UM is held 1 um inside the clock report's 10 um.
 export PATCH_REPEATER_UM    ?= 200
 export PATCH_SLEW_GUARD_PCT ?= 5
-SOURCES_patch = flow/eco_patch.tcl flow/figures.tcl
+export PATCH_ACCESS_UM      ?= 9
+SOURCES_patch = flow/eco_patch.tcl flow/figures.tcl flow/clock_tree.tcl
 
 $(BUILD_DIR)/eco_patch.odb: $(STAMPS)/patch.sha $(BUILD_DIR)/eco.odb
 	$(RUN_TIME) env THREADS=$(ROUTE_THREADS) \

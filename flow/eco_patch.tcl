@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -26,6 +27,8 @@ set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) \
     -clock met3-$::env(MAX_SIGNAL_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set tech [[$block getDb] getTech]
+set access [expr {$::env(PATCH_ACCESS_UM) * $dbu}]
 stage_figures eco_patch_in
 
 set masters [dict create]
@@ -390,12 +393,93 @@ proc legalize {free} {
     check_placement -verbose
 }
 
+# met1 and met2 wire of a net beyond the access reach of all its pins, in
+# database units, sampled every 0.25 um along each wire shape
+proc lower_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $::access}] [expr {[$box yMin] - $::access}] \
+                            [expr {[$box xMax] + $::access}] [expr {[$box yMax] + $::access}]]
+    }
+    set step [expr {$::dbu / 4}]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set outside 0
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met1 met2}} {
+                continue
+            }
+            set horizontal [expr {[$shape getDX] > [$shape getDY]}]
+            set length [expr {max([$shape getDX], [$shape getDY])}]
+            for {set along 0} {$along < $length} {incr along $step} {
+                set x [expr {$horizontal ? [$shape xMin] + $along : ([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {$horizontal ? ([$shape yMin] + [$shape yMax]) / 2 : [$shape yMin] + $along}]
+                set near 0
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                        set near 1
+                        break
+                    }
+                }
+                if {!$near} {
+                    incr outside $step
+                }
+            }
+        }
+    }
+    return $outside
+}
+
+proc clock_guides {net} {
+    set pin_margin [expr {3 * $::dbu}]
+    set box_margin [expr {7 * $::dbu}]
+    $net clearGuides
+    set low_x 1e12
+    set low_y 1e12
+    set high_x -1e12
+    set high_y -1e12
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set low_x [expr {min($low_x, [$box xMin] - $box_margin)}]
+        set low_y [expr {min($low_y, [$box yMin] - $box_margin)}]
+        set high_x [expr {max($high_x, [$box xMax] + $box_margin)}]
+        set high_y [expr {max($high_y, [$box yMax] + $box_margin)}]
+        set access_box [odb::Rect]
+        $access_box init [expr {[$box xMin] - $pin_margin}] [expr {[$box yMin] - $pin_margin}] \
+                         [expr {[$box xMax] + $pin_margin}] [expr {[$box yMax] + $pin_margin}]
+        foreach {layer next} {met1 met2 met2 met3} {
+            odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $layer] $access_box 0
+            odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $next] $access_box 0
+        }
+    }
+    set span [odb::Rect]
+    $span init [expr {int($low_x)}] [expr {int($low_y)}] [expr {int($high_x)}] [expr {int($high_y)}]
+    foreach {layer next} {met3 met4 met4 met4} {
+        odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $layer] $span 0
+        odb::dbGuide_create $net [$::tech findLayer $layer] [$::tech findLayer $next] $span 0
+    }
+}
+
 proc route_again {nets} {
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        box_guides $net
+        if {[dict exists $::branch_names $name]} {
+            clock_guides $net
+        } else {
+            box_guides $net
+        }
     }
     puts "eco_patch: [dict size $nets] nets routed again in their pins' box"
 }
@@ -404,12 +488,56 @@ proc route_again {nets} {
 # Detailed route and antennas
 # ------------------------------------------------------------------------------
 
+set branch_names [dict create]
+foreach net [clock_branch_nets] {
+    dict set branch_names [$net getName] 1
+}
 legalize $moved
 route_again $touched
 detailed_route \
     -output_drc $reports/eco_patch_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+
+# ------------------------------------------------------------------------------
+# Clock branch nets on met3 and met4
+# ------------------------------------------------------------------------------
+
+# The detailed routes of the route stage and the ECO rip up a clock branch
+# net in a violation and route it again on any layer, which left 50 of them
+# with 680 um of met1 and met2 away from their pins on signoff-16. Each
+# branch net with met1 or met2 wire more than PATCH_ACCESS_UM from every
+# one of its pins is routed again with met1 and met2 guides only within
+# 3 um of its pins, and met3 and met4 guides over its pins' box. The router
+# can rip up a neighbouring branch net on the way, so the search is repeated
+# for up to three routes.
+
+for {set round 1} {$round <= 4} {incr round} {
+    set lower {}
+    set length 0
+    foreach net [clock_branch_nets] {
+        set outside [lower_wire $net]
+        if {$outside > 0} {
+            lappend lower $net
+            incr length $outside
+        }
+    }
+    puts [format "eco_patch: %d clock branch nets with %.2f um of met1 and met2 away from their pins" \
+        [llength $lower] [expr {double($length) / $dbu}]]
+    if {[llength $lower] == 0 || $round == 4} {
+        break
+    }
+    foreach net $lower {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        clock_guides $net
+    }
+    detailed_route \
+        -output_drc $reports/eco_patch_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
 
 # A new net can be long enough for an antenna at a small gate (buf_2 at
 # the end of 212 um of met2 on the first trial of this stage). Each gate
