@@ -267,9 +267,9 @@ branch clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        running)
    * - G4
      - A media reset inside a core_clk stop must clear the core half and
-       report it to the media side before the link comes up. The first
-       command follows the restart by 13 to 14 core_clk cycles, and by 17
-       when u_clean_sync and u_link_sync each resolve one edge late.
+       report it to the media side before the link comes up, which delays
+       the first command after the restart beyond 16 core_clk cycles at the
+       PHY port (PVCE specification, section 6.5).
      - low
      - None. The 16-cycle resume rule applies to one stop or one media
        reset. The PVCE specification, section 6.5, gives this case's

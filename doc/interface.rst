@@ -319,7 +319,8 @@ after the release.
 Any clock may be stopped at any time and restarted later. The other domains
 stall on full or empty FIFOs and resume, and a transfer that waits on the
 restarted domain moves at its ports or into or out of one of its crossings
-within 16 of its cycles.
+within 16 of its cycles for a stop with no media reset inside it. A media
+reset inside a core_clk stop is given in the PVCE specification, section 6.5.
 
 7. Requests that meet
 =====================

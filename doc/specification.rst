@@ -622,8 +622,9 @@ The PHY must keep its port rule (PVCE interface and register map, section
 burst and returns no beat of a command accepted before the reset. A media
 reset that begins and ends while core_clk is stopped takes effect when
 core_clk restarts, and every line replays as after any media reset. The first
-command then follows the restart by about 14 core_clk cycles, and by up to 17
-when two synchronizers resolve late.
+command then enters the command FIFO about 14 core_clk cycles after the
+restart, up to 17 when two synchronizers resolve late, and is offered at the
+PHY port two to three media_clk cycles later.
 
 **apb_rst_n** abandons the APB side and any access in flight. The request and
 acknowledge synchronizers reset to busy in both domains, so a stale

@@ -174,9 +174,9 @@ Open, with the rows of `signoff/pending` first:
     flushed before any decision, by reading (PVCE design review, section
     2.2);
   - with scan_mode at 1, a media reset reaches the core half only while
-    core_clk runs, and after a media reset inside a core_clk stop the first
-    command can follow the restart by up to 17 core_clk cycles (design
-    review, G3 and G4);
+    core_clk runs, and a media reset inside a core_clk stop delays the
+    first command after the restart as the specification, section 6.5,
+    gives (design review, G3 and G4);
   - the bench's scoreboard counts a line whose row never got a media
     command as one whose response was lost, so a run that expects any
     status (as sweep_commit does) does not require such a line to be
