@@ -155,10 +155,13 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.sha $(BUILD_DIR)/eco_first.odb
 # Last fixes on the ECO's routed database: detoured repeater chains on
 # setup paths, macro outputs over their load, antennas at macro inputs,
 # slew at a driver, and clock branch nets on met1 and met2 away from their
-# pins. PATCH_ACCESS_UM is held 1 um inside the clock report's 10 um.
+# pins. PATCH_ACCESS_UM is held 1 um inside the clock report's 10 um, and
+# PATCH_CLEAR_UM is the reach around such wire within which signal nets are
+# routed again.
 export PATCH_REPEATER_UM    ?= 200
 export PATCH_SLEW_GUARD_PCT ?= 5
 export PATCH_ACCESS_UM      ?= 9
+export PATCH_CLEAR_UM       ?= 2
 SOURCES_patch = flow/eco_patch.tcl flow/figures.tcl flow/clock_tree.tcl
 
 $(BUILD_DIR)/eco_patch.odb: $(STAMPS)/patch.sha $(BUILD_DIR)/eco.odb

@@ -393,12 +393,13 @@ proc legalize {free} {
     check_placement -verbose
 }
 
-# met1 and met2 wire of a net beyond the access reach of all its pins, in
-# database units, sampled every 0.25 um along each wire shape
-proc lower_wire {net} {
+# met1 and met2 shapes of a net that reach beyond the access reach of all
+# its pins, as pairs of the length outside in database units and the
+# shape's box, sampled every 0.25 um along each shape
+proc lower_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        return 0
+        return {}
     }
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -411,7 +412,7 @@ proc lower_wire {net} {
     set path_shape [odb::dbWirePathShape]
     set paths [odb::dbWirePathItr]
     $paths begin $wire
-    set outside 0
+    set shapes {}
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
@@ -420,6 +421,7 @@ proc lower_wire {net} {
             }
             set horizontal [expr {[$shape getDX] > [$shape getDY]}]
             set length [expr {max([$shape getDX], [$shape getDY])}]
+            set outside 0
             for {set along 0} {$along < $length} {incr along $step} {
                 set x [expr {$horizontal ? [$shape xMin] + $along : ([$shape xMin] + [$shape xMax]) / 2}]
                 set y [expr {$horizontal ? ([$shape yMin] + [$shape yMax]) / 2 : [$shape yMin] + $along}]
@@ -435,9 +437,46 @@ proc lower_wire {net} {
                     incr outside $step
                 }
             }
+            if {$outside > 0} {
+                lappend shapes [list $outside [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
         }
     }
-    return $outside
+    return $shapes
+}
+
+# Signal nets with met3 or met4 wire inside any of the given boxes
+proc upper_signal_nets {boxes} {
+    set found [dict create]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        $paths begin [$net getWire]
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {!$hit && [$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ni {met3 met4}} {
+                    continue
+                }
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set found [$net getName] $net
+        }
+    }
+    return $found
 }
 
 proc clock_guides {net} {
@@ -511,15 +550,28 @@ detailed_route \
 # 3 um of its pins, and met3 and met4 guides over its pins' box. The router
 # can rip up a neighbouring branch net on the way, so the search is repeated
 # for up to three routes.
-
+#
+# A net that comes back on met1 or met2 finds signal wire on every met3 and
+# met4 track around that stretch (18 um of met1 between two met4 straps
+# beside the loop on signoff-18). From the second route on, the signal nets
+# with met3 or met4 wire within PATCH_CLEAR_UM of such a stretch are routed
+# again with it, in their pins' box.
+set clear [expr {$::env(PATCH_CLEAR_UM) * $dbu}]
 for {set round 1} {$round <= 4} {incr round} {
     set lower {}
     set length 0
+    set windows {}
     foreach net [clock_branch_nets] {
-        set outside [lower_wire $net]
-        if {$outside > 0} {
-            lappend lower $net
+        set shapes [lower_shapes $net]
+        if {[llength $shapes] == 0} {
+            continue
+        }
+        lappend lower $net
+        foreach entry $shapes {
+            lassign $entry outside box
             incr length $outside
+            lassign $box x1 y1 x2 y2
+            lappend windows [list [expr {$x1 - $clear}] [expr {$y1 - $clear}] [expr {$x2 + $clear}] [expr {$y2 + $clear}]]
         }
     }
     puts [format "eco_patch: %d clock branch nets with %.2f um of met1 and met2 away from their pins" \
@@ -527,12 +579,15 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[llength $lower] == 0 || $round == 4} {
         break
     }
-    foreach net $lower {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        clock_guides $net
+    set again [dict create]
+    if {$round > 1} {
+        set again [upper_signal_nets $windows]
+        puts "eco_patch: [dict size $again] signal nets on met3 and met4 beside them routed again"
     }
+    foreach net $lower {
+        dict set again [$net getName] $net
+    }
+    route_again $again
     detailed_route \
         -output_drc $reports/eco_patch_drc.rpt \
         -droute_end_iter 64 \
