@@ -277,8 +277,13 @@ include scripts/scan_checks.mk
 reset-crossings:
 	python3 scripts/reset_crossings.py --out $(BUILD_DIR)/checks/reset_crossings
 
+# Pushes of the response FIFO against mixed samples of its flushed pointer
+.PHONY: flush-mix
+flush-mix:
+	python3 scripts/flush_mix.py
+
 # What CI runs on every landing.
-ci: model-test bench media-reset reset-crossings ci-flow lines-range
+ci: model-test bench media-reset reset-crossings flush-mix ci-flow lines-range
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -601,7 +601,14 @@ line count is clocked by the clock gate of that slot's eighth word, so a line
 is committed at the edge that takes its eighth beat, whole or not at all.
 Committed lines survive and are never overwritten.
 Pending responses are dropped by moving the response read pointer up to the
-synchronized write pointer, never by resetting it. The flush lasts until four
+synchronized write pointer, never by resetting it. The move can change
+several bits of the Gray pointer at once, against the one-bit rule above, so
+the core side can take a mix of the old and new pointer for one core_clk
+cycle. That cannot overfill the FIFO. The pointer only moves forward and the
+core pushes at most one response a cycle, so the write pointer is never more
+than eight ahead of the old pointer, and after one more push never more than
+eight ahead of the new one (``make flush-mix`` searches every state of an
+abstract model of the core side). The flush lasts until four
 host_clk cycles after the release, and a response that reaches the host side
 before it ends is dropped too.
 

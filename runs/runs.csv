@@ -48,3 +48,4 @@ reset-repair,2026-12-27,9e8a3cf,"RTL repair of the host FIFO's commit and the me
 eco-19,2026-12-27,9e8a3cf,"patch stage eco_patch (17545e3) on a copy of signoff-16's eco.odb: three detoured repeater chains (16, 12 and 12 repeaters) rebuilt as 5 buf_8, one SRAM output and one SRAM input buffered at the pin, one slew net buffered at its driver, one diode; detailed route 167 violations to none in four iterations, the diode's route 11 to none in three; 19 min at eleven threads; signoff run --only of 16 checks: 13 passed (DRC, LVS, routing, corners, clocks, rebuilt), slack, electrical and antenna failing only on their now removed pending rows; clock report as signoff-16 (layer check 50 nets, 680 um)",+0.109,0.00,+0.048,not run (no global route),0,709472,not run,runs/eco_19.rst
 signoff-17,2026-12-27,9e8a3cf,"make build/pvce/eco.odb from a clean checkout of 9173744, then make signoff on c2fab41 (the patch stage, views, record figures and pending list of eco-19) on the same build; synthesized netlist and every database to the second ECO pass byte for byte equal to signoff-16's, the patch stage and the final database, DEF and netlist to eco-19's; sign-off run SIGNOFF PASS with 31 passed (frozen, levels, faults not applicable), rebuilt 9 of 9 and record 16 of 16; own checks all pass but the clock report's layer check (50 nets, 680 um), so make ended with status 2",+0.109,0.00,+0.048,"45 (ECO global), as signoff-16",0,709472,45.8,runs/signoff_17.rst
 signoff-18,2026-12-27,9e8a3cf,"make signoff of 8db6514 on a copy of signoff-17's build from the patch stage on, whose new section routed 57, 6 and 5 clock branch nets again with met1 and met2 guides only at their pins; first sign-off run SIGNOFF FAIL on rebuilt alone (Liberty views of the host ports), second run on b8e7ccf with its views SIGNOFF PASS with 31 passed; own checks all pass but the clock report's layer check at 4 nets and 31 um (signoff-17: 50 nets, 680 um); core_clk skew 0.563 ns and media_clk insertion 2.897 ns at ss",+0.110,0.00,+0.048,"45 (ECO global), as signoff-16",0,709470,45.8,runs/signoff_18.rst
+flush-mix,2026-12-27,9e8a3cf,"search of every state of an abstract core side of the response FIFO (scripts/flush_mix.py, make flush-mix, in CI): 5,400 states, 2,184 cases of a push on a mixed sample that reads ahead of the read pointer, no push onto a queued response; fails with --reset (a flush that may clear the read pointer) on the push at write pointer 8",,,,,,,,runs/flush_mix.rst

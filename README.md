@@ -165,10 +165,11 @@ Open, with the rows of `signoff/pending` first:
     release of apb_rst_n takes 17 APB cycles, which no limit binds (run
     record "loop bound and resume time");
   - the response FIFO's flush moves its read pointer by several Gray bits
-    at once, against the one-bit rule of the specification, section 6.5,
-    and an overwrite of an undropped response in the cycle after it has
-    not been ruled out (run record "reset crossings of the host FIFO and the
-    media link", section 5);
+    at once, an exception to the one-bit rule of the specification, section
+    6.5. `make flush-mix` finds no push onto a queued response in any state
+    of an abstract model of the core side, but the model's match to the RTL
+    rests on reading (run record "flush-mix, response FIFO flush against
+    mixed samples");
   - a stale readback beat can be popped in the cycle before link_up falls
     when the media link's clear synchronizer resolves one edge late; it is
     flushed before any decision, by reading (PVCE design review, section
@@ -241,9 +242,11 @@ The test command, which CI runs, is:
 
 It runs the model's self-checks, `signoff run signoff/pvce.toml --only
 lock,design,bench,mutants,coverage`, the media reset bench (`make
-media-reset`), the reset-crossing listing, the flow through detailed
-placement with the floorplan check and `signoff run --early` on the placed
-database, and the LINES 1 and 3 workload runs (`make lines-range`). The flow stage by stage: `make synth`,
+media-reset`), the reset-crossing listing, the search of the response
+FIFO's flush (`make flush-mix`), the flow through detailed placement with the
+floorplan check and `signoff run --early` on the placed database, and the
+LINES 1 and 3 workload runs (`make lines-range`). The flow stage by stage:
+`make synth`,
 `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco-patch`, `finish`, `gds`
 and `views` (the hand-off LEF, netlist, SDC, and Liberty and SPEF of each
 corner). `make signoff` builds everything to GDS and views, runs
