@@ -474,10 +474,10 @@ branch clock-ocv (run record "delay cells for the skew with OCV, eco-9").
        on eco-9 have met1 or met2 wire beyond 10 um of their pins (47 um,
        worst core_clk_gate_19_leaf_0_delay_in).
      - medium
-     - Open with the layer check's pending row. The specification now says
-       that the layer check of ``make clock-report`` lists them.
-     - layer check on eco-9; on signoff-15 the check fails with 55 branch
-       nets and 680 um of met1 and met2 beyond their pins
+     - Fixed. The patch stage routes every branch net with such wire
+       again, with the signal nets beside it from its second route on.
+     - layer check on eco-9 (fails); on signoff-19 the check passes on
+       1,074 branch nets
    * - E10
      - The early ratio was given as 0.905, which widens the window by
        0.9 ps against 0.95 / 1.05.

@@ -18,19 +18,15 @@ and APB pin on the north edge. It has four asynchronous clocks (core_clk
 for each, eight scan chains and one supply domain (VPWR and VGND). Ports,
 protocols and registers are given in the PVCE interface and register map.
 
-The block is not signed off. The RTL was repaired for two reset crossings
-after signoff-15 (run record "reset crossings of the host FIFO and the
-media link"), and the layout was built again from it in signoff-16 and
-signoff-17, and finished by signoff-18 (run records "signoff-16, whole run
-of the reset repair", "signoff-17, whole run with the patch stage" and
-"signoff-18, patch stage with the clock branch nets"). The sign-off runs
-of signoff-17 and signoff-18 passed every check. The block still misses the
-project's own layer check of the clock branch nets, and the stress run at
-``LINES`` = 1 (section 10). The hand-off views in ``views/`` are
-signoff-18's. Unless a section names signoff-16, signoff-17 or signoff-18,
-its figures are those of signoff-15, a
-clean-checkout ``make signoff`` of commit 9dd660d on the RTL before the
-repair, and they are to be measured again on the new layout.
+The block is signed off at ``LINES`` = 2 by signoff-19, a clean-checkout
+``make signoff`` of commit 367bd34 whose sign-off run and own checks all
+passed (run record "signoff-19, clean-checkout whole run of 367bd34"). The
+stress run at ``LINES`` = 1 stays open (section 10). The hand-off views in
+``views/`` are signoff-19's. Unless a section names signoff-16 or a later
+run, its figures are those of signoff-15, a clean-checkout ``make signoff``
+of commit 9dd660d on the RTL before the reset repair (run record "reset
+crossings of the host FIFO and the media link"), and they are to be
+measured again on the new layout.
 
 2. Outline, pins and keep-outs
 ==============================
@@ -110,7 +106,7 @@ path.
 The current flow builds the trees with inverting top levels and a balance of
 early branches, and its ECO puts delay cells after early leaves within a
 window derived from the skew with the derates (PVCE specification, sections
-10.1 and 10.2). The table gives the clock report on signoff-18's routed
+10.1 and 10.2). The table gives the clock report on signoff-19's routed
 database after its patch stage: the earliest and latest arrival at a
 register or SRAM clock pin, and the skew with the derates. Every figure
 meets its cap.
@@ -120,20 +116,19 @@ Clock      Sinks  ss_100C_1v60,           Skew   ff_n40C_1v95,           Skew
                   earliest to latest      (ns)   earliest to latest      (ns)
                   (ns)                           (ns)
 =========  =====  ======================  =====  ======================  =====
-core_clk   7,811  2.988 to 3.274          0.563  1.109 to 1.247          0.244
+core_clk   7,811  2.988 to 3.264          0.552  1.108 to 1.247          0.245
 host_clk   1,156  1.967 to 2.309          0.465  0.723 to 0.833          0.152
-media_clk  2,357  2.600 to 2.897          0.446  0.936 to 1.081          0.195
+media_clk  2,357  2.598 to 2.896          0.446  0.935 to 1.080          0.195
 apb_clk       91  1.019 to 1.085          0.098  0.391 to 0.423          0.044
 =========  =====  ======================  =====  ======================  =====
 
 signoff-9, with the earlier form of the step, missed the skew cap on
 core_clk (0.694 ns) and media_clk (0.676 ns) at ss. The clock branch nets
-of signoff-18 still keep 31 um of met1 and met2 on 4 nets (signoff-17: 680 um
-on 50 nets), which the project's layer check fails; the figures above
-include that wire.
+of signoff-19 run on met3 and met4 away from their pins, which the
+project's layer check passes.
 
 The clock report covers the slow and fast corners only, so the insertion and
-skew at tt_025C_1v80 were not measured. At tt, signoff-18 gives only the mean
+skew at tt_025C_1v80 were not measured. At tt, signoff-19 gives only the mean
 arrival at the port registers (section 4) and a worst clock pin slew of
 118.85 ps against the 150 ps limit. The chip tree takes each clock pin as one
 sink with the insertion above. Host and APB ports are timed from the mean
@@ -175,7 +170,7 @@ clkbuf_8, resets and the host, APB and scan inputs by buf_2, and media inputs
 by buf_4. Media outputs drive 10 fF and every other output 20 fF.
 
 The mean arrival is taken over the port registers of each clock. The sign-off
-clocks check of signoff-18 measured it as below, together with the register
+clocks check of signoff-19 measured it as below, together with the register
 furthest from the mean at the slow corner and the check's bar for it. The
 chip's registers that face host, APB and scan ports (and media ports in
 shift) are balanced against these means.
@@ -184,9 +179,9 @@ shift) are balanced against these means.
 Clock      Port registers  ss (ns)   tt (ns)   ff (ns)   Furthest from the
                                                          mean at ss (ns)
 =========  ==============  ========  ========  ========  ====================
-core_clk   10              2.958     1.678     1.116     0.096 (at most 0.5)
+core_clk   10              2.956     1.677     1.116     0.098 (at most 0.5)
 host_clk   1,138           2.049     1.134     0.756     0.174 (at most 0.5)
-media_clk  253             2.600     1.452     0.955     0.096 (at most 0.6)
+media_clk  253             2.598     1.451     0.955     0.096 (at most 0.6)
 apb_clk    78              1.000     0.568     0.386     0.034 (at most 1.2)
 =========  ==============  ========  ========  ========  ====================
 
@@ -372,8 +367,8 @@ read without it. ``make views`` builds the views below from the final
 database into ``build/pvce/views``, and ``make update-views`` copies the
 LEF, SDC and Liberty views into ``views/``, where the sign-off's rebuilt
 check compares them with the ones just built. The committed views are those
-of signoff-18, and its second sign-off run on the same build passed the
-rebuilt check with them (9 of 9 items). The views of
+of eco-20, whose database signoff-19 built again byte for byte, and
+signoff-19 passed the rebuilt check with them (9 of 9 items). The views of
 release 3 are those of commit 490d028.
 
 * ``pvce.lef``. The abstract, with its obstructions cut to the L, signal
@@ -421,26 +416,16 @@ Release  Content                          Commit        Proof                   
          closed at both corners                         ``make signoff``: slack and       490d028
                                                         corners pass in func and shift
                                                         at ss, tt and ff
-4        sign-off, release 1.0            not reached   none. signoff-7 ended SIGNOFF     none
-                                                        OPEN, signoff-8 SIGNOFF FAIL,
-                                                        signoff-9 was stopped in its
-                                                        sign-off run, signoff-13 and
-                                                        signoff-14, not clean-checkout
-                                                        runs of one commit, ended
-                                                        SIGNOFF FAIL, signoff-15
-                                                        ended SIGNOFF FAIL only on the
-                                                        views, record and pending row
-                                                        renewed after it, and
-                                                        signoff-17 and signoff-18
-                                                        ended SIGNOFF PASS with the
-                                                        layer check of the clock
-                                                        report failing
+4        sign-off, release 1.0, at        367bd34       signoff-19, clean-checkout        views/ of
+         ``LINES`` = 2                                  ``make signoff``: SIGNOFF PASS    367bd34
+                                                        with 31 passed, every own check
+                                                        passing
 =======  ===============================  ============  ================================  ==========
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again in every whole run since, and in signoff-17 on the
+checks passed again in every whole run since, and in signoff-19 on the
 current RTL.
 
 Release 3 went with the LEF, the func SDC and the func Liberty at slow and
@@ -449,16 +434,10 @@ typical-corner views of the same database were added by a later commit.
 Release 3 closes timing in both modes at every corner, but not the
 electrical limits or the clock caps, which were closed later (signoff-15).
 
-Release 4 is not reached. The sign-off runs of signoff-17 and signoff-18
-passed every check,
-but ``make signoff`` also needs the project's own checks to pass, and
-``signoff run --release`` allows no open item, so it cannot pass while
-these misses stand in the pending list:
+Release 4 rests on signoff-19, whose sign-off run and own checks all
+passed on a clean checkout of 367bd34. ``signoff run --release`` allows no
+open item, and it ended SIGNOFF PASS with 31 passed on signoff-19's
+build. One miss stays in the pending list:
 
-* clock_report. 4 clock branch nets of signoff-18 carry 31 um of met1 and
-  met2 wire beyond their pins (signoff-17: 50 nets, 680 um), which the
-  layer check fails. The skew with the derates and the insertion meet
-  their caps in every domain on signoff-18 (section 3), after misses on
-  signoff-9 and signoff-10.
 * lines_stress. The stress run at ``LINES`` = 1 finds no quiet point within
   the bench's 100 us.

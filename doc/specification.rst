@@ -1050,9 +1050,12 @@ pass, the step takes out 35 cells in front and gives core_clk 3.101 to
 3.366 ns (0.560 ns with the derates) and media_clk 2.480 to 2.773 ns
 (0.529 ns). Routed and extracted (run eco-10), that pass gives core_clk
 3.103 to 3.365 ns (0.555 ns with the derates), media_clk 0.434 ns and
-host_clk 0.461 ns, which meets the caps. The ECO's detailed route moved two core_clk branch nets partly onto met1 and
-met2 (section 10.1), and the nets into the new cells add short wire there,
-which the layer check of ``make clock-report`` lists.
+host_clk 0.461 ns, which meets the caps. The ECO's detailed route can move
+branch nets partly onto met1 and met2 (section 10.1), and the nets into the
+new cells add short wire there. The patch stage after the ECO routes each
+such net again, and from its second route on also the signal nets with
+met3 or met4 wire within 2 um of the net's met1 or met2 stretch, until the
+layer check of ``make clock-report`` finds none.
 
 The final whole run, signoff-15, built the tree of the budget above and
 made both ECO passes with the window and the delay cells described here.
@@ -1063,7 +1066,9 @@ and 2.58 ns earliest on the placement estimate. The latest arrival is
 0.22 ns over the budget's, which the 0.48 ns left to the insertion cap
 takes, and the skew keeps 0.05 ns to its cap. The clock branch nets keep
 680 um of met1 and met2 on 55 nets after the ECO, which the layer check
-fails (section 10.1); the figures include that wire.
+fails (section 10.1); the figures include that wire. On signoff-19, after
+the patch stage, no branch net has such wire, and core_clk runs from 2.988
+to 3.264 ns at ss (0.552 ns with the derates).
 
 The budget of media_clk is given in the same way.
 

@@ -49,3 +49,5 @@ eco-19,2026-12-27,9e8a3cf,"patch stage eco_patch (17545e3) on a copy of signoff-
 signoff-17,2026-12-27,9e8a3cf,"make build/pvce/eco.odb from a clean checkout of 9173744, then make signoff on c2fab41 (the patch stage, views, record figures and pending list of eco-19) on the same build; synthesized netlist and every database to the second ECO pass byte for byte equal to signoff-16's, the patch stage and the final database, DEF and netlist to eco-19's; sign-off run SIGNOFF PASS with 31 passed (frozen, levels, faults not applicable), rebuilt 9 of 9 and record 16 of 16; own checks all pass but the clock report's layer check (50 nets, 680 um), so make ended with status 2",+0.109,0.00,+0.048,"45 (ECO global), as signoff-16",0,709472,45.8,runs/signoff_17.rst
 signoff-18,2026-12-27,9e8a3cf,"make signoff of 8db6514 on a copy of signoff-17's build from the patch stage on, whose new section routed 57, 6 and 5 clock branch nets again with met1 and met2 guides only at their pins; first sign-off run SIGNOFF FAIL on rebuilt alone (Liberty views of the host ports), second run on b8e7ccf with its views SIGNOFF PASS with 31 passed; own checks all pass but the clock report's layer check at 4 nets and 31 um (signoff-17: 50 nets, 680 um); core_clk skew 0.563 ns and media_clk insertion 2.897 ns at ss",+0.110,0.00,+0.048,"45 (ECO global), as signoff-16",0,709470,45.8,runs/signoff_18.rst
 flush-mix,2026-12-27,9e8a3cf,"search of every state of an abstract core side of the response FIFO (scripts/flush_mix.py, make flush-mix, in CI): 5,400 states, 2,184 cases of a push on a mixed sample that reads ahead of the read pointer, no push onto a queued response; fails with --reset (a flush that may clear the read pointer) on the push at write pointer 8",,,,,,,,runs/flush_mix.rst
+eco-20,2026-12-27,9e8a3cf,"patch stage with ca81ece on a copy of signoff-18's eco.odb: clock branch nets with met1 or met2 wire away from their pins 57, 6, 1, 0, with 67 and 1 signal nets beside them routed again from the second route on (784 violations to none in four iterations); two diode rounds (6 and 2 diodes), no antenna left; 2,476 s at eleven threads on four cores; sign-off run 29 passed, drc and lvs failing on signoff-18's GDS and passing on one streamed from the new DEF; clock report and layer check pass (core_clk 0.552 and 3.264 ns at ss)",+0.108,0.00,+0.048,not run (no global route),0,709489,not run,runs/eco_20.rst
+signoff-19,2026-12-27,9e8a3cf,"make signoff of 367bd34 from a clean checkout, not stopped or moved, 2 h 44 min; every database to the second ECO pass byte for byte equal to signoff-18's, the patch stage, final database, DEF and netlist to eco-20's; sign-off run SIGNOFF PASS with 31 passed (frozen, levels, faults not applicable), rebuilt 9 of 9, record 16 of 16; every own check passes, the clock layer check among them; make ended with status 0",+0.108,0.00,+0.048,"45 (ECO global), as signoff-16",0,709489,45.8,runs/signoff_19.rst

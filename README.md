@@ -10,65 +10,50 @@ their syndromes. It is one flat level, `pvce`, in sky130hd at 83.3 MHz
 (core_clk 12.0 ns), with six SRAM macros and `LINES` = 2 lines interleaved in
 the loop.
 
-![Final layout of signoff-18, each unit in its own colour, macros in dark grey](runs/layout.png)
+![Final layout of signoff-19, each unit in its own colour, macros in dark grey](runs/layout.png)
 
-The picture shows the final database of signoff-18, the latest run:
+The picture shows the final database of signoff-19, the latest run:
 the L-shaped core (2,946 x 2,104 um less the 1,031 x 842 um southeast notch
 where the PHY sits), the line buffer macros at the bottom, the parity store
 in the middle and the pointer table along the top. The loop (red) and the
 media link (blue) sit around the inside corner. `scripts/layout_picture.py`
 draws it from a final database.
 
-The design is **not signed off**. The table gives each target against its
-newest measured figure and the run that made it. The RTL was repaired for
-two reset crossings that lost committed lines: a host reset in the cycle
-after a line's eighth beat, and a media reset that reached the loop between
-core_clk edges (run record "reset crossings of the host FIFO and the media
-link"). The layout was built again from it in signoff-16, whose sign-off
-run missed setup by 0.188 ns on one SRAM read path, one SRAM output's
-capacitance limit, the slew limit on two pins and the antenna rule on one
-net (run record "signoff-16, whole run of the reset repair"). The flow's
-new last stage, `eco_patch`, mends those four kinds of miss on the ECO's
-routed database by rule (run record "eco-19, last fixes on the ECO's routed
-database"). signoff-17, a `make signoff` from a clean checkout of 9173744
-up to the ECO and of c2fab41 from the patch stage on, repeated signoff-16's
-databases byte for byte and ended **SIGNOFF PASS** with 31 checks passed
-(run record "signoff-17, whole run with the patch stage"). signoff-18 then
-added a section to the patch stage that routes clock branch nets with
-met1 or met2 wire away from their pins again, and ran the stage and the
-sign-off again on a copy of signoff-17's build: SIGNOFF PASS with 31
-passed, and the clock report's layer check down from 50 nets and 680 um
-to 4 nets and 31 um (run record "signoff-18, patch stage with the clock
-branch nets"). The design is not signed off, because that layer check
-still fails, the stress run at LINES = 1 stands in `signoff/pending`, and
-neither run is a clean-checkout run of one commit.
+The design is signed off at `LINES` = 2. signoff-19, a `make signoff` from
+a clean checkout of commit 367bd34, ended **SIGNOFF PASS** with 31 checks
+passed, and every own check passed, the clock report's layer check among
+them (run record "signoff-19, clean-checkout whole run of 367bd34").
+`signoff run --release` on its build also ended SIGNOFF PASS. One row stays
+in `signoff/pending`: the stress run at `LINES` = 1 (lines_stress), which
+`make signoff` does not run. The table gives each target against its
+newest measured figure and the run that made it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.110 ns in func at ss (SRAM paths on the typical-only model, an estimate); +0.109 ns on signoff-17; -0.188 ns (**miss**) on signoff-16 before the patch stage, on lb0's read data through 16 repeaters | signoff-18; signoff-17; signoff-16 |
-| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-18 |
-| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.048 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-18; eco-11 |
-| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes; their spread was last given as 0.18 ns on signoff-9 | signoff-18; signoff-9 |
-| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.563, media_clk 0.446, host_clk 0.465, apb_clk 0.098 ns at ss (0.244, 0.195, 0.152 and 0.044 ns at ff); core_clk 0.540 ns at ss on signoff-17; earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-18; signoff-17; signoff-9; signoff-10 |
-| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.274, media_clk 2.897, host_clk 2.309, apb_clk 1.085 ns at ss (signoff-17: 3.246 and 2.888 ns); core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-18; signoff-17; signoff-10 |
-| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | 4 nets with 31 um (**miss**) after the patch stage of signoff-18; 50 nets with 680 um on signoff-17 and signoff-16, 55 nets with 680 um on signoff-15, 54 nets with 701 um on signoff-14, 56 nets with 1,731 um on signoff-9 | clock report on signoff-18; signoff-17; signoff-15; signoff-14; signoff-9 |
-| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-18 |
-| pulse loop bound | <= 6 core cycles | 6 cycles over 383 pulses | loop-bound on signoff-18 |
-| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 56 events | resume on signoff-18 |
-| utilization over the L | 45% | 45.8% | check-routed on signoff-18 |
-| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-18 |
-| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-18 |
-| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-18 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; on signoff-16 before the patch stage ps.u_macro/dout1[4] drove 45.5 fF against 27.56 fF and 2 pins reached 0.769 ns (**miss**) | signoff-18; signoff-16 |
-| antennas | no violation | met; one net into ps.u_macro/addr1[2] over the side-area ratio (**miss**) on signoff-16 before the patch stage | signoff-18; signoff-16 |
-| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.02 mV on VGND; VPWR 0.37%, 6.58 mV), fed at the met5 strap ends | ir-figures on signoff-18's sign-off report |
-| power | none | 100.26 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | signoff-18 |
-| lines per media iteration | >= 1.9 | 2.649 | signoff-18 bench |
-| scan chains | eight, each in one domain | 1,558/1,554/1,570/1,552/1,549 core, 1,156 host, 2,357 media, 91 apb, 11,387 flops, flushed | scan-shift on signoff-18's final netlist |
-| no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-18 |
-| registers loaded from one that a reset they survive clears | every one with a written reason | 10 registers, all under the 8 entries of the listing; 53 before the reset repair | reset-crossings on signoff-18; run record "reset crossings of the host FIFO and the media link" |
-| coverage | 90% lines and branches | 99.636% and 99.399% | coverage check of signoff-18 |
-| cell count | about 36,000 | 52,143 synthesized for delay (51,513 before the reset repair); 33,717 area-mapped (LINES = 2, before the repair) | synthesis of signoff-17 (equal to signoff-16's); run record "cell count and LINES" |
+| core_clk period, setup at ss_100C_1v60 with 5% OCV | 12.0 ns, slack >= 0 | met, +0.108 ns in func at ss (SRAM paths on the typical-only model, an estimate); -0.188 ns (**miss**) on signoff-16 before the patch stage, on lb0's read data through 16 repeaters | signoff-19; signoff-16 |
+| host_clk, media_clk, apb_clk setup | 16.0, 20.0, 40.0 ns | met in both modes at ss, tt and ff | signoff-19 |
+| hold at every corner, both modes | slack >= 0 | met in func and shift at every corner, worst +0.048 ns at ff; -0.001 ns at ff on eco-11 (**miss** then, on a one-pass ECO) | signoff-19; eco-11 |
+| port budgets (media 8.0/20 at the pin, host 8.8/16, APB 18/40) | as the specification's limits | met; the clocks check (port registers near their mean arrival) passes, furthest register 0.174 ns from its mean | signoff-19 |
+| skew per domain, with the OCV derates | <= 0.6 ns | met: core_clk 0.552, media_clk 0.446, host_clk 0.465, apb_clk 0.098 ns at ss (0.245, 0.195, 0.152 and 0.044 ns at ff); earlier: core_clk 0.694 and media_clk 0.676 ns (**miss**) on signoff-9, core_clk 0.950 ns (**miss**) after signoff-10's first ECO pass | clock report on signoff-19; signoff-9; signoff-10 |
+| insertion | <= 3.5 ns, media_clk <= 3.0 ns | met: core_clk 3.264, media_clk 2.896, host_clk 2.309, apb_clk 1.085 ns at ss; core_clk 3.616 ns (**miss**) after the first ECO pass of signoff-10 | clock report on signoff-19; signoff-10 |
+| clock branch nets on met3 and met4 | no met1 or met2 wire more than 10 um from their pins | met, no such wire on 1,074 branch nets; 4 nets with 31 um (**miss**) on signoff-18, 50 nets with 680 um on signoff-17 and signoff-16 | clock report on signoff-19; signoff-18; signoff-17 |
+| recovery and removal on every reset tree | slack >= 0 | met in both modes at every corner | signoff-19 |
+| pulse loop bound | <= 6 core cycles | 6 cycles over 383 pulses | loop-bound on signoff-19 |
+| resume after a clock stop or media reset | <= 16 cycles of that domain | 12 cycles over 56 events | resume on signoff-19 |
+| utilization over the L | 45% | 45.8% | check-routed on signoff-19 |
+| outline and notch | 1.4:1, notch 35% x 40% | 2,946 x 2,104 um, notch 1,031 x 842 um, 6,198,384 um2 | check-routed and the die area goal on signoff-19 |
+| pin sides, macro orientation, keep-outs, chains | as the floorplan | pass | check-routed on signoff-19 |
+| signal layers | met1 to met4 | met1 to met4 only, no routing violation, DRC and LVS pass | signoff-19 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner; on signoff-16 before the patch stage ps.u_macro/dout1[4] drove 45.5 fF against 27.56 fF and 2 pins reached 0.769 ns (**miss**) | signoff-19; signoff-16 |
+| antennas | no violation | met; one net into ps.u_macro/addr1[2] over the side-area ratio (**miss**) on signoff-16 before the patch stage | signoff-19; signoff-16 |
+| static IR drop at 6 mW per SRAM | <= 3% per rail, of which 1% for the block's grid | 0.39% worst rail (7.02 mV on VGND), fed at the met5 strap ends | ir-figures on signoff-19's sign-off report |
+| power | none | 100.26 mW on the workload at 83.3 MHz (SRAMs at 6 mW each, an estimate) | signoff-19 |
+| lines per media iteration | >= 1.9 | 2.649 | signoff-19 bench |
+| scan chains | eight, each in one domain | 1,558/1,554/1,570/1,552/1,549 core, 1,156 host, 2,357 media, 91 apb, 11,387 flops, flushed | scan-shift on signoff-19's final netlist |
+| no control output unknown after reset | none | 0 of 4,621 samples | reset-x on signoff-19 |
+| registers loaded from one that a reset they survive clears | every one with a written reason | 10 registers, all under the 8 entries of the listing; 53 before the reset repair | reset-crossings on signoff-19; run record "reset crossings of the host FIFO and the media link" |
+| coverage | 90% lines and branches | 99.636% and 99.399% | coverage check of signoff-19 |
+| cell count | about 36,000 | 52,143 synthesized for delay (51,513 before the reset repair); 33,717 area-mapped (LINES = 2, before the repair) | synthesis of signoff-19 (equal to signoff-16's); run record "cell count and LINES" |
 
 ## Releases
 
@@ -81,17 +66,18 @@ power and views of the block are given in the PVCE integration notes.
 | 1 | RTL, reference model and a passing testbench | 1ddffd3 | `signoff run --only lock,design,bench`, nine runs pass, lines_per_iteration 1.995 (run record "bench and mutants", section 1) | none |
 | 2 | floorplan, clock and reset plan, func and shift constraints | 4e0fce6 | place-1, `signoff run --early` passes lock, exceptions, constrained, sdc and taps in both modes (run record "place-1", section 2) | none |
 | 3 | routed design, both modes closed at both corners | 490d028 | signoff-7, a clean-checkout `make signoff`: slack and corners pass in func and shift at ss, tt and ff (setup +1.568 ns, hold +0.057 ns), with slew and load open and the clock caps missed | `views/` of 490d028 (LEF, func SDC, func Liberty at slow and fast), equal to the rebuilt ones; shift and typical views of the same database added later |
-| 4 | sign-off, release 1.0 | not reached | none; signoff-17 and signoff-18 ended SIGNOFF PASS, but their own clock reports failed the layer check, lines_stress is pending, and neither is a clean-checkout run of one commit | none |
+| 4 | sign-off, release 1.0, at `LINES` = 2 | 367bd34 | signoff-19, a clean-checkout `make signoff`: SIGNOFF PASS with 31 passed and every own check passing (run record "signoff-19, clean-checkout whole run of 367bd34"); lines_stress, at `LINES` = 1, stays pending | `views/` of 367bd34 (LEF, func and shift SDC, func and shift Liberty at slow, typical and fast), equal to the rebuilt ones |
 
 No views went with releases 1 and 2, because the view step did not exist
 then. Release 2's proof was made on the RTL of commit f67ca16, before the
 bench of release 1 passed. Its sdc, constrained, exceptions and placement
-checks passed again in every whole run since, and in signoff-18 on the
+checks passed again in every whole run since, and in signoff-19 on the
 current RTL. Release 3 closes timing in both modes at every corner, but not
 the electrical limits or the clock caps, which were closed later.
 
-Release 4 needs a clean-checkout `make signoff` of the release commit that
-passes. The latest are given below.
+Release 4 rests on signoff-19. The commits after 367bd34 change only
+documents, run records, `runs/signoff.csv` and the CI check `make
+flush-mix`. The runs since the reset repair are given below.
 
 | Run | Commit | Verdict | Duration |
 |---|---|---|---|
@@ -109,48 +95,38 @@ passes. The latest are given below.
 | eco-19 | 17545e3 on a copy of signoff-16's build, from the new `eco_patch` stage on | not a whole run: `signoff run --only` of 16 checks ended with 13 passed (DRC, LVS, routing, corners, clocks, parasitics, rebuilt among them) and slack, electrical and antenna failing only on their pending rows, which found nothing left and are now removed | 19 min for the stage at eleven threads, 24 min for the checks at four |
 | signoff-17 | 9173744 from a clean checkout up to the ECO, then c2fab41 from the patch stage on (the same files for the earlier stages) | SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable. Every database up to the ECO equal to signoff-16's, and from the patch stage on to eco-19's. Own checks: all pass but the clock report's layer check, so make ended with status 2 | 2 h 2 min to the ECO's end, 41 min from the patch stage to the end of make |
 | signoff-18 | b8e7ccf (8db6514 with its views) on a copy of signoff-17's build, from the patch stage on | SIGNOFF PASS, 31 passed, in a second sign-off run after the views were taken from its build; the first ended SIGNOFF FAIL on rebuilt alone. Own checks: all pass but the layer check, at 4 nets and 31 um | 16 min for the patch stage, 24 min for each sign-off run |
+| eco-20 | ca81ece on a copy of signoff-18's build, from the patch stage on | not a whole run: the stage's new rule took the clock branch nets with met1 or met2 wire away from their pins from 57 to none; its sign-off run passed 29 checks and failed only DRC and LVS on the GDS of signoff-18, which `make update-views` does not build again; on a GDS streamed from the new DEF both passed | 41 min for the stage at eleven threads on four cores, 29 min and 22 min for the checks |
+| signoff-19 | 367bd34, clean checkout, not stopped or moved | SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable. Every own check passes, make ended with status 0. Every database up to the ECO equal to signoff-18's, and from the patch stage on to eco-20's | 2 h 44 min, the sign-off run 24 min |
 
-`signoff run --release` allows no open item, so it cannot pass while the
-misses of `signoff/pending` stand: clock_report (the clock branch nets off
-met3 and met4; the skew and insertion caps pass) and lines_stress (the
-stress run at LINES = 1).
+`signoff run --release`, which allows no open item, ended SIGNOFF PASS with
+31 passed on signoff-19's build, from a clone of 367bd34. lines_stress, the
+stress run at `LINES` = 1, stays listed in `signoff/pending`.
 
 ## Closed and open
 
-Closed on signoff-17 and again on signoff-18: every sign-off check, setup and hold in both modes at
-every corner, recovery and removal, slew, capacitance and fanout,
+Closed on signoff-19: every sign-off check, setup and hold in both modes
+at every corner, recovery and removal, slew, capacitance and fanout,
 antennas, the port budgets' constraints and the clocks check, DRC, LVS,
 routing, IR drop, power, the benches on RTL and netlists, coverage,
 mutants, equivalence and crossings, rebuilt on the committed views and
-record on the committed figures. Its own checks passed the clock skew and
-insertion, the floorplan rules and scan chains, the loop bound and resume
-time, reset-x, the reset-crossing listing and the IR figures.
+record on the committed figures. Its own checks passed the clock skew,
+insertion and branch-net layers, the floorplan rules and scan chains, the
+loop bound and resume time, reset-x, the reset-crossing listing and the IR
+figures.
 
-Open, with the rows of `signoff/pending` first:
+Open, with the row of `signoff/pending` first:
 
-- Clock branch nets: 4 nets keep 31 um of met1 and met2 beyond their pins
-  after signoff-18's patch stage (signoff-17 and signoff-16: 50 nets,
-  680 um; signoff-15: 55 nets, 680 um). The detailed router rips up a
-  branch net in a violation and routes it again on any layer. Three
-  approaches missed it before, the last a route of the failing nets alone
-  on met3 and met4 with every other net held (run record "eco-17, ECO
-  sizing on the extracted wire", section 5). The fourth, the patch stage's
-  route of those nets with met1 and met2 guides only at their pins and no
-  net held, leaves short met2 jogs on four nets that more routes do not
-  move (run record "signoff-18, patch stage with the clock branch nets").
-  The skew and insertion caps pass (core_clk 0.563 ns and 3.274 ns at ss
-  on signoff-18).
 - The stress run at LINES = 1 misses its quiet point outside CI
   (lines_stress). LINES = 1, 2 and 3 reach their floors in the workload
   since the READ release change (1.329, 2.649 and 3.961).
-- Release 1.0 needs a clean-checkout `make signoff` of one commit that
-  passes, sign-off and own checks alike. signoff-17 shows that the flow
-  repeats every database exactly at its thread counts, so a run of the
-  landing commit is expected to give signoff-18's results, failing only
-  the clock report's layer check. That has not been run.
 - The patch stage's rules were tried only on this layout's three repeater
-  chains, one SRAM output, one antenna pin and one slew net (run record
-  "eco-19, last fixes on the ECO's routed database", section 4).
+  chains, one SRAM output, one antenna pin, one slew net and its clock
+  branch nets (run records "eco-19, last fixes on the ECO's routed
+  database", section 4, and "eco-20, clock branch nets with the signal wire
+  beside them").
+- The rtl check compares 4 of its 34,790 points (bits of
+  u_loop.u_ccs.s3_quarter) by 20,000 random cycles, not by proof (run
+  record "signoff-19, clean-checkout whole run of 367bd34", section 2).
 - Six mutants survive the mutant draws, which pass their bars. Four
   (pvce_remap.sv:158, pvce_async_fifo.sv:134, pvce_loop_queue.sv:44,
   pvce_reset_sync.sv:27) have a reason found by reading why no port can
@@ -186,9 +162,8 @@ Open, with the rows of `signoff/pending` first:
     benches' instances of `pvce`, the two SRAM wrappers, the list of
     non-branch signal nets that both `flow/route.tcl` and
     `flow/route_clock.tcl` build, the tool-call function of
-    `scripts/reset_x.py` and `scripts/reset_crossings.py`, the wire-shape
-    walk of `flow/eco_patch.tcl` and `flow/eco.tcl`, and host_up of the
-    host FIFO, which equals rsp_open of the host link.
+    `scripts/reset_x.py` and `scripts/reset_crossings.py`, and host_up of
+    the host FIFO, which equals rsp_open of the host link.
 
 ## Source of the figures
 
@@ -197,9 +172,12 @@ and `runs/runs.csv` lists every run.
 
 | Run | Commit | RTL | Flow | Figures |
 |---|---|---|---|---|
-| signoff-18 | b8e7ccf on signoff-17's build | 9e8a3cf | patch stage routes clock branch nets again | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, reset crossings, loop bound, resume, views, layout picture (run record "signoff-18, patch stage with the clock branch nets") |
-| signoff-17 | 9173744, then c2fab41 from the patch stage | 9e8a3cf | patch stage after the ECO | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, reset crossings, loop bound, resume, views, record figures, layout picture (run record "signoff-17, whole run with the patch stage") |
-| eco-19 | 17545e3 on signoff-16's build | 9e8a3cf | patch stage after the ECO: repeater chains, macro outputs and inputs, slew, diodes | causes of signoff-16's misses, the patch stage's first trials, views and record figures (run record "eco-19, last fixes on the ECO's routed database") |
+| signoff-19 | 367bd34, clean checkout | 9e8a3cf | patch stage routes the signal nets beside the clock branch nets again | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, reset crossings, loop bound, resume, record figures, layout picture (run record "signoff-19, clean-checkout whole run of 367bd34") |
+| eco-20 | ca81ece on signoff-18's build | 9e8a3cf | the same, first run | the cause of the last branch-net misses, views (run record "eco-20, clock branch nets with the signal wire beside them") |
+| flush-mix | cf07f5b | 9e8a3cf | none | the response FIFO's flush against mixed pointer samples (run record "flush-mix, response FIFO flush against mixed samples") |
+| signoff-18 | b8e7ccf on signoff-17's build | 9e8a3cf | patch stage routes clock branch nets again | the branch-net layers before eco-20 (run record "signoff-18, patch stage with the clock branch nets") |
+| signoff-17 | 9173744, then c2fab41 from the patch stage | 9e8a3cf | patch stage after the ECO | the branch-net layers before the patch stage's clock section (run record "signoff-17, whole run with the patch stage") |
+| eco-19 | 17545e3 on signoff-16's build | 9e8a3cf | patch stage after the ECO: repeater chains, macro outputs and inputs, slew, diodes | causes of signoff-16's misses, the patch stage's first trials (run record "eco-19, last fixes on the ECO's routed database") |
 | signoff-16 | aff1852, with the stages up to the tree from 9e8a3cf | 9e8a3cf | route stage's later global routes allow overflow for the detailed router | timing, electrical, antennas, power, IR drop, benches, coverage, mutants, crossings, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-16, whole run of the reset repair") |
 | reset repair | 6c087be to 9e8a3cf | 9e8a3cf | none | host reset sweep, media reset bench, reset-crossing listing, skew copy of the host FIFO (run record "reset crossings of the host FIFO and the media link") |
 | signoff-15 | 9dd660d | 6ccf872 | ECO cut by position along the routed path, sizing of nets with a resized cell | timing, electrical, antennas, DRC, LVS, IR drop, power, benches, coverage, clock skew and insertion, branch-net layers, floorplan, scan chains, reset-x, loop bound, resume, views, record figures, layout picture (run record "signoff-15, clean-checkout whole run of 9dd660d") |
